@@ -1,6 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000
+# Planned size corrected at the first synthesis: the per-lane error counters of twenty lanes
+# bring the top to about 23,300 cells against the estimate of 12,000. The size check allows
+# 1.5 times it.
+cells = 23300
 
 [limits]
 ir_drop_pct = 1.0
@@ -67,6 +70,13 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Three beats a frame every five cycles at twenty lanes is 600 beats per 1,000 cycles.
 [[goal]]
 figure = "bench_uplink_beats_per_kcycle"
-min = 396
+min = 594
+
+# Four partitions at their 52% outline and 1.5:1, three 30 um channels, the west port strip and the
+# FIFO column.
+[[goal]]
+figure = "die_area_um2"
+max = 8200000
