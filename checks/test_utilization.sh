@@ -1,8 +1,8 @@
 #!/bin/bash
-# The utilization check must reject a crowded partition and a wide channel.
+# The utilization check must reject a crowded partition, a sparse one and a wide channel.
 set -u
 cd "$(dirname "$0")/.."
-partition=${1:-build/cdr_partition/5_place.odb}
+partition=${1:-build/cdr_partition/final.odb}
 top=${2:-build/cdr_top/5_place.odb}
 work=build/checks/test_utilization
 mkdir -p $work
@@ -27,8 +27,8 @@ expect() {
 }
 
 # BAD DATABASES
-# Buffers stacked in the partition's corner to 60% of the core, and the last
-# partition at the top moved 10 um further south.
+# Buffers stacked in the partition's corner to 60% of the core, cells taken
+# out down to 45%, and the last partition at the top moved 10 um further south.
 cat > $work/crowd.tcl <<TCL
 read_db $partition
 set block [ord::get_db_block]
@@ -50,6 +50,32 @@ for {set i 0} {\$i < \$count} {incr i} {
 }
 write_db $work/crowded.odb
 TCL
+cat > $work/sparse.tcl <<TCL
+read_db $partition
+set block [ord::get_db_block]
+set core [\$block getCoreArea]
+set area 0.0
+set cells {}
+foreach inst [\$block getInsts] {
+  set cell [\$inst getMaster]
+  if {![string match sg13g2_fill* [\$cell getName]] && ![string match sg13g2_decap* [\$cell getName]]} {
+    set area [expr {\$area + double([\$cell getWidth]) * [\$cell getHeight]}]
+    if {![\$cell isBlock]} {
+      lappend cells \$inst
+    }
+  }
+}
+set limit [expr {0.45 * [\$core dx] * [\$core dy]}]
+foreach inst \$cells {
+  if {\$area <= \$limit} {
+    break
+  }
+  set cell [\$inst getMaster]
+  set area [expr {\$area - double([\$cell getWidth]) * [\$cell getHeight]}]
+  odb::dbInst_destroy \$inst
+}
+write_db $work/sparse.odb
+TCL
 cat > $work/channel.tcl <<TCL
 read_db $top
 set lowest ""
@@ -66,14 +92,15 @@ lassign [\$lowest getLocation] x y
 \$lowest setPlacementStatus FIRM
 write_db $work/wide_channel.odb
 TCL
-for script in crowd channel; do
+for script in crowd sparse channel; do
   openroad -exit -no_init -no_splash -threads 1 $work/$script.tcl > $work/$script.log 2>&1 \
     || { echo "test_utilization: FAIL: could not write the $script database"; exit 1; }
 done
 
 expect pass "$partition" "" $partition
 expect fail "a partition at 60%" "partition utilization 60" $work/crowded.odb
-expect fail "a channel widened by 10 um" "channel of 4[0-9].[0-9]* um over 30" $work/wide_channel.odb
+expect fail "a partition at 45%" "partition utilization 4[45].[0-9]*% under 51" $work/sparse.odb
+expect fail "a channel widened by 10 um" "channel of [0-9.]* um over 30" $work/wide_channel.odb
 expect fail "a missing database" "no database" $work/none.odb
 
 [ $status -eq 0 ] && echo "test_utilization: PASS"

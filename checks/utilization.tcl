@@ -1,6 +1,6 @@
 # Usage: openroad -exit -no_init checks/utilization.tcl with ODB in the environment: the routed
-# partition for its utilization (UTIL_MAX, default 52), or the top for the channels between the
-# partitions (CHANNEL_MAX_UM, default 30).
+# partition for its utilization (UTIL_MIN and UTIL_MAX, default 51 and 52), or the top for the
+# channels between the partitions (CHANNEL_MAX_UM, default 30).
 
 proc fail {message} {
   puts "utilization: FAIL: $message"
@@ -23,6 +23,7 @@ if {$design eq "cdr_partition"} {
   # PARTITION
   # Cells and macros over the core area, as the floorplan sizes it. Fill and
   # decap are left out.
+  set util_min [expr {[info exists ::env(UTIL_MIN)] ? $::env(UTIL_MIN) : 51.0}]
   set util_max [expr {[info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : 52.0}]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
@@ -54,9 +55,13 @@ if {$design eq "cdr_partition"} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   puts [format "utilization: cells %.0f um2, macros %.0f um2, core %.0f um2 (%.1f x %.1f um)" \
     $cell_area $macro_area $core_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
-  puts [format "utilization: %.2f%%, limit %.1f%%" $utilization $util_max]
+  puts [format "utilization: %.2f%%, band %.1f to %.1f%%" $utilization $util_min $util_max]
   if {$utilization > $util_max} {
     fail [format "partition utilization %.2f%% over %.1f%%" $utilization $util_max]
+  }
+  # An outline larger than the target wastes the area that the target sets.
+  if {$utilization < $util_min} {
+    fail [format "partition utilization %.2f%% under %.1f%%" $utilization $util_min]
   }
 
 } elseif {$design eq "cdr_top"} {

@@ -412,18 +412,25 @@ top-level input buffer, and lane outputs leave its east edge into the top column
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The core is derived from the synthesized cell area ``A``, the SRAM area ``M`` and the
-utilization of 52%, counting cells and macros over the core:
+The core is derived from the synthesized cell area ``A``, the SRAM area ``M`` and a target
+utilization of 51.5%, the middle of the 51 to 52% band that the routed partition must hold,
+counting cells and macros over the core:
 
-    core area = (A x 1.20 x 1.10 + M) / 0.52
+    core area = (A x 1.21 + M) / 0.515
 
-The factor 1.20 covers the clock tree and repair, 1.10 the hold buffers. Flops are counted at the
-size of their scan version. With five lanes, three SRAMs sit against the north edge (R0, pins
-facing south) and two against the south edge (MX, pins facing north), at the east end, 40 um
-apart. The north row is 3 x 420 + 2 x 40 = 1,340 um long, so the core is never narrower than
-that row plus its keep-outs. Lanes 0 to 2 use the north SRAMs, lanes 3 and 4 the south ones, and
-the lane logic fills the band between them. The flow computes the outline again from each
-synthesis, and ``runs/`` records the figures.
+Flops are counted at the size of their scan version. The factor 1.21 is measured. In the first
+whole pass, scan, port buffers, the clock tree, repair and hold buffers took the cell area from
+241,544 um2 at the floorplan to 292,666 um2 routed. The growth factors used before (1.20 for the
+tree and repair, 1.10 for hold buffers) overestimated it, and the partition was routed at 49.6%.
+
+With five lanes, three SRAMs sit against the north edge (R0, pins facing south) and two against
+the south edge (MX, pins facing north), at the east end. The SRAMs have pins on their facing edge
+only, so neighbours stand 10 um apart. The north row is 3 x 420 + 2 x 10 = 1,280 um long and sets
+the smallest core width. The core itself is sized for 1.5:1, which gives about 1,300 x 870 um at
+the current synthesis, so the row fits with 20 um to spare and the aspect is set by the target and
+not by the SRAMs. Lanes 0 to 2 use the north SRAMs, lanes 3 and 4 the south ones, and the lane
+logic fills the band between them. The flow computes the outline again from each synthesis, and
+``runs/`` records the figures.
 
 Top
 ~~~

@@ -86,15 +86,21 @@ proc port_bits {names bits} {
 if {$design eq "cdr_partition"} {
 
   # OUTLINE
-  # Tree and repair add 20%, hold buffers 10%, at 52% over cells and macros.
-  set core_area [expr {($cell_area * 1.20 * 1.10 + $macro_area) / 0.52}]
+  # Scan, port buffers, the tree, repair and hold buffers took the cell area
+  # from 241,544 um2 here to 292,666 um2 routed in the first whole pass, a
+  # factor of 1.21. The core aims at 51.5%, the middle of the 51 to 52% band.
+  set growth 1.21
+  set target 0.515
+  set core_area [expr {($cell_area * $growth + $macro_area) / $target}]
   set core_width [expr {sqrt($core_area * 1.5)}]
 
-  # The north SRAM row sets a floor on the width, and the height then keeps the area.
+  # The north SRAM row sets a floor on the width, and the height then keeps
+  # the area. SRAM pins are on one edge only, so neighbours stand 10 um apart.
   set srams [instances_of RM_IHPSG13_2P_256x16*]
   set north_count [expr {([llength $srams] + 1) / 2}]
   set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
-  set row_width [expr {$north_count * $sram_width + ($north_count - 1) * 40.0 + 60.0}]
+  set gap 10.0
+  set row_width [expr {$north_count * $sram_width + ($north_count - 1) * $gap + 10.0}]
   set core_width [snap [expr {max($core_width, $row_width)}] $site_width]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
   set margin_x [expr {10 * $site_width}]
@@ -112,7 +118,6 @@ if {$design eq "cdr_partition"} {
   set srams [instances_of RM_IHPSG13_2P_256x16*]
   set lanes [llength $srams]
   set north_count [expr {($lanes + 1) / 2}]
-  set gap 40.0
   set core_right [expr {$margin_x + $core_width}]
   set core_top [expr {$margin_y + $core_height}]
   foreach inst $srams {

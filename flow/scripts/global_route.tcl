@@ -16,15 +16,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_layer 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer
 
-# PARTITION ANTENNAS
-# The partition's abstract has no antenna values, so nets across its edge can
-# break the rule in the GDS while check_antennas passes. Each partition input
-# gets a diode beside its pin, and each gate that a partition drives gets one
-# beside it.
-if {$design eq "cdr_top"} {
-  source [file dirname [info script]]/partition_antennas.tcl
-}
-
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $reports/8_congestion.rpt -verbose
 
@@ -42,6 +33,38 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
+
+# INPUT DIODES
+# Repair can buffer a port's net behind the diode placed on it, as it does the
+# scan enable. Such a diode goes back to its port's net, beside the pin.
+if {$design eq "cdr_partition"} {
+  global_route -start_incremental
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match input_diode_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    for {set depth 0} {[llength [$net getBTerms]] == 0 && $depth < 20} {incr depth} {
+      set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+      set net [[[[lindex $driver 0] getInst] findITerm A] getNet]
+    }
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq ""} {
+      error "no port behind [$inst getName]"
+    }
+    if {$net ne [[$inst findITerm A] getNet]} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $net
+      set box [$port getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
+      incr moved
+    }
+  }
+  puts "Moved $moved input diodes back to their ports"
+  detailed_placement
+  global_route -end_incremental
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
