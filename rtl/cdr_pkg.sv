@@ -6,7 +6,8 @@ package cdr_pkg;
   localparam int PARTITIONS      = 4;
   localparam int TOTAL_LANES     = PARTITIONS * LANES;
   localparam int BEATS_PER_FRAME = (TOTAL_LANES + 7) / 8;
-  localparam int SCAN_CHAINS     = TOTAL_LANES + PARTITIONS + 1;
+  localparam int TOP_CORE_CHAINS = 3 * PARTITIONS;       // top chains on clk_core, three per counter group
+  localparam int SCAN_CHAINS     = TOTAL_LANES + TOP_CORE_CHAINS + 1;
 
   // SAMPLES
   localparam int SAMPLES_PER_CYCLE = 8;

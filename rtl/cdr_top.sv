@@ -411,8 +411,8 @@ module cdr_top
     .scan_out             (scan_out[3 * LANES +: LANES])
   );
 
-  // Chains 0 to TOTAL_LANES-1 run through the partitions. The top's own
-  // chains are stitched by the flow.
+  // Chains 0 to TOTAL_LANES-1 run through the partitions. The top's core
+  // chains and the APB chain after them are stitched by the flow.
   assign scan_out[SCAN_CHAINS-1:TOTAL_LANES] = '0;
 
   // DESKEW
