@@ -49,7 +49,7 @@ lib = { slow = "build/cdr_partition/views/cdr_partition_slow.lib", typical = "bu
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement, one chain per counter group and one for the APB domain"
+reason = "scan flops are swapped in and stitched after placement, three chains per counter group and one for the APB domain"
 
 # CROSSINGS
 [[crossing]]

@@ -258,8 +258,9 @@ if {$design eq "cdr_partition"} {
 } else {
 
   # Samples and partition scan chains in the west beside their partition,
-  # lane 4p+l of partition p. APB, the APB clock and top scan chains in the north
-  # over the column. Uplink and the core clock in the middle of the east edge.
+  # lane l of partition p on chain p * lanes + l. APB, the APB clock and top
+  # scan chains in the north over the column. Uplink and the core clock in the
+  # middle of the east edge.
   set lanes [expr {[llength [get_ports rx_samples*]] / 8 / $count}]
   foreach span $partition_spans {
     set partition [lsearch $partition_spans $span]
@@ -277,12 +278,15 @@ if {$design eq "cdr_partition"} {
   }
 
   set column_left [expr {$margin_x + $west_strip + $partition_width}]
-  set top_chains {}
+  set north top:[format "%.2f-%.2f" [expr {$column_left + 20}] [expr {$die_width - 20}]]
+  set_io_pin_constraint -region $north -pin_names {apb_* clk_apb rst_apb_n scan_en scan_mode}
+
+  # Top chains side by side in chain order, each input beside its output
+  set top_scan_pins {}
   for {set chain [expr {$count * $lanes}]} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
-    lappend top_chains $chain
+    lappend top_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  set_io_pin_constraint -region top:[format "%.2f-%.2f" [expr {$column_left + 20}] [expr {$die_width - 20}]] \
-    -pin_names [concat {apb_* clk_apb rst_apb_n scan_en scan_mode} [port_bits {scan_in scan_out} $top_chains]]
+  set_io_pin_constraint -region $north -group -order -pin_names $top_scan_pins
 
   set middle [expr {$die_height / 2}]
   set_io_pin_constraint -region right:[format "%.2f-%.2f" [expr {$middle - 150}] [expr {$middle + 150}]] \

@@ -150,17 +150,16 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ASSIGNMENT
-# Partition: one chain per lane, by name. Flops outside the lanes join the lane
-# whose flops lie nearest on average.
-# Top: core flops one chain per partition's counter group and boundary
-# registers, the rest by the nearest partition that still has room. The APB
-# domain is the last chain.
-set chains {}
+# Flops are gathered in groups first. Partition: one group per lane, by name,
+# and flops outside the lanes join the lane whose flops lie nearest on average.
+# Top: one group per partition's counter group and boundary registers, and the
+# other core flops join the nearest partition that still has room.
+set groups {}
 set loose {}
 if {$design eq "cdr_partition"} {
   foreach inst $flops {
     if {[regexp {^g_lane\[(\d+)\]} [plain [$inst getName]] -> lane]} {
-      dict lappend chains $lane $inst
+      dict lappend groups $lane $inst
     } else {
       lappend loose $inst
     }
@@ -170,12 +169,12 @@ if {$design eq "cdr_partition"} {
   for {set chain 0} {$chain < $lanes} {incr chain} {
     set sx 0.0
     set sy 0.0
-    foreach inst [dict get $chains $chain] {
+    foreach inst [dict get $groups $chain] {
       lassign [center $inst] x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
-    set count [llength [dict get $chains $chain]]
+    set count [llength [dict get $groups $chain]]
     lappend centers [list [expr {$sx / $count}] [expr {$sy / $count}]]
   }
 } else {
@@ -186,32 +185,49 @@ if {$design eq "cdr_partition"} {
     }
   }
   set partition_count [dict size $partitions]
-  set first_chain [expr {[llength [get_ports scan_in*]] - $partition_count - 1}]
-  set apb_chain [expr {$first_chain + $partition_count}]
+  set lanes 0
+  foreach mterm [[[dict get $partitions 0] getMaster] getMTerms] {
+    if {[string match scan_in* [$mterm getName]]} {
+      incr lanes
+    }
+  }
+
+  # Lane chains come first and the APB chain last. The core chains between
+  # them are shared evenly among the partitions' groups.
+  set first_chain [expr {$partition_count * $lanes}]
+  set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
+  set group_chains [expr {($apb_chain - $first_chain) / $partition_count}]
+  if {$group_chains < 1 || $first_chain + $group_chains * $partition_count != $apb_chain} {
+    error "[expr {$apb_chain - $first_chain}] top core chains do not divide among $partition_count partitions"
+  }
+  puts "Chains $first_chain to [expr {$apb_chain - 1}] in core, $group_chains per partition, chain $apb_chain in APB"
+
   set centers {}
   for {set p 0} {$p < $partition_count} {incr p} {
+    dict set groups $p {}
     lappend centers [center [dict get $partitions $p]]
   }
+  set apb_flops {}
   foreach inst $flops {
     set clock [clock_port [$inst findITerm CLK]]
     set name [plain [$inst getName]]
     if {$clock eq "clk_apb"} {
-      dict lappend chains $apb_chain $inst
+      lappend apb_flops $inst
     } elseif {$clock ne "clk_core"} {
       error "$name is clocked from $clock"
     } elseif {[regexp {g_(group|boundary)\[(\d+)\]} $name -> kind p]} {
-      dict lappend chains [expr {$first_chain + $p}] $inst
+      dict lappend groups $p $inst
     } else {
       lappend loose $inst
     }
   }
 }
-# At the top, loose flops fill the chains up to an even share, those with the
+
+# At the top, loose flops fill the groups up to an even share, those with the
 # clearest preference first.
-set offset [expr {$design eq "cdr_partition" ? 0 : $first_chain}]
 set total [llength $loose]
-for {set index 0} {$index < [llength $centers]} {incr index} {
-  incr total [llength [dict get $chains [expr {$offset + $index}]]]
+dict for {group members} $groups {
+  incr total [llength $members]
 }
 set share [expr {$design eq "cdr_partition" ? $total : ($total + [llength $centers] - 1) / [llength $centers]}]
 set ranked {}
@@ -229,12 +245,72 @@ foreach inst $loose {
 foreach entry [lsort -real -decreasing -index 0 $ranked] {
   lassign $entry margin inst distances
   foreach choice $distances {
-    set chain [expr {$offset + [lindex $choice 1]}]
-    if {[llength [dict get $chains $chain]] < $share} {
+    set group [lindex $choice 1]
+    if {[llength [dict get $groups $group]] < $share} {
       break
     }
   }
-  dict lappend chains $chain $inst
+  dict lappend groups $group $inst
+}
+
+# TOP CORE CHAINS
+# A group is cut into sectors of equal count as seen from the middle of its
+# chains' pins, so that each chain is compact and has both ends near the pins.
+# Sectors and pins are matched in the same order across the line to the
+# group's center, to keep the feeds from crossing.
+if {$design eq "cdr_partition"} {
+  set chains $groups
+} else {
+  set chains [dict create $apb_chain $apb_flops]
+  dict for {group members} $groups {
+    set pins {}
+    set px 0.0
+    set py 0.0
+    for {set k 0} {$k < $group_chains} {incr k} {
+      set chain [expr {$first_chain + $group * $group_chains + $k}]
+      lassign [pin_center [$block findBTerm "scan_in\[$chain\]"]] in_x in_y
+      lassign [pin_center [$block findBTerm "scan_out\[$chain\]"]] out_x out_y
+      lappend pins [list $chain [expr {($in_x + $out_x) / 2.0}] [expr {($in_y + $out_y) / 2.0}]]
+      set px [expr {$px + ($in_x + $out_x) / 2.0 / $group_chains}]
+      set py [expr {$py + ($in_y + $out_y) / 2.0 / $group_chains}]
+    }
+    set cx 0.0
+    set cy 0.0
+    foreach inst $members {
+      lassign [center $inst] x y
+      set cx [expr {$cx + double($x) / [llength $members]}]
+      set cy [expr {$cy + double($y) / [llength $members]}]
+    }
+    set ux [expr {$cx - $px}]
+    set uy [expr {$cy - $py}]
+
+    set sectors {}
+    foreach inst $members {
+      lassign [center $inst] x y
+      set dx [expr {$x - $px}]
+      set dy [expr {$y - $py}]
+      lappend sectors [list [expr {atan2($ux * $dy - $uy * $dx, $ux * $dx + $uy * $dy)}] $inst]
+    }
+    set sectors [lsort -real -index 0 $sectors]
+    set across {}
+    foreach pin $pins {
+      lassign $pin chain x y
+      lappend across [list [expr {$ux * ($y - $py) - $uy * ($x - $px)}] $chain]
+    }
+
+    set start 0
+    set k 0
+    foreach pin [lsort -real -index 0 $across] {
+      incr k
+      set end [expr {$k * [llength $sectors] / $group_chains}]
+      set part {}
+      foreach entry [lrange $sectors $start [expr {$end - 1}]] {
+        lappend part [lindex $entry 1]
+      }
+      dict set chains [lindex $pin 1] $part
+      set start $end
+    }
+  }
 }
 
 # STITCHING
