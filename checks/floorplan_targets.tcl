@@ -79,10 +79,32 @@ if {[llength $plain_flops] > 0} {
   fail "flops without scan: [lrange $plain_flops 0 9]"
 }
 
-# MACROS
-set package [open [file join [file dirname [info script]] .. rtl cdr_pkg.sv]]
-regexp {localparam int LANES\s*=\s*(\d+)} [read $package] -> lanes
+# PACKAGE SIZES
+# A constant may be given by the constants above it, as in the package.
+set package_file [expr {[info exists ::env(PACKAGE)] ? $::env(PACKAGE) : [file join [file dirname [info script]] .. rtl cdr_pkg.sv]}]
+set package [open $package_file]
+set sizes {}
+foreach {-> name value} [regexp -all -inline -line {^\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);} [read $package]] {
+  dict for {known number} $sizes {
+    regsub -all "\\m$known\\M" $value $number value
+  }
+  if {[catch {expr $value} number]} {
+    continue
+  }
+  dict set sizes $name $number
+}
 close $package
+foreach name {LANES TOTAL_LANES SCAN_CHAINS} {
+  if {![dict exists $sizes $name]} {
+    puts "FAIL: no $name in $package_file"
+    exit 1
+  }
+}
+set lanes [dict get $sizes LANES]
+set lane_chains [dict get $sizes TOTAL_LANES]
+set scan_chains [dict get $sizes SCAN_CHAINS]
+
+# MACROS
 if {$level eq "cdr_partition"} {
   set macro_master RM_IHPSG13_2P_256x16_c2_bm_bist
   set expected_macros $lanes
@@ -178,21 +200,29 @@ if {$level eq "cdr_partition"} {
     {cfg_* east} {ctl_* east} {lane_* east} {clk_core east} {rst_core_n east}
   }
 } else {
+  # Lane chains in the west, the top's core chains and the APB chain in the north.
+  # A scan pin past the package's count matches no rule.
   set rules {
-    {rx_samples* west} {scan_in\[1[6-9]\] north} {scan_in\[20\] north}
-    {scan_out\[1[6-9]\] north} {scan_out\[20\] north} {scan_in* west} {scan_out* west}
-    {scan_en north} {scan_mode north} {apb_* north} {clk_apb north} {rst_apb_n north}
+    {rx_samples* west} {scan_en north} {scan_mode north} {apb_* north} {clk_apb north} {rst_apb_n north}
     {up_* east} {clk_core east} {rst_core_n east}
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set side [expr {$chain < $lane_chains ? "west" : "north"}]
+    lappend rules [list [format {scan_in\[%d\]} $chain] $side] [list [format {scan_out\[%d\]} $chain] $side]
   }
 }
 set checked 0
 set signal_pins 0
+set scan_inputs 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   incr signal_pins
   set name [$bterm getName]
+  if {[string match scan_in* $name]} {
+    incr scan_inputs
+  }
   foreach rule $rules {
     lassign $rule pattern side
     if {[string match $pattern $name]} {
@@ -209,6 +239,9 @@ if {$checked != $signal_pins} {
   fail "[expr {$signal_pins - $checked}] pins match no side rule"
 }
 puts "pins checked $checked"
+if {$level eq "cdr_top" && $scan_inputs != $scan_chains} {
+  fail "$scan_inputs scan chains, the package gives $scan_chains"
+}
 
 if {$failures > 0} {
   puts "FLOORPLAN TARGETS FAIL ($failures)"

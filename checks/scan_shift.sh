@@ -63,11 +63,20 @@ iverilog -g2012 $define -s scan_shift_tb -o $work/scan_shift.vvp rtl/cdr_pkg.sv 
   $sram_models -l $udp -l $work/sg13g2_stdcell.v "${netlists[@]}" checks/scan_shift_tb.sv > $work/build.log 2>&1 \
   || { head -20 $work/build.log; fail "iverilog stopped"; }
 
+# CHAIN COUNT
+package_value() {
+  sed -n "s/^\s*localparam int $1\s*=\s*\([^;]*\);.*/\1/p" rtl/cdr_pkg.sv
+}
+lanes=$(package_value LANES)
+partitions=$(package_value PARTITIONS)
+core_chains=$(package_value TOP_CORE_CHAINS)
+core_chains=${core_chains//PARTITIONS/$partitions}
+[[ $lanes =~ ^[0-9]+$ && $partitions =~ ^[0-9]+$ && $core_chains =~ ^[0-9\ *]+$ ]] \
+  || fail "LANES, PARTITIONS or TOP_CORE_CHAINS in rtl/cdr_pkg.sv is missing or not a product of numbers"
+chains=$([ -n "$define" ] && echo $((partitions * lanes + core_chains + 1)) || echo $lanes)
+
 # A chain over four times the mean length counts as broken, which keeps a
 # top with unstitched chains from running for every flop it has.
-lanes=$(sed -n 's/^\s*localparam int LANES\s*=\s*\([0-9]\+\).*/\1/p' rtl/cdr_pkg.sv)
-[ -n "$lanes" ] || fail "no LANES in rtl/cdr_pkg.sv"
-chains=$([ -n "$define" ] && echo $((4 * lanes + 5)) || echo $lanes)
 mean=$(( (flops + chains - 1) / chains ))
 max_cycles=${MAX_CYCLES:-$(( (4 * mean < flops ? 4 * mean : flops) + 200 ))}
 echo "scan_shift: at most $max_cycles shift cycles"
@@ -100,13 +109,13 @@ if [ -n "${CHAIN_REPORTS:-}" ]; then
     [ -f "$report" ] || { echo "scan_shift: FAIL: no chain report $report"; exit 1; }
   done
   set -- $CHAIN_REPORTS
-  mismatches=$(awk -v top_report="$1" -v partition_report="${2:-}" '
+  mismatches=$(awk -v top_report="$1" -v partition_report="${2:-}" -v partitions=$partitions '
     $1 == "chain" { next }
     FILENAME == top_report { own[$1]++ }
     FILENAME == partition_report { inner[$1]++; if ($1 + 1 > lanes) lanes = $1 + 1 }
     /^SCAN_SHIFT CHAIN/ {
       chain = $3
-      expected = own[chain] + (lanes && chain < 4 * lanes ? inner[chain % lanes] : 0)
+      expected = own[chain] + (lanes && chain < partitions * lanes ? inner[chain % lanes] : 0)
       if (expected != $5) print "chain " chain " has " $5 " flops, the report " expected
     }' "$@" $work/run.log)
   if [ -n "$mismatches" ]; then

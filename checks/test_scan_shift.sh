@@ -35,7 +35,7 @@ else
 fi
 
 if checks/scan_shift.sh tests/cases/scan_chains_top_good.v tests/cases/scan_chains_good.v > $log 2>&1 \
-    && grep -q "PASS: 25 chains" $log; then
+    && grep -q "PASS: 33 chains" $log; then
   echo "test_scan_shift: ok: scan_chains_top_good.v with four partitions accepted"
 else
   echo "test_scan_shift: FAIL: scan_chains_top_good.v with four partitions rejected"
