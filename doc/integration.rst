@@ -32,8 +32,8 @@ Pins and floorplan
   of a partition is at its north end.
 - ``up_valid``, ``up_data``, ``up_last``, ``up_ready``, ``clk_core`` and ``rst_core_n`` are in the
   middle of the east edge.
-- APB, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``scan_mode`` and the top's five scan chains are on
-  the north edge. The twenty partition chains enter and leave on the west edge beside their
+- APB, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``scan_mode`` and the top's thirteen scan chains are
+  on the north edge. The twenty partition chains enter and leave on the west edge beside their
   partition.
 - Signals are routed up to TopMetal1. TopMetal2 carries only the horizontal supply straps, which
   are the block's VDD and VSS pins and meet the chip's grid along their length.

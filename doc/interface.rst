@@ -29,13 +29,13 @@ port                   dir    width     clock      function
 ``apb_pslverr``        out    1         clk_apb    transfer failed
 ``scan_en``            in     1         shift      scan shift enable, 0 in functional mode
 ``scan_mode``          in     1         shift      scan test mode, bypasses the reset synchronizers
-``scan_in``            in     25        shift      chain inputs
-``scan_out``           out    25        shift      chain outputs
+``scan_in``            in     33        shift      chain inputs
+``scan_out``           out    33        shift      chain outputs
 =====================  =====  ========  =========  ====================================================
 
-Scan chain ``5p + l`` serves lane ``l`` of partition ``p`` (chains 0 to 19). Chains 20 to 23
-hold the top's core flops of counter group 0 to 3, and chain 24 the APB domain. In functional
-mode ``scan_en`` and ``scan_mode`` must be 0.
+Scan chain ``5p + l`` serves lane ``l`` of partition ``p`` (chains 0 to 19). Chains ``20 + 3g``
+to ``22 + 3g`` hold the top's core flops of counter group ``g`` (chains 20 to 31), and chain 32
+the APB domain. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
 Uplink
 ~~~~~~

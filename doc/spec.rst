@@ -489,6 +489,12 @@ Scan
 ----
 
 Full scan uses ``sg13g2_sdfrbpq_2`` and ``sg13g2_sdfrbp_2``, stitched by location after placement.
-Each partition has one chain per lane. The top's core flops form one chain per partition's counter
-group and the APB domain one more, so no chain mixes clocks and none needs a lockup latch. At
-``LANES`` = 5 there are 25 chains. No chain ends on a synchronizer's first stage.
+Each partition has one chain per lane. The top's core flops are shared out among the partitions'
+counter groups, and each group is cut by location into three chains that start and end near their
+pins on the north edge (``TOP_CORE_CHAINS`` = 12). The APB domain has one more chain, the last, so
+no chain mixes clocks and none needs a lockup latch. At ``LANES`` = 5 there are 33 chains. No
+chain ends on a synchronizer's first stage.
+
+No top chain may be longer than a lane chain. A lane chain holds 417 to 437 flops and the top's
+core about 3,930, so four core chains held 984 flops and eight would still hold about 490. Twelve
+hold 328, and the core can grow by a quarter before a top chain passes the shortest lane chain.
