@@ -130,3 +130,14 @@ the lines and the reasons.
      - .
      - 556,100
      - 006_top_global_route_retry.rst
+   * - top scan chains, three per group
+     - 5da9764
+     - top
+     - scan stitching
+     - 0.00
+     - 0.00
+     - .
+     - .
+     - .
+     - 476,200
+     - 007_top_scan_chains.rst
