@@ -89,19 +89,19 @@ APB transfers take at least two cycles. Registers in the APB domain answer with 
 Core registers answer after the read handshake, which takes up to 12 ``clk_apb`` cycles.
 Unmapped addresses answer at once with ``apb_pslverr`` (read data 0, writes ignored).
 
-===========  =====================  ======  ==========  ================================================
-address      name                   access  reset       content
-===========  =====================  ======  ==========  ================================================
-0x000        ``ID``                 RO      0x43445201  block identifier and version
-0x004        ``LANE_ENABLE``        RW      0x000FFFFF  bit ``i`` enables lane ``i``
-0x008        ``FAULT_PARITY``       RW      0x00000000  bit ``i`` inverts the parity written by lane ``i``
-0x00C        ``FAULT_INTEGRAL``     WO      .           bit ``i`` flips copy 0 of lane ``i``'s integral once
-0x010        ``CONTROL``            WO      .           bit 0 ``REALIGN``, bit 1 ``CLEAR_COUNTERS``
-0x014        ``CONFIG_STATUS``      RO      .           bit 0 core in reset or not yet configured, bit 1 handshake busy
-0x020        ``LOCK``               RO core 0           bit ``i``: lane ``i`` locked
-0x024        ``ALIGN``              RO core 0           bits 19:0 lanes byte aligned, bit 31 deskew in RUN or DRAIN
-0x400+       counters               RO core 0           16-bit count in bits 15:0, see below
-===========  =====================  ======  ==========  ================================================
+===========  =====================  ========  ==========  ================================================
+address      name                   access    reset       content
+===========  =====================  ========  ==========  ================================================
+0x000        ``ID``                 RO        0x43445201  block identifier and version
+0x004        ``LANE_ENABLE``        RW        0x000FFFFF  bit ``i`` enables lane ``i``
+0x008        ``FAULT_PARITY``       RW        0x00000000  bit ``i`` inverts the parity written by lane ``i``
+0x00C        ``FAULT_INTEGRAL``     WO        .           bit ``i`` flips copy 0 of lane ``i``'s integral once
+0x010        ``CONTROL``            WO        .           bit 0 ``REALIGN``, bit 1 ``CLEAR_COUNTERS``
+0x014        ``CONFIG_STATUS``      RO        .           bit 0 core in reset or not yet configured, bit 1 handshake busy
+0x020        ``LOCK``               RO core   0           bit ``i``: lane ``i`` locked
+0x024        ``ALIGN``              RO core   0           bits 19:0 lanes byte aligned, bit 31 deskew in RUN or DRAIN
+0x400+       counters               RO core   0           16-bit count in bits 15:0, see below
+===========  =====================  ========  ==========  ================================================
 
 Write-only registers read as 0. Writes to read-only registers are ignored without error.
 
@@ -159,7 +159,7 @@ configuration write while ``rst_core_n`` is low        the APB register is updat
                                                        configuration until the defaults arrive after the release
 first access after ``rst_apb_n`` is released           APB registers read their defaults. A core register read may
                                                        wait for the default transfer to finish first
-read strobe and write of one lane buffer address      cannot happen: the top reads only counted characters and
+read strobe and write of one lane buffer address       cannot happen: the top reads only counted characters and
                                                        starts a new alignment at the overflow level
 ``ctl_align`` and ``ctl_read`` in one cycle            not issued by the top
 =====================================================  =============================================================

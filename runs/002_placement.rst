@@ -10,13 +10,13 @@ The partition's outline came from its measured cell area: 241,600 um2 of cells a
 and 287,600 um2 of SRAM give 1.17 mm2 at 52%. The north row of three SRAMs needs 1,400 um with
 its keep-outs, so the core is 1,400 x 835 um (1.68:1) rather than 1.5:1.
 
-=============  ===================  ==========  ========  ==============================================
-level          core                 placed      WNS       worst path
-=============  ===================  ==========  ========  ==============================================
-cdr_partition  1,400.2 x 835.4 um   46%         0.00 ns   SRAM read into its capture flop, +0.95 ns;
-                                                          integral update, +1.20 ns
-cdr_top        2,303.0 x 3,462.5 um 67%         0.00 ns   APB read select, +2.83 ns (path delay group)
-=============  ===================  ==========  ========  ==============================================
+=============  =====================  ==========  ========  ==============================================
+level          core                   placed      WNS       worst path
+=============  =====================  ==========  ========  ==============================================
+cdr_partition  1,400.2 x 835.4 um     46%         0.00 ns   SRAM read into its capture flop, +0.95 ns;
+                                                            integral update, +1.20 ns
+cdr_top        2,303.0 x 3,462.5 um   67%         0.00 ns   APB read select, +2.83 ns (path delay group)
+=============  =====================  ==========  ========  ==============================================
 
 The top's utilization counts the four partitions as macros. The placed pictures are
 ``cdr_partition_place.png`` and ``cdr_top_place.png``.

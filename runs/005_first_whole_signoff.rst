@@ -58,16 +58,16 @@ Flat checks
 ``checks/flat_timing.tcl`` and ``checks/clock_tree.tcl`` read both levels' final netlists and
 extracted parasitics from the two runs above.
 
-=============================  ==========  ==========  =========
-figure                         slow        fast        limit
-=============================  ==========  ==========  =========
-setup, func                    +0.584 ns   +2.445 ns   0
-hold, func                     -0.014 ns   -0.111 ns   0
-hold, shift                    -0.014 ns   -0.111 ns   0
-clk_core insertion             2.78 to 3.75 ns         5.1 ns
-clk_core skew                  0.964 ns                0.7 ns
-clk_apb insertion, skew        1.28 to 1.29 ns, 0.015 ns
-=============================  ==========  ==========  =========
+=============================  ==========================  ==========  =========
+figure                         slow                        fast        limit
+=============================  ==========================  ==========  =========
+setup, func                    +0.584 ns                   +2.445 ns   0
+hold, func                     -0.014 ns                   -0.111 ns   0
+hold, shift                    -0.014 ns                   -0.111 ns   0
+clk_core insertion             2.78 to 3.75 ns             .           5.1 ns
+clk_core skew                  0.964 ns                    .           0.7 ns
+clk_apb insertion, skew        1.28 to 1.29 ns, 0.015 ns   .           .
+=============================  ==========================  ==========  =========
 
 The earliest clock pins are the FIFO SRAMs' and the latest are top flops beside them, so the
 skew is the top tree's, not the partition's (0.46 ns inside it). The flat hold misses are the
