@@ -27,9 +27,10 @@ stage = BUILD_DIR=$(CURDIR)/build/$(1) $(call orfs,$(1)) run \
 
 .PHONY: all setup place final clean \
         synth-partition floorplan-partition scan-partition pdn-partition place-partition \
-        stitch-partition cts-partition grt-partition route-partition final-partition gds-partition views-partition \
+        stitch-partition cts-partition grt-partition route-partition fill-partition eco-partition gds-partition \
+        views-partition \
         synth-top floorplan-top scan-top pdn-top place-top \
-        stitch-top cts-top grt-top route-top final-top gds-top
+        stitch-top cts-top grt-top route-top fill-top eco-top gds-top
 
 all: final
 
@@ -49,7 +50,8 @@ stitch-partition:    build/$(PARTITION)/6_stitch.odb
 cts-partition:       build/$(PARTITION)/7_cts.odb
 grt-partition:       build/$(PARTITION)/8_grt.odb
 route-partition:     build/$(PARTITION)/9_route.odb
-final-partition:     build/$(PARTITION)/final.odb build/$(PARTITION)/synth.v
+fill-partition:      build/$(PARTITION)/10_fill.odb
+eco-partition:       build/$(PARTITION)/final.odb build/$(PARTITION)/synth.v
 gds-partition:       build/$(PARTITION)/final.gds
 views-partition:     build/$(PARTITION)/views/$(PARTITION)_fast.lib build/$(PARTITION)/views/$(PARTITION).gds
 
@@ -63,11 +65,12 @@ stitch-top:    build/$(TOP)/6_stitch.odb
 cts-top:       build/$(TOP)/7_cts.odb
 grt-top:       build/$(TOP)/8_grt.odb
 route-top:     build/$(TOP)/9_route.odb
-final-top:     build/$(TOP)/final.odb build/$(TOP)/synth.v
+fill-top:      build/$(TOP)/10_fill.odb
+eco-top:       build/$(TOP)/final.odb build/$(TOP)/synth.v
 gds-top:       build/$(TOP)/final.gds
 
 place: place-partition views-partition place-top
-final: final-partition gds-partition views-partition final-top gds-top
+final: eco-partition gds-partition views-partition eco-top gds-top
 
 # SYNTHESIS
 build/$(PARTITION)/1_synth.v: $(filter-out $(TOP_RTL),$(RTL))
@@ -108,12 +111,15 @@ build/%/8_grt.odb: build/%/7_cts.odb $(SCRIPTS)/global_route.tcl $(LOAD)
 build/%/9_route.odb: build/%/8_grt.odb $(SCRIPTS)/route.tcl $(LOAD)
 	$(call stage,$*,route,9_route)
 
-# The fill stage also writes final.v and final.def.
-build/%/final.odb: build/%/9_route.odb $(SCRIPTS)/fill.tcl $(LOAD)
+build/%/10_fill.odb: build/%/9_route.odb $(SCRIPTS)/fill.tcl $(LOAD)
 	$(call stage,$*,fill,10_fill)
 
+# The ECO stage writes the netlist, DEF and SPEF in the session that writes the database.
+build/%/final.odb: build/%/10_fill.odb $(SCRIPTS)/eco.tcl $(LOAD)
+	$(call stage,$*,eco,11_eco)
+
 build/%/final.gds: build/%/final.odb $(SCRIPTS)/stream.tcl
-	$(call stage,$*,stream,11_stream)
+	$(call stage,$*,stream,12_stream)
 
 build/%/synth.v: build/%/1_synth.v
 	cp $< $@
@@ -123,13 +129,13 @@ build/%/synth.v: build/%/1_synth.v
 VIEWS = build/$(PARTITION)/views
 
 $(VIEWS)/$(PARTITION)_slow.lib: build/$(PARTITION)/final.odb $(SCRIPTS)/views.tcl $(LOAD) $(SDC_DIR)/$(PARTITION).func.sdc
-	VIEW_CORNER=slow $(call stage,$(PARTITION),views,12_views_slow)
+	VIEW_CORNER=slow $(call stage,$(PARTITION),views,13_views_slow)
 
 $(VIEWS)/$(PARTITION)_typ.lib: $(VIEWS)/$(PARTITION)_slow.lib
-	VIEW_CORNER=typ $(call stage,$(PARTITION),views,12_views_typ)
+	VIEW_CORNER=typ $(call stage,$(PARTITION),views,13_views_typ)
 
 $(VIEWS)/$(PARTITION)_fast.lib: $(VIEWS)/$(PARTITION)_typ.lib
-	VIEW_CORNER=fast $(call stage,$(PARTITION),views,12_views_fast)
+	VIEW_CORNER=fast $(call stage,$(PARTITION),views,13_views_fast)
 
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_slow.lib
 

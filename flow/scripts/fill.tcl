@@ -10,20 +10,14 @@ file mkdir $reports
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# FINAL VIEWS
-# The DEF is written beside the database, since the stream's technology file
-# finds its LEFs relative to the DEF.
-write_db $build_dir/final.odb
-write_verilog $build_dir/final.v
-write_def $build_dir/final.def
+save_stage 10_fill
 
 # PARASITICS
 # The extraction reaches the timer only through the SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/10_fill.spef
+read_spef $build_dir/10_fill.spef
 
 # REPORTS
 set report $reports/10_final_timing.rpt
