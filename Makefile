@@ -9,9 +9,15 @@ export FLOW_HOME
 PARTITION = cdr_partition
 TOP       = cdr_top
 SCRIPTS   = flow/scripts
+LOAD      = $(SCRIPTS)/load.tcl
+PLATFORM  = build/platform/ihp-sg13g2/config.mk
+VIEWS     = build/$(PARTITION)/views
 RTL       = $(wildcard $(RTL_DIR)/*.sv)
 TOP_RTL   = $(addprefix $(RTL_DIR)/, cdr_deskew.sv cdr_frame_builder.sv cdr_uplink_fifo.sv \
               cdr_apb_regs.sv cdr_error_counters.sv cdr_top.sv)
+
+rtl_$(PARTITION) = $(filter-out $(TOP_RTL),$(RTL))
+rtl_$(TOP)       = $(RTL)
 
 # ORFS for synthesis, and to run the own stages with the same environment
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -25,20 +31,74 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 stage = BUILD_DIR=$(CURDIR)/build/$(1) $(call orfs,$(1)) run \
   RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
+# CONTENT KEYS
+# A target is remade when the key of its inputs differs from the key in its stamp under build/stamps/,
+# or when one of its files is missing. Dates are never compared, so a fresh checkout keeps a build.
+# A key hashes the target's own files, the keys of the targets it reads and the settings that reach
+# the tools. THREADS goes into the OpenROAD stages only, since Yosys runs on one thread here.
+key   = $(shell { printf '%s\n' '$(2)'; $(if $(1),sha256sum $(sort $(1));) } | sha256sum | cut -c1-64)
+stamp = build/stamps/$(patsubst build/%,%,$(1))
+fresh = $(and $(filter $(key_$(1)),$(file <$(call stamp,$(1)))),$(if $(filter-out $(wildcard $(1) $(2)),$(1) $(2)),,yes))
+
+# Arguments: target, targets it reads, own files, settings, other files it writes
+keyed = $(eval key_$(1) := $(call key,$(3),$(foreach input,$(2),$(key_$(input))) $(4))) \
+  $(eval KEYED += $(1)) \
+  $(if $(call fresh,$(1),$(5)),,$(eval STALE += $(1))$(eval $(1): FORCE $(2)))
+
+unstamp = rm -f $(call stamp,$@)
+restamp = mkdir -p $(dir $(call stamp,$@)) && echo $(key_$@) > $(call stamp,$@)
+
+SYNTH_SETTINGS = $(value orfs)
+STAGE_SETTINGS = $(value orfs) $(value stage) THREADS=$(THREADS)
+SYNTH_FILES    = $(SCRIPTS)/synth_canonicalize.tcl $(SCRIPTS)/synth_check.tcl
+VIEW_FILES     = $(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_typ.lib $(VIEWS)/$(PARTITION)_fast.lib
+views_of_$(TOP) = $(VIEW_FILES)
+gds_of_$(TOP)   = $(VIEWS)/$(PARTITION).gds
+
+level_keys = \
+  $(call keyed,build/$(1)/1_synth.v,$(PLATFORM),$(rtl_$(1)) flow/$(1)/config.mk $(SDC_DIR)/$(1).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS)) \
+  $(call keyed,build/$(1)/synth.v,build/$(1)/1_synth.v) \
+  $(call keyed,build/$(1)/2_floorplan.odb,build/$(1)/1_synth.v $(views_of_$(1)),$(SCRIPTS)/floorplan.tcl $(LOAD),$(STAGE_SETTINGS)) \
+  $(call keyed,build/$(1)/3_scan.odb,build/$(1)/2_floorplan.odb,$(SCRIPTS)/scan.tcl) \
+  $(call keyed,build/$(1)/4_pdn.odb,build/$(1)/3_scan.odb,$(SCRIPTS)/pdn.tcl) \
+  $(call keyed,build/$(1)/5_place.odb,build/$(1)/4_pdn.odb,$(SCRIPTS)/place.tcl) \
+  $(call keyed,build/$(1)/6_stitch.odb,build/$(1)/5_place.odb,$(SCRIPTS)/stitch.tcl) \
+  $(call keyed,build/$(1)/7_cts.odb,build/$(1)/6_stitch.odb,$(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk.tcl) \
+  $(call keyed,build/$(1)/8_grt.odb,build/$(1)/7_cts.odb,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/partition_antennas.tcl) \
+  $(call keyed,build/$(1)/9_route.odb,build/$(1)/8_grt.odb,$(SCRIPTS)/route.tcl) \
+  $(call keyed,build/$(1)/10_fill.odb,build/$(1)/9_route.odb,$(SCRIPTS)/fill.tcl) \
+  $(call keyed,build/$(1)/final.odb,build/$(1)/10_fill.odb,$(SCRIPTS)/eco.tcl,,$(addprefix build/$(1)/,final.v final.def final.spef final.sha256)) \
+  $(call keyed,build/$(1)/final.gds,build/$(1)/final.odb $(gds_of_$(1)),$(SCRIPTS)/stream.tcl)
+
+view_keys = \
+  $(foreach corner,slow typ fast,\
+    $(call keyed,$(VIEWS)/$(PARTITION)_$(corner).lib,build/$(PARTITION)/final.odb,$(SCRIPTS)/views.tcl,$(corner),\
+      $(VIEWS)/$(PARTITION)_$(corner).spef $(VIEWS)/$(PARTITION)_$(corner).source.sha256 \
+      $(if $(filter slow,$(corner)),$(VIEWS)/$(PARTITION).lef))) \
+  $(call keyed,$(VIEWS)/$(PARTITION).gds,build/$(PARTITION)/final.gds)
+
+$(call keyed,$(PLATFORM),,setup/make_platform.sh,FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT),build/platform/approved_cells.txt)
+$(call level_keys,$(PARTITION))
+$(call view_keys)
+$(call level_keys,$(TOP))
+
+FORCE:
+
 .PHONY: all setup place final clean \
-        synth-partition floorplan-partition scan-partition pdn-partition place-partition \
-        stitch-partition cts-partition grt-partition route-partition fill-partition eco-partition gds-partition \
-        views-partition \
-        synth-top floorplan-top scan-top pdn-top place-top \
-        stitch-top cts-top grt-top route-top fill-top eco-top gds-top
+        synth-partition floorplan-partition scan-partition pdn-partition place-partition stitch-partition \
+        cts-partition grt-partition route-partition fill-partition eco-partition gds-partition views-partition \
+        synth-top floorplan-top scan-top pdn-top place-top stitch-top \
+        cts-top grt-top route-top fill-top eco-top gds-top
 
 all: final
 
 # SETUP
-setup: $(PLATFORM_DIR)/config.mk
+setup: $(PLATFORM)
 
-$(CURDIR)/build/platform/ihp-sg13g2/config.mk: setup/make_platform.sh
+$(PLATFORM):
+	$(unstamp)
 	setup/make_platform.sh
+	$(restamp)
 
 # PARTITION
 synth-partition:     build/$(PARTITION)/1_synth.v
@@ -53,7 +113,7 @@ route-partition:     build/$(PARTITION)/9_route.odb
 fill-partition:      build/$(PARTITION)/10_fill.odb
 eco-partition:       build/$(PARTITION)/final.odb build/$(PARTITION)/synth.v
 gds-partition:       build/$(PARTITION)/final.gds
-views-partition:     build/$(PARTITION)/views/$(PARTITION)_fast.lib build/$(PARTITION)/views/$(PARTITION).gds
+views-partition:     $(VIEW_FILES) $(VIEWS)/$(PARTITION).gds
 
 # TOP
 synth-top:     build/$(TOP)/1_synth.v
@@ -73,82 +133,99 @@ place: place-partition views-partition place-top
 final: eco-partition gds-partition views-partition eco-top gds-top
 
 # SYNTHESIS
-build/$(PARTITION)/1_synth.v: $(filter-out $(TOP_RTL),$(RTL))
-build/$(TOP)/1_synth.v: $(RTL)
-
-build/%/1_synth.v: flow/%/config.mk $(SDC_DIR)/%.func.sdc $(SCRIPTS)/synth_canonicalize.tcl $(SCRIPTS)/synth_check.tcl | setup
+build/%/1_synth.v:
+	$(unstamp)
 	rm -rf build/$*/orfs
 	$(call orfs,$*) $(CURDIR)/build/$*/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v
 	NETLIST=$(CURDIR)/build/$*/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v $(call orfs,$*) run-yosys \
 	  RUN_YOSYS_ARGS="-q -c $(CURDIR)/$(SCRIPTS)/synth_check.tcl"
 	cp build/$*/orfs/reports/ihp-sg13g2/$*/base/synth_stat.txt build/$*/1_synth_stat.txt
 	cp build/$*/orfs/results/ihp-sg13g2/$*/base/1_2_yosys.v $@
+	$(restamp)
+
+build/%/synth.v:
+	$(unstamp)
+	cp build/$*/1_synth.v $@
+	$(restamp)
 
 # OWN STAGES
-LOAD = $(SCRIPTS)/load.tcl
-
-build/%/2_floorplan.odb: build/%/1_synth.v $(SCRIPTS)/floorplan.tcl $(LOAD) flow/%/config.mk $(SDC_DIR)/%.func.sdc
+build/%/2_floorplan.odb:
+	$(unstamp)
 	$(call stage,$*,floorplan,2_floorplan)
+	$(restamp)
 
-build/%/3_scan.odb: build/%/2_floorplan.odb $(SCRIPTS)/scan.tcl $(LOAD)
+build/%/3_scan.odb:
+	$(unstamp)
 	$(call stage,$*,scan,3_scan)
+	$(restamp)
 
-build/%/4_pdn.odb: build/%/3_scan.odb $(SCRIPTS)/pdn.tcl $(LOAD)
+build/%/4_pdn.odb:
+	$(unstamp)
 	$(call stage,$*,pdn,4_pdn)
+	$(restamp)
 
-build/%/5_place.odb: build/%/4_pdn.odb $(SCRIPTS)/place.tcl $(LOAD) $(SDC_DIR)/%.func.sdc
+build/%/5_place.odb:
+	$(unstamp)
 	$(call stage,$*,place,5_place)
+	$(restamp)
 
-build/%/6_stitch.odb: build/%/5_place.odb $(SCRIPTS)/stitch.tcl $(LOAD)
+build/%/6_stitch.odb:
+	$(unstamp)
 	$(call stage,$*,stitch,6_stitch)
+	$(restamp)
 
-build/%/7_cts.odb: build/%/6_stitch.odb $(SCRIPTS)/cts.tcl $(LOAD) $(SDC_DIR)/%.func.sdc
+build/%/7_cts.odb:
+	$(unstamp)
 	$(call stage,$*,cts,7_cts)
+	$(restamp)
 
-build/%/8_grt.odb: build/%/7_cts.odb $(SCRIPTS)/global_route.tcl $(LOAD)
+build/%/8_grt.odb:
+	$(unstamp)
 	$(call stage,$*,global_route,8_grt)
+	$(restamp)
 
-build/%/9_route.odb: build/%/8_grt.odb $(SCRIPTS)/route.tcl $(LOAD)
+build/%/9_route.odb:
+	$(unstamp)
 	$(call stage,$*,route,9_route)
+	$(restamp)
 
-build/%/10_fill.odb: build/%/9_route.odb $(SCRIPTS)/fill.tcl $(LOAD)
+build/%/10_fill.odb:
+	$(unstamp)
 	$(call stage,$*,fill,10_fill)
+	$(restamp)
 
-# The ECO stage writes the netlist, DEF and SPEF in the session that writes the database.
-build/%/final.odb: build/%/10_fill.odb $(SCRIPTS)/eco.tcl $(LOAD)
+# The ECO stage writes the netlist, DEF and SPEF in the session that writes the database. Their
+# hashes are kept beside them, so that the hand-off can tie each file to the database it came from.
+build/%/final.odb:
+	$(unstamp)
 	$(call stage,$*,eco,11_eco)
+	sha256sum $(addprefix build/$*/,final.odb final.v final.def final.spef) > build/$*/final.sha256
+	$(restamp)
 
-build/%/final.gds: build/%/final.odb $(SCRIPTS)/stream.tcl
+build/%/final.gds:
+	$(unstamp)
 	$(call stage,$*,stream,12_stream)
-
-build/%/synth.v: build/%/1_synth.v
-	cp $< $@
+	$(restamp)
 
 # PARTITION VIEWS
-# One corner a session, or the fast model takes the slow clock-to-output.
-VIEWS = build/$(PARTITION)/views
-
-$(VIEWS)/$(PARTITION)_slow.lib: build/$(PARTITION)/final.odb $(SCRIPTS)/views.tcl $(LOAD) $(SDC_DIR)/$(PARTITION).func.sdc
-	VIEW_CORNER=slow $(call stage,$(PARTITION),views,13_views_slow)
-
-$(VIEWS)/$(PARTITION)_typ.lib: $(VIEWS)/$(PARTITION)_slow.lib
-	VIEW_CORNER=typ $(call stage,$(PARTITION),views,13_views_typ)
-
-$(VIEWS)/$(PARTITION)_fast.lib: $(VIEWS)/$(PARTITION)_typ.lib
-	VIEW_CORNER=fast $(call stage,$(PARTITION),views,13_views_fast)
+# One corner a session, or the fast model takes the slow clock-to-output. The slow session writes
+# the LEF too. Each view keeps the hash of the database it was written from.
+$(VIEWS)/$(PARTITION)_%.lib:
+	$(unstamp)
+	VIEW_CORNER=$* $(call stage,$(PARTITION),views,13_views_$*)
+	sha256sum build/$(PARTITION)/final.odb > $(VIEWS)/$(PARTITION)_$*.source.sha256
+	$(restamp)
 
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_slow.lib
 
-$(VIEWS)/$(PARTITION).gds: build/$(PARTITION)/final.gds
+$(VIEWS)/$(PARTITION).gds:
+	$(unstamp)
 	mkdir -p $(VIEWS)
-	cp $< $@
-
-build/$(TOP)/2_floorplan.odb: $(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_typ.lib \
-                             $(VIEWS)/$(PARTITION)_fast.lib
-build/$(TOP)/final.gds: $(VIEWS)/$(PARTITION).gds
+	cp build/$(PARTITION)/final.gds $@
+	$(restamp)
 
 clean:
-	rm -rf build/$(PARTITION) build/$(TOP)
+	rm -rf build/$(PARTITION) build/$(TOP) build/stamps/$(PARTITION) build/stamps/$(TOP)
 
 # OWN CHECKS
 .PHONY: test-checks test-cells test-floorplan model-check bench-partition bench-top early-partition early-top floorplan-check ci

@@ -104,6 +104,43 @@ scripts with the IHP SG13G2 platform, OpenROAD, Yosys with `read_slang`, Verilat
 Verilog, KLayout and Python 3. The IHP SG13G2 PDK is read from `$PDK_ROOT/ihp-sg13g2`, and no
 file of it is copied into the repository.
 
+## Build
+
+`make final` runs synthesis in ORFS and then the own stages in `flow/scripts/`, each in an
+OpenROAD session that reads the previous database and writes its own (`build/LEVEL/N_stage.odb`):
+floorplan, scan, pdn, place, stitch, cts, global_route, route and fill (`10_fill.odb`). The ECO
+stage (`eco.tcl`) reads `10_fill.odb` and writes `final.odb` with `final.v`, `final.def` and
+`final.spef` from the same session, and the stream stage writes `final.gds` from the DEF. For now
+the ECO stage changes nothing. The partition's views (`views.tcl`, one corner a session) are
+written from its `final.odb`, and the top is built on them.
+
+A target is rebuilt when the content of its inputs changes, and dates are never compared. Each
+target has a stamp under `build/stamps/`, at the target's own path, which holds the key that the
+target was built with. The key is the SHA-256 of:
+
+- the files that the stage reads itself: its Tcl scripts, and for synthesis the RTL, the level's
+  `config.mk`, its functional SDC and the synthesis scripts;
+- the keys of the targets that it reads, which carries every earlier input along the chain (the
+  top's floorplan also takes the keys of the partition's Liberty views, and the top's stream the
+  key of the partition's GDS);
+- the ORFS command lines of the Makefile, and `THREADS` for the OpenROAD stages, whose results
+  can depend on the thread count. Yosys runs on one thread here, so synthesis leaves it out.
+
+Make computes every key when it starts (about 0.2 s) and gives a target a prerequisite only when
+its key differs from its stamp or one of its files is missing. A stage deletes its stamp before it
+runs and writes the new key last, so an interrupted stage runs again. A fresh checkout or a
+`touch` therefore rebuilds nothing, and `make -n final` lists exactly the stages that would run.
+Note that a build made with `THREADS=4` is redone from the floorplan with `THREADS=8`.
+
+Tool and kit versions are not part of the keys, beyond the paths `FLOW_HOME` and `PDK_ROOT`:
+run `make clean` after an update of OpenROAD, ORFS or the PDK. An output that was deleted is
+rebuilt from the same inputs, and the stages after it are kept.
+
+We checked the keys on a copy of the previous build with stamps written for it by hand. After a
+`touch` of every committed file, `make -n final` printed nothing. After a change to
+`flow/scripts/floorplan.tcl` it listed the partition from its floorplan to its GDS and views, and
+the whole top after its synthesis. No stage was run.
+
 ## Layout of the repository
 
 | folder | contents |
