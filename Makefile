@@ -228,7 +228,8 @@ clean:
 	rm -rf build/$(PARTITION) build/$(TOP) build/stamps/$(PARTITION) build/stamps/$(TOP)
 
 # OWN CHECKS
-.PHONY: test-checks test-cells test-floorplan model-check bench-partition bench-top early-partition early-top floorplan-check ci
+.PHONY: test-checks test-cells test-floorplan model-check bench-partition bench-top bench-long \
+        early-partition early-top floorplan-check cells-check ci
 
 test-checks: test-cells test-floorplan
 
@@ -248,8 +249,13 @@ floorplan-check: build/$(PARTITION)/5_place.odb
 	ODB=build/$(PARTITION)/5_place.odb LEVEL=$(PARTITION) CONFIG=flow/$(PARTITION)/config.mk \
 	  openroad -exit -no_init -no_splash checks/floorplan_targets.tcl
 
+# The lane lock over the long list of seeds, too slow for the sign-off command's bench
+bench-long:
+	LOCK_SEEDS=full TESTS=lock_seeds tb/run_bench.sh
+
 # SIGN-OFF, PARTIAL
-# Each partial run gets its own folder, since a run empties it.
+# Each partial run gets its own folder, since a run empties it, and the own checks read the
+# folder of the whole run.
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-partition:
@@ -259,26 +265,33 @@ bench-top:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(TOP).ci
 
 early-partition: build/$(PARTITION)/5_place.odb
-	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/5_place.odb -j $(THREADS)
+	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/5_place.odb -j $(THREADS) \
+	  --out build/signoff/$(PARTITION).early
 
 early-top: build/$(TOP)/1_synth.v
-	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v -j $(THREADS)
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v -j $(THREADS) --out build/signoff/$(TOP).early
 
 # WHOLE SIGN-OFF
-# Both levels from the committed files to GDS, then the sign-off command and the own checks.
-# Run it as make -k signoff, so that one failure does not hide the others.
+# Both levels from the committed files to GDS, the sign-off command on the partition and then on
+# the top, which reads the partition's run, and last the own checks. Run it as make -k signoff, so
+# that one failure does not hide the others. --record renews runs/signoff.csv, which is committed.
 .PHONY: signoff signoff-partition signoff-top
+.NOTPARALLEL: signoff
 
-signoff: signoff-partition signoff-top own-checks test-checks
+signoff: final signoff-partition signoff-top own-checks test-checks
 
-signoff-partition: final
-	signoff run signoff/$(PARTITION).toml -j $(THREADS)
+signoff-partition: eco-partition gds-partition
+	signoff run signoff/$(PARTITION).toml --record -j $(THREADS)
 
 signoff-top: final
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml --record -j $(THREADS)
+
+# A file that signoff judged, unchanged since: arguments level, file
+judged = grep -qF "\"$(2)\": \"$$(sha256sum < $(2) | cut -c1-64)\"" build/signoff/$(1)/report.json \
+  || { echo "$(2) is not the file that build/signoff/$(1) judged"; exit 1; }
 
 # The flat timing and channel tests need the placed top, which CI does not build.
 ci: bench-top bench-partition place-partition floorplan-check early-partition synth-top early-top cells-check \
-    test-cells test-floorplan test-voted test-reset test-scan test-hold test-clock
+    test-cells test-floorplan test-voted test-reset test-scan test-hold test-clock test-ir
 
 include checks/checks.mk

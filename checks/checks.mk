@@ -1,14 +1,20 @@
 THREADS ?= 4
 
 # INPUTS
-# Each level's latest database, unless given. The flat checks read the
-# netlists and parasitics that signoff writes for each level.
-CHECK_PARTITION_ODB ?= $(lastword $(sort $(wildcard build/cdr_partition/[0-9]_*.odb)))
-CHECK_TOP_ODB       ?= $(lastword $(sort $(wildcard build/cdr_top/[0-9]_*.odb)))
-CHECK_PARTITION_LIB ?= build/cdr_partition/views/cdr_partition_slow.lib
-CHECK_PARTITION_CHAINS ?= $(wildcard build/cdr_partition/reports/*scan_chains.tsv)
-CHECK_TOP_CHAINS    ?= $(wildcard build/cdr_top/reports/*scan_chains.tsv)
-CHECK_HOLD_LOGS     ?= $(shell grep -l "hold buffers" build/cdr_partition/orfs/logs/*/*/*/*.log build/cdr_top/orfs/logs/*/*/*/*.log 2>/dev/null)
+# The final databases and routed netlists of both levels, as the ECO stage wrote them. The flat
+# checks read the netlists and parasitics that signoff exported from those databases, and the IR
+# check its drop figures, so each level's whole run must have judged the current final.odb.
+CHECK_PARTITION_ODB     ?= build/cdr_partition/final.odb
+CHECK_TOP_ODB           ?= build/cdr_top/final.odb
+CHECK_PARTITION_NETLIST ?= build/cdr_partition/final.v
+CHECK_TOP_NETLIST       ?= build/cdr_top/final.v
+CHECK_PARTITION_SPEF    ?= build/cdr_partition/final.spef
+CHECK_PARTITION_CHAINS  ?= build/cdr_partition/reports/6_scan_chains.tsv
+CHECK_TOP_CHAINS        ?= build/cdr_top/reports/6_scan_chains.tsv
+CHECK_APPROVED          ?= build/platform/approved_cells.txt
+
+# The stages that repair hold
+hold_logs = $(addprefix build/$(1)/orfs/logs/ihp-sg13g2/$(1)/base/,7_cts.log 8_grt.log)
 
 CHECK_FINAL_TOP_NETLIST       ?= build/signoff/cdr_top/layout/final.v
 CHECK_FINAL_PARTITION_NETLIST ?= build/signoff/cdr_partition/layout/final.v
@@ -19,41 +25,61 @@ check_openroad = openroad -exit -no_init -no_splash -threads $(THREADS)
 check_flat = TOP_NETLIST=$(CHECK_FINAL_TOP_NETLIST) PARTITION_NETLIST=$(CHECK_FINAL_PARTITION_NETLIST) \
   TOP_SPEF=$(CHECK_FINAL_TOP_SPEF) PARTITION_SPEF=$(CHECK_FINAL_PARTITION_SPEF)
 
-.PHONY: own-checks check-voted check-reset check-scan check-hold check-clock check-flat check-util \
-        test-checks test-voted test-reset test-scan test-hold test-clock test-flat test-util
+# Both levels' whole runs are of the databases that the other checks read
+check_judged = $(call judged,cdr_partition,$(CHECK_PARTITION_ODB)) && $(call judged,cdr_top,$(CHECK_TOP_ODB))
 
-own-checks: check-voted check-reset check-scan check-hold check-clock check-flat check-util
+.PHONY: own-checks check-voted check-cells check-reset check-scan check-hold check-clock check-flat check-util \
+        check-ir test-checks test-voted test-reset test-scan test-hold test-clock test-flat test-util test-ir
+
+own-checks: check-flat check-clock check-ir check-hold check-util check-cells check-voted check-scan check-reset \
+            bench-long
 
 # CHECKS
+# Every command of a check runs, so that a failure at one level does not hide the other.
+
+# Each level alone, then the top with the four partitions in it
 check-voted:
-	checks/voted_registers.py $(CHECK_PARTITION_ODB)
-	checks/voted_registers.py $(CHECK_TOP_ODB)
+	@status=0; \
+	checks/voted_registers.py $(CHECK_PARTITION_NETLIST) || status=1; \
+	checks/voted_registers.py $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) || status=1; \
+	exit $$status
+
+check-cells:
+	@status=0; \
+	python3 checks/approved_cells.py --list $(CHECK_APPROVED) $(CHECK_PARTITION_NETLIST) || status=1; \
+	python3 checks/approved_cells.py --list $(CHECK_APPROVED) $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) || status=1; \
+	exit $$status
 
 # The RTL, then the RTL top around the partition's netlist.
 check-reset:
-	checks/reset_xsim.sh
-	checks/reset_xsim.sh $(CHECK_PARTITION_ODB)
+	@status=0; \
+	checks/reset_xsim.sh || status=1; \
+	checks/reset_xsim.sh $(CHECK_PARTITION_NETLIST) || status=1; \
+	exit $$status
 
 check-scan:
-	CHAIN_REPORTS="$(CHECK_PARTITION_CHAINS)" checks/scan_shift.sh $(CHECK_PARTITION_ODB)
-	$(if $(CHECK_TOP_CHAINS),CHAIN_REPORTS="$(CHECK_TOP_CHAINS) $(CHECK_PARTITION_CHAINS)") \
-	  checks/scan_shift.sh $(CHECK_TOP_ODB) $(CHECK_PARTITION_ODB)
+	@status=0; \
+	CHAIN_REPORTS="$(CHECK_PARTITION_CHAINS)" checks/scan_shift.sh $(CHECK_PARTITION_NETLIST) || status=1; \
+	CHAIN_REPORTS="$(CHECK_TOP_CHAINS) $(CHECK_PARTITION_CHAINS)" \
+	  checks/scan_shift.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) || status=1; \
+	exit $$status
 
 check-hold:
-	ODB=$(CHECK_PARTITION_ODB) HOLD_LOGS="$(filter build/cdr_partition/%,$(CHECK_HOLD_LOGS))" \
-	  $(check_openroad) checks/hold_buffers.tcl
-	ODB=$(CHECK_TOP_ODB) HOLD_LOGS="$(filter build/cdr_top/%,$(CHECK_HOLD_LOGS))" \
-	  $(check_openroad) checks/hold_buffers.tcl
+	@status=0; \
+	ODB=$(CHECK_PARTITION_ODB) HOLD_LOGS="$(call hold_logs,cdr_partition)" $(check_openroad) checks/hold_buffers.tcl || status=1; \
+	ODB=$(CHECK_TOP_ODB) HOLD_LOGS="$(call hold_logs,cdr_top)" $(check_openroad) checks/hold_buffers.tcl || status=1; \
+	exit $$status
 
-# Each level alone from its database, then flat from the hand-off files.
+# The partition alone from its database and SPEF, then flat. The top alone is not judged, since
+# each partition's clock pin would stand in for the partition's whole tree.
 check-clock:
 	@status=0; \
-	ODB=$(CHECK_PARTITION_ODB) $(check_openroad) checks/clock_tree.tcl || status=1; \
-	ODB=$(CHECK_TOP_ODB) PARTITION_LIB=$(CHECK_PARTITION_LIB) $(check_openroad) checks/clock_tree.tcl || status=1; \
-	$(check_flat) sta -no_init -no_splash -exit -threads $(THREADS) checks/clock_tree.tcl || status=1; \
+	ODB=$(CHECK_PARTITION_ODB) SPEF=$(CHECK_PARTITION_SPEF) $(check_openroad) checks/clock_tree.tcl || status=1; \
+	{ $(check_judged); } && $(check_flat) sta -no_init -no_splash -exit -threads $(THREADS) checks/clock_tree.tcl || status=1; \
 	exit $$status
 
 check-flat:
+	@$(check_judged)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
@@ -64,12 +90,18 @@ check-flat:
 	exit $$status
 
 check-util:
-	ODB=$(CHECK_PARTITION_ODB) $(check_openroad) checks/utilization.tcl
-	ODB=$(CHECK_TOP_ODB) $(check_openroad) checks/utilization.tcl
+	@status=0; \
+	ODB=$(CHECK_PARTITION_ODB) $(check_openroad) checks/utilization.tcl || status=1; \
+	ODB=$(CHECK_TOP_ODB) $(check_openroad) checks/utilization.tcl || status=1; \
+	exit $$status
+
+check-ir:
+	@$(check_judged)
+	python3 checks/ir_sum.py build/signoff/cdr_partition build/signoff/cdr_top
 
 # REJECTION TESTS
 # Prerequisites only, so that the main Makefile's own recipe for test-checks stays.
-test-checks: test-voted test-reset test-scan test-hold test-clock test-flat test-util
+test-checks: test-voted test-reset test-scan test-hold test-clock test-flat test-util test-ir
 
 test-voted:
 	checks/test_voted_registers.sh
@@ -91,3 +123,6 @@ test-flat:
 
 test-util:
 	checks/test_utilization.sh
+
+test-ir:
+	checks/test_ir_sum.sh

@@ -2,10 +2,13 @@
 set -u
 cd "$(dirname "$0")/.."
 netlist=${1:-build/cdr_partition/1_synth.v}
-if [ ! -f "$netlist" ]; then
-  echo "test_voted_registers: FAIL: no netlist $netlist"
-  exit 1
-fi
+top=${2:-build/cdr_top/1_synth.v}
+for file in "$netlist" "$top"; do
+  if [ ! -f "$file" ]; then
+    echo "test_voted_registers: FAIL: no netlist $file"
+    exit 1
+  fi
+done
 work=build/checks/test_voted_registers
 mkdir -p $work
 status=0
@@ -42,6 +45,17 @@ expect fail "a netlist without one integral copy" "missing .*u_integral.copy2\[3
 remove_flops 'u_lock_detector.u_locked.copy1' "$netlist" > $work/merged.tmp
 remove_flops 'u_lock_detector.u_locked.copy2' $work/merged.tmp > $work/copies_merged.v
 expect fail "a netlist with the lock flag merged into copy0" "missing .*u_locked.copy1\[0\]" $work/copies_merged.v
+
+# TOP WITH ITS PARTITIONS
+expect pass "$top with $netlist" "" "$top" "$netlist"
+expect fail "the top with a partition that lost one integral copy" "missing +u_partition[0-3]\.g_lane.*u_integral\.copy2\[3\]" \
+  "$top" $work/one_copy_missing.v
+
+awk '
+  /^[ \t]*cdr_partition[ \t]+u_partition3[ \t(]/ { skip = 1 }
+  !skip { print }
+  skip && /\);/ { skip = 0 }' "$top" > $work/three_partitions.v
+expect fail "a top with three partitions" "missing +u_partition3\." $work/three_partitions.v "$netlist"
 
 expect fail "a missing netlist" "cannot read netlist" $work/none.v
 head -c 20000 "$netlist" > $work/truncated.v

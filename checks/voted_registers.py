@@ -123,34 +123,62 @@ def voted_bits(top, blackboxes):
     return bits
 
 
+def flatten(modules, top):
+    """Return [(master, path, connections)] of the leaf cells under top, with instance paths."""
+    cells = []
+    pending = [("", top)]
+    while pending:
+        prefix, module = pending.pop()
+        for master, name, connections in modules[module]:
+            if master in modules:
+                pending.append((f"{prefix}{name}.", master))
+            else:
+                cells.append((master, prefix + name, connections))
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the voted register copies in a netlist with the RTL.")
-    parser.add_argument("netlist", help="structural Verilog, or an .odb to write it from")
+    parser.add_argument("netlists", nargs="+",
+                        help="structural Verilog (or an .odb to write it from): the top's, then the netlists of the "
+                             "blocks that it instantiates")
     parser.add_argument("--top", help="the netlist's top module (default: the one that nothing instantiates)")
     arguments = parser.parse_args()
 
-    path = arguments.netlist
-    if path.endswith(".odb"):
-        if not os.path.exists(path):
-            fail(f"no database {path}")
-        path = netlist_from_database(path)
-    modules = read_netlist(path)
+    paths = []
+    modules = {}
+    for path in arguments.netlists:
+        if path.endswith(".odb"):
+            if not os.path.exists(path):
+                fail(f"no database {path}")
+            path = netlist_from_database(path)
+        for module, cells in read_netlist(path).items():
+            if module in modules:
+                fail(f"module {module} is defined twice in {', '.join(arguments.netlists)}")
+            modules[module] = cells
+        paths.append(path)
+    netlists = " ".join(paths)
 
     instantiated = {master for cells in modules.values() for master, _, _ in cells}
-    top = arguments.top or next(iter(set(modules) - instantiated), None)
+    tops = sorted(set(modules) - instantiated)
+    if arguments.top:
+        top = arguments.top
+    elif len(tops) == 1:
+        top = tops[0]
+    else:
+        fail(f"{len(tops)} modules that nothing instantiates in {netlists}: {', '.join(tops)}")
     if top not in modules:
-        fail(f"top module {top} not found in {path}")
-    if len([module for module, cells in modules.items() if cells]) > 1:
-        fail(f"{path} is hierarchical, and the check reads flat netlists only")
+        fail(f"top module {top} not found in {netlists}")
+    cells = flatten(modules, top)
 
     # Hardened blocks that stand as cells in the netlist are left out of the RTL count too.
-    masters = {master for master, _, _ in modules[top]}
+    masters = {master for master, _, _ in cells}
     blackboxes = {master for master in masters if not master.startswith(("sg13g2_", "RM_IHPSG13_"))}
     expected = voted_bits(top, blackboxes)
 
     found = collections.Counter()
     unconnected = []
-    for master, name, connections in modules[top]:
+    for master, name, connections in cells:
         match = COPY_NAME.match(name)
         if not match or not FLOP_MASTER.match(master):
             continue
@@ -164,7 +192,12 @@ def main():
     registers = {path for path, _, _ in expected}
     print(f"voted_registers: {top}: {len(registers)} voted registers, {len(expected) // 3} bits, "
           f"{len(expected)} copy flops expected from the RTL")
-    print(f"voted_registers: {path}: {sum(found.values())} copy flops found")
+    print(f"voted_registers: {netlists}: {sum(found.values())} copy flops found")
+    for master, name, _ in modules[top]:
+        if master in modules:
+            inside = [key for key in expected if key[0].startswith(name + ".")]
+            present = sum(1 for key in inside if key in found)
+            print(f"voted_registers:   {name} ({master}): {present} of {len(inside)}")
     if blackboxes:
         print(f"voted_registers: left out as hardened blocks: {', '.join(sorted(blackboxes))}")
 

@@ -36,8 +36,9 @@ before the partition's reset stage.
 | partition utilization | 52% | 49.6% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.5 um | `checks/utilization.tcl` |
 | static IR drop, per rail | 2.0% partition, 1.0% top | 0.13% | 0.14% | signoff `ir`, fed at every supply pin |
-| approved cells | only, in every netlist | routed netlist passes | routed netlist passes | `checks/approved_cells.py` |
-| voted-register copies | as in the RTL | 990 of 990 | none outside partitions | `checks/voted_registers.py` |
+| static IR drop of both levels added, per rail | at most 3% | | 0.25% on VDD and on VSS | `checks/ir_sum.py` on the runs' IR logs |
+| approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
+| voted-register copies | as in the RTL | 990 of 990 | 3,960 of 3,960 flat, none outside partitions | `checks/voted_registers.py` |
 | uplink rate | at least 396 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
 | DRC, LVS | clean | clean, clean | DRC clean, **LVS fails** | signoff `drc`, `lvs` |
 | coverage | 90% of lines and branches | 98.1%, 97.7% | passed | signoff `coverage` |
@@ -78,7 +79,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - a lane can lock at the wrong phase with jitter on about 3% of random bench seeds;
 - the top's core scan chains are 984 flops long against the plan's 700;
 - `make -k signoff` has not been run end to end from a clean checkout; its stages ran one by one
-  in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst)).
+  in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst));
+- the testbench has no `lock_seeds` run yet, so `make bench-long`, and with it `make own-checks`,
+  fails.
 
 ## Use
 
@@ -92,10 +95,14 @@ approved-cell check on both netlists and the project's check tests.
 | `make setup` | the run-time platform copy with the approved cell list (`setup/make_platform.sh`) |
 | `make place` | both levels through placement; the top needs the partition finished and its views written first |
 | `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast) |
-| `make -k signoff` | `make final`, then `signoff run` on both levels and the project's own checks |
-| `make own-checks` | the project's own checks on the latest databases |
+| `make -k signoff` | `make final`, then `signoff run --record` on the partition and then the top, the project's own checks and their tests |
+| `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
+| `make bench-long` | the bench's lane lock run over the long list of seeds |
+
+Each stage has its own target too, `STAGE-partition` and `STAGE-top` (synth, floorplan, scan, pdn,
+place, stitch, cts, grt, route, fill, eco, gds), and `views-partition`.
 
 `THREADS` (default 4) sets the thread count of every tool run. Outputs go to `build/`.
 
