@@ -254,8 +254,8 @@ bench-long:
 	LOCK_SEEDS=full TESTS=lock_seeds tb/run_bench.sh
 
 # SIGN-OFF, PARTIAL
-# Each partial run gets its own folder, since a run empties it, and the own checks read the
-# folder of the whole run.
+# Each partial run gets its own folder, since a run empties it, and the own checks and the
+# hand-off read the folder of the whole run.
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-partition:
@@ -289,6 +289,72 @@ signoff-top: final
 # A file that signoff judged, unchanged since: arguments level, file
 judged = grep -qF "\"$(2)\": \"$$(sha256sum < $(2) | cut -c1-64)\"" build/signoff/$(1)/report.json \
   || { echo "$(2) is not the file that build/signoff/$(1) judged"; exit 1; }
+
+# HAND-OFF
+# From the databases that the last whole sign-off runs judged, as the hashes in each report show.
+# Nothing is built here, and a target that is out of date with the tree stops it. The folder is
+# written aside and moved into place only when every file is in it.
+HANDOFF = build/handoff
+PARTIAL = build/handoff.partial
+verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$(1)/report.json
+
+.PHONY: handoff
+
+handoff:
+	@test -z "$(strip $(STALE))" || { echo "handoff: out of date with the tree: $(strip $(STALE))"; exit 1; }
+	rm -rf $(HANDOFF) $(PARTIAL)
+	mkdir -p $(PARTIAL)/$(PARTITION) $(PARTIAL)/$(TOP) $(PARTIAL)/setup
+
+# judged databases, and the files written with them
+	$(call judged,$(PARTITION),build/$(PARTITION)/final.odb)
+	$(call judged,$(PARTITION),build/$(PARTITION)/final.gds)
+	$(call judged,$(TOP),build/$(TOP)/final.odb)
+	$(call judged,$(TOP),build/$(TOP)/final.gds)
+	sha256sum --quiet -c build/$(PARTITION)/final.sha256 build/$(TOP)/final.sha256
+	sha256sum --quiet -c $(patsubst %.lib,%.source.sha256,$(VIEW_FILES))
+	$(call judged,$(TOP),$(VIEWS)/$(PARTITION).lef)
+	$(call judged,$(TOP),$(VIEWS)/$(PARTITION)_slow.lib)
+	$(call judged,$(TOP),$(VIEWS)/$(PARTITION)_typ.lib)
+	$(call judged,$(TOP),$(VIEWS)/$(PARTITION)_fast.lib)
+	$(call judged,$(TOP),$(VIEWS)/$(PARTITION).gds)
+	$(call judged,$(TOP),$(SDC_DIR)/$(TOP).func.sdc)
+	$(call judged,$(TOP),$(SDC_DIR)/$(TOP).shift.sdc)
+
+# partition
+	cp build/$(PARTITION)/final.gds $(PARTIAL)/$(PARTITION)/$(PARTITION).gds
+	cp $(VIEWS)/$(PARTITION).lef $(VIEW_FILES) $(PARTIAL)/$(PARTITION)/
+	cp build/$(PARTITION)/final.v $(PARTIAL)/$(PARTITION)/$(PARTITION).v
+	cp build/$(PARTITION)/final.spef $(PARTIAL)/$(PARTITION)/$(PARTITION).spef
+	cp build/signoff/$(PARTITION)/report.json $(PARTIAL)/$(PARTITION)/signoff_report.json
+
+# top, its abstract written here from the judged database
+	cp build/$(TOP)/final.gds $(PARTIAL)/$(TOP)/$(TOP).gds
+	echo "read_db build/$(TOP)/final.odb; write_abstract_lef -bloat_occupied_layers $(PARTIAL)/$(TOP)/$(TOP).lef" \
+	  > $(PARTIAL)/abstract.tcl
+	openroad -exit -no_init -no_splash -threads $(THREADS) $(PARTIAL)/abstract.tcl > $(PARTIAL)/abstract.log 2>&1 \
+	  || { tail -20 $(PARTIAL)/abstract.log; exit 1; }
+	grep -q "^END LIBRARY" $(PARTIAL)/$(TOP)/$(TOP).lef
+	rm $(PARTIAL)/abstract.tcl $(PARTIAL)/abstract.log
+	$(call judged,$(TOP),build/$(TOP)/final.odb)
+	cp build/$(TOP)/final.v $(PARTIAL)/$(TOP)/$(TOP).v
+	cp build/$(TOP)/final.spef $(PARTIAL)/$(TOP)/$(TOP).spef
+	cp $(SDC_DIR)/$(TOP).func.sdc $(SDC_DIR)/$(TOP).shift.sdc $(PARTIAL)/$(TOP)/
+	cp build/signoff/$(TOP)/report.json $(PARTIAL)/$(TOP)/signoff_report.json
+
+# set-up
+	cp setup/make_platform.sh build/platform/approved_cells.txt $(PARTIAL)/setup/
+
+# manifest
+	{ \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  echo "tree $$(test -z "$$(git status --porcelain)" && echo clean || echo dirty)"; \
+	  echo "signoff $(PARTITION) $$($(call verdict,$(PARTITION)))"; \
+	  echo "signoff $(TOP) $$($(call verdict,$(TOP)))"; \
+	  echo; \
+	  cd $(PARTIAL) && find . -type f ! -name manifest.txt | sed 's|^\./||' | sort | xargs sha256sum; \
+	} > $(PARTIAL)/manifest.txt
+	mv $(PARTIAL) $(HANDOFF)
+	cat $(HANDOFF)/manifest.txt
 
 # The flat timing and channel tests need the placed top, which CI does not build.
 ci: bench-top bench-partition place-partition floorplan-check early-partition synth-top early-top cells-check \

@@ -7,20 +7,30 @@ delivered as a hard macro with its own partitions already inside.
 Deliverables
 ------------
 
-``make final`` builds every view from the repository and the installed PDK:
+``make handoff`` collects the views in ``build/handoff/`` after a whole ``make -k signoff``. Every
+file comes from the databases that the two sign-off runs judged: the hashes in each run's
+``report.json`` must equal those of ``final.odb`` and ``final.gds``, the netlist and SPEF must be
+unchanged since the session that wrote the database, and each partition view must carry the
+hash of that database. The target builds nothing and stops when a stage is out of date with the
+checked-out tree.
 
-=====================================================  ==================================================
-file                                                   content
-=====================================================  ==================================================
-``build/cdr_top/final.gds``                            the block, partitions and SRAMs included
-``build/cdr_top/final.v``                              the top's netlist, partitions as instances
-``build/cdr_top/final.def``, ``final.odb``             the routed top
-``build/cdr_partition/views/cdr_partition.lef``        the partition's abstract
-``build/cdr_partition/views/cdr_partition_*.lib``      the partition's timing model, slow, typical, fast
-``build/cdr_partition/views/cdr_partition.gds``        the partition's layout
-``constraints/cdr_top.func.sdc``, ``.shift.sdc``       constraints by mode
-``setup/make_platform.sh``                             the set-up script of the approved cell list
-=====================================================  ==================================================
+=============================================  ==================================================
+file                                           content
+=============================================  ==================================================
+``cdr_top/cdr_top.gds``                        the block, partitions and SRAMs included
+``cdr_top/cdr_top.lef``                        the block's abstract, written from ``final.odb``
+``cdr_top/cdr_top.v``                          the routed netlist, partitions as instances
+``cdr_top/cdr_top.spef``                       its parasitics, without the partitions
+``cdr_top/cdr_top.func.sdc``, ``.shift.sdc``   constraints by mode
+``cdr_partition/cdr_partition.gds``, ``.lef``  the partition's layout and abstract
+``cdr_partition/cdr_partition_*.lib``          its timing model, slow, typical, fast
+``cdr_partition/cdr_partition.v``, ``.spef``   its routed netlist and parasitics
+``*/signoff_report.json``                      each level's sign-off report
+``setup/make_platform.sh``                     the set-up script of the approved cell list
+``setup/approved_cells.txt``                   the list that it writes
+``manifest.txt``                               the commit, whether the tree was clean, each
+                                               level's verdict and every file's SHA-256
+=============================================  ==================================================
 
 Each timing view of the partition is written in an OpenROAD session with only that corner
 loaded, from the partition's own extracted parasitics and with no driving cell on its ports.

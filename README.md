@@ -97,6 +97,7 @@ approved-cell check on both netlists and the project's check tests.
 | `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast) |
 | `make -k signoff` | `make final`, then `signoff run --record` on the partition and then the top, the project's own checks and their tests |
 | `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
+| `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
 | `make bench-long` | the bench's lane lock run over the long list of seeds |
