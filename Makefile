@@ -216,7 +216,7 @@ $(VIEWS)/$(PARTITION)_%.lib:
 	sha256sum build/$(PARTITION)/final.odb > $(VIEWS)/$(PARTITION)_$*.source.sha256
 	$(restamp)
 
-$(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_slow.lib
+$(VIEWS)/$(PARTITION).lef: | $(VIEWS)/$(PARTITION)_slow.lib
 
 $(VIEWS)/$(PARTITION).gds:
 	$(unstamp)

@@ -81,7 +81,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - `make -k signoff` has not been run end to end from a clean checkout; its stages ran one by one
   in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst));
 - the testbench has no `lock_seeds` run yet, so `make bench-long`, and with it `make own-checks`,
-  fails.
+  fails;
+- `make handoff` has been tried only on the databases and runs above, where the top's verdict is
+  FAIL.
 
 ## Use
 
