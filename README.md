@@ -36,8 +36,9 @@ before the partition's reset stage.
 | partition utilization | 52% | 49.6% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.5 um | `checks/utilization.tcl` |
 | static IR drop, per rail | 2.0% partition, 1.0% top | 0.13% | 0.14% | signoff `ir`, fed at every supply pin |
-| approved cells | only, in every netlist | routed netlist passes | routed netlist passes | `checks/approved_cells.py` |
-| voted-register copies | as in the RTL | 990 of 990 | none outside partitions | `checks/voted_registers.py` |
+| static IR drop of both levels added, per rail | at most 3% | | 0.25% on VDD and on VSS | `checks/ir_sum.py` on the runs' IR logs |
+| approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
+| voted-register copies | as in the RTL | 990 of 990 | 3,960 of 3,960 flat, none outside partitions | `checks/voted_registers.py` |
 | uplink rate | at least 396 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
 | DRC, LVS | clean | clean, clean | DRC clean, **LVS fails** | signoff `drc`, `lvs` |
 | coverage | 90% of lines and branches | 98.1%, 97.7% | passed | signoff `coverage` |
@@ -78,7 +79,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - a lane can lock at the wrong phase with jitter on about 3% of random bench seeds;
 - the top's core scan chains are 984 flops long against the plan's 700;
 - `make -k signoff` has not been run end to end from a clean checkout; its stages ran one by one
-  in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst)).
+  in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst));
+- the testbench has no `lock_seeds` run yet, so `make bench-long`, and with it `make own-checks`,
+  fails;
+- `make handoff` has been tried only on the databases and runs above, where the top's verdict is
+  FAIL.
 
 ## Use
 
@@ -92,10 +97,15 @@ approved-cell check on both netlists and the project's check tests.
 | `make setup` | the run-time platform copy with the approved cell list (`setup/make_platform.sh`) |
 | `make place` | both levels through placement; the top needs the partition finished and its views written first |
 | `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast) |
-| `make -k signoff` | `make final`, then `signoff run` on both levels and the project's own checks |
-| `make own-checks` | the project's own checks on the latest databases |
+| `make -k signoff` | `make final`, then `signoff run --record` on the partition and then the top, the project's own checks and their tests |
+| `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
+| `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
+| `make bench-long` | the bench's lane lock run over the long list of seeds |
+
+Each stage has its own target too, `STAGE-partition` and `STAGE-top` (synth, floorplan, scan, pdn,
+place, stitch, cts, grt, route, fill, eco, gds), and `views-partition`.
 
 `THREADS` (default 4) sets the thread count of every tool run. Outputs go to `build/`.
 
@@ -103,6 +113,43 @@ Tools: the `signoff` command (the project's sign-off, installed on the machine),
 scripts with the IHP SG13G2 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
 Verilog, KLayout and Python 3. The IHP SG13G2 PDK is read from `$PDK_ROOT/ihp-sg13g2`, and no
 file of it is copied into the repository.
+
+## Build
+
+`make final` runs synthesis in ORFS and then the own stages in `flow/scripts/`, each in an
+OpenROAD session that reads the previous database and writes its own (`build/LEVEL/N_stage.odb`):
+floorplan, scan, pdn, place, stitch, cts, global_route, route and fill (`10_fill.odb`). The ECO
+stage (`eco.tcl`) reads `10_fill.odb` and writes `final.odb` with `final.v`, `final.def` and
+`final.spef` from the same session, and the stream stage writes `final.gds` from the DEF. For now
+the ECO stage changes nothing. The partition's views (`views.tcl`, one corner a session) are
+written from its `final.odb`, and the top is built on them.
+
+A target is rebuilt when the content of its inputs changes, and dates are never compared. Each
+target has a stamp under `build/stamps/`, at the target's own path, which holds the key that the
+target was built with. The key is the SHA-256 of:
+
+- the files that the stage reads itself: its Tcl scripts, and for synthesis the RTL, the level's
+  `config.mk`, its functional SDC and the synthesis scripts;
+- the keys of the targets that it reads, which carries every earlier input along the chain (the
+  top's floorplan also takes the keys of the partition's Liberty views, and the top's stream the
+  key of the partition's GDS);
+- the ORFS command lines of the Makefile, and `THREADS` for the OpenROAD stages, whose results
+  can depend on the thread count. Yosys runs on one thread here, so synthesis leaves it out.
+
+Make computes every key when it starts (about 0.2 s) and gives a target a prerequisite only when
+its key differs from its stamp or one of its files is missing. A stage deletes its stamp before it
+runs and writes the new key last, so an interrupted stage runs again. A fresh checkout or a
+`touch` therefore rebuilds nothing, and `make -n final` lists exactly the stages that would run.
+Note that a build made with `THREADS=4` is redone from the floorplan with `THREADS=8`.
+
+Tool and kit versions are not part of the keys, beyond the paths `FLOW_HOME` and `PDK_ROOT`:
+run `make clean` after an update of OpenROAD, ORFS or the PDK. An output that was deleted is
+rebuilt from the same inputs, and the stages after it are kept.
+
+We checked the keys on a copy of the previous build with stamps written for it by hand. After a
+`touch` of every committed file, `make -n final` printed nothing. After a change to
+`flow/scripts/floorplan.tcl` it listed the partition from its floorplan to its GDS and views, and
+the whole top after its synthesis. No stage was run.
 
 ## Layout of the repository
 
