@@ -64,7 +64,7 @@ level_keys = \
   $(call keyed,build/$(1)/5_place.odb,build/$(1)/4_pdn.odb,$(SCRIPTS)/place.tcl) \
   $(call keyed,build/$(1)/6_stitch.odb,build/$(1)/5_place.odb,$(SCRIPTS)/stitch.tcl) \
   $(call keyed,build/$(1)/7_cts.odb,build/$(1)/6_stitch.odb,$(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk.tcl) \
-  $(call keyed,build/$(1)/8_grt.odb,build/$(1)/7_cts.odb,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/partition_antennas.tcl) \
+  $(call keyed,build/$(1)/8_grt.odb,build/$(1)/7_cts.odb,$(SCRIPTS)/global_route.tcl) \
   $(call keyed,build/$(1)/9_route.odb,build/$(1)/8_grt.odb,$(SCRIPTS)/route.tcl) \
   $(call keyed,build/$(1)/10_fill.odb,build/$(1)/9_route.odb,$(SCRIPTS)/fill.tcl) \
   $(call keyed,build/$(1)/final.odb,build/$(1)/10_fill.odb,$(SCRIPTS)/eco.tcl,,$(addprefix build/$(1)/,final.v final.def final.spef final.sha256)) \

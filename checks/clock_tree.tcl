@@ -69,6 +69,7 @@ if {[llength $sinks] == 0} {
   fail "no register clock pin in $design"
 }
 set arrivals {}
+set groups {}
 set unclocked {}
 foreach pin $sinks {
   set clocks [get_property $pin clocks]
@@ -77,13 +78,24 @@ foreach pin $sinks {
     lappend unclocked [get_full_name $pin]
     continue
   }
+  set name [get_full_name $pin]
+  set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "SRAMs" : "flops"}]
+  set group [expr {[regexp {^u_partition\d+/} $name] ? "partition $kind" : "top $kind"}]
   foreach clock $clocks {
-    dict lappend arrivals [get_name $clock] [list $arrival [get_full_name $pin]]
+    dict lappend arrivals [get_name $clock] [list $arrival $name]
+    dict lappend groups "[get_name $clock] $group" $arrival
   }
 }
 puts "clock_tree: $design, [llength $sinks] clock pins of flops and SRAMs, $parasitics"
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] clock pins reached by no clock: [lrange $unclocked 0 4]"
+}
+
+# Spread of each group of sinks, for the record
+dict for {group values} $groups {
+  set values [lsort -real $values]
+  puts [format "clock_tree: %-24s %6d pins  %.3f to %.3f ns  median %.3f ns" $group [llength $values] \
+    [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]]
 }
 
 set failures 0

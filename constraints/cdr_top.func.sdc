@@ -73,7 +73,16 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 # are timed for recovery and removal like any other register path.
 set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+# In shift mode the tester drives the reset pins straight to the synchronizer flops, and their
+# removal there is timed. The flow repairs in functional mode only, so under FLOW_RESET_REMOVAL
+# it gives the reset pins their shift-mode tester timing in place of the dropped hold check.
+if {[info exists ::env(FLOW_RESET_REMOVAL)] && $::env(FLOW_RESET_REMOVAL)} {
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+    set_input_delay {*}$apb_outside -min 0.0 [get_ports rst_apb_n]
+} else {
+    # Asynchronous reset pins keep no hold check
+    set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+}
 
 # CLOCK DOMAIN CROSSINGS
 # Every bit between clk_core and clk_apb either enters a sync_2ff or is held steady by the request and

@@ -454,18 +454,33 @@ partition and 1.0% in the top.
 Clock budget
 ~~~~~~~~~~~~
 
-``clk_core`` enters at the middle of the east edge. A placed trunk runs to the top column's
-centre line and then north and south to one tap per partition clock pin and one for the top's own
-tree, whose buffers match the partition's internal latency.
+``clk_core`` enters at the middle of the east edge. A placed trunk of ``sg13g2_buf_16`` repeaters
+runs to the top column's centre line and then north and south to one tap beside each partition's
+clock pin. Three more taps hang beside the centre buffer, each with its own tree:
+
+- the top's free registers,
+- the top's clock gates, whose gated trees sit one gate and one subtree deeper than the free ones,
+- the two FIFO SRAMs, which the tree builder would otherwise put on a shallow tree of their own.
+
+The tree is designed against the flat design, not against the top alone. Each group is brought to
+one target latency, the latest group's mean arrival, by chains of ``sg13g2_buf_2`` at its tap
+(about 0.1 ns a stage). A partition counts as its tap's arrival plus the middle of the internal
+latency that its Liberty gives as minimum and maximum clock tree paths. The partition's own
+registers and SRAMs spread about 0.36 ns inside it, which leaves the rest of the 0.7 ns to the
+top's groups and the match between them.
 
 ==================================  =========  =========
 item                                budget     limit
 ==================================  =========  =========
 partition internal latency          1.6 ns
-trunk                               2.6 ns
+trunk and tap chains                2.2 ns
 insertion delay, every flop, SRAM   4.2 ns     5.1 ns
-skew over both levels               0.35 ns    0.7 ns
+partition spread                    0.36 ns
+top groups and match                0.3 ns
+skew over both levels               0.66 ns    0.7 ns
 ==================================  =========  =========
+
+The measured target latency and the spread of each group are in ``runs/``.
 
 Timing budget
 -------------

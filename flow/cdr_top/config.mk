@@ -56,6 +56,9 @@ export MAX_ROUTING_LAYER  = TopMetal1
 # Extracted hold read below the flow's estimate at the partition boundary, as in the
 # partition, so repair aims 0.15 ns above zero here too.
 export HOLD_SLACK_MARGIN  = 0.15
+# Removal at the reset synchronizers is timed in shift mode only, so the
+# functional SDC gives the reset pins their shift timing during the flow.
+export FLOW_RESET_REMOVAL = 1
 
 # Decap cells go in before detailed routing, so the fill after it is plain.
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

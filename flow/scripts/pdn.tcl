@@ -14,9 +14,9 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-proc sram_grid {name cells} {
+proc sram_grid {name cells pitch} {
   define_pdn_grid -name $name -macro -cells $cells -voltage_domains CORE
-  add_pdn_stripe -grid $name -layer Metal5 -width 3.0 -spacing 3.0 -pitch 15.0 -offset 4.0
+  add_pdn_stripe -grid $name -layer Metal5 -width 3.0 -spacing 3.0 -pitch $pitch -offset 4.0
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
 }
@@ -30,7 +30,7 @@ if {$design eq "cdr_partition"} {
   add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 5.0 -pitch 75.6 -offset 13.6
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-  sram_grid lane_sram RM_IHPSG13_2P_256x16_c2_bm_bist
+  sram_grid lane_sram RM_IHPSG13_2P_256x16_c2_bm_bist 15.0
 
 } else {
 
@@ -58,7 +58,10 @@ if {$design eq "cdr_partition"} {
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-  sram_grid fifo_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+  # The FIFO SRAMs lie under the top's horizontal routes. At a 15 um pitch their
+  # straps left Metal5 no track in some rows over them, and one scan enable net
+  # overflowed there, so their pairs stand 30 um apart.
+  sram_grid fifo_sram RM_IHPSG13_2P_256x32_c2_bm_bist 30.0
 
   # Partitions join the TopMetal2 straps from their own TopMetal1 stripes.
   define_pdn_grid -name partition -macro -cells cdr_partition -voltage_domains CORE

@@ -22,6 +22,10 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
 # Repeaters every 400 um along the path, first along y and then along x
 proc trunk_run {name net x0 y0 x1 y1} {
   set dy [expr {abs($y1 - $y0)}]
@@ -50,19 +54,6 @@ proc delay_chain {name tap count} {
   }
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $input
-}
-
-# Late rising arrival at a pin, without the 5% derate
-proc arrival {iterm} {
-  set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-  sta::worst_slack_cmd max
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  set latest 0.0
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival])}]
-  }
-  $paths finish
-  return [expr {[sta::time_sta_ui $latest] / 1.05}]
 }
 
 # SINKS
@@ -129,13 +120,38 @@ foreach side {north south} {
   }
 }
 
-# TOP TAP
-# The top's own tree hangs from a tap beside the centre buffer.
-set top_net [trunk_buffer clock_tap_top $trunk_master [expr {$center_x + [um 20]}] $center_y $center]
-set top_tap [$block findInst clock_tap_top]
+# TOP TAPS
+# Three taps beside the centre buffer: the top's free registers, the clock
+# gates, and the FIFO SRAMs. Each group is then matched to the partitions on
+# its own, because the gated branches sit one gate and one subtree deeper than
+# the free ones, and the tree builder puts macros on a shallow tree of their own.
+set tap_x [expr {$center_x + [um 20]}]
+set top_net [trunk_buffer clock_tap_top $trunk_master $tap_x [expr {$center_y + [um 10]}] $center]
+set gate_net [trunk_buffer clock_tap_gates $trunk_master $tap_x $center_y $center]
+set fifo_net [trunk_buffer clock_tap_fifo $trunk_master $tap_x [expr {$center_y - [um 10]}] $center]
+set fifo_names {}
+set gate_names {}
+set gated_names {}
 foreach iterm $top_sinks {
-  $iterm connect $top_net
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    $iterm connect $fifo_net
+    dict set fifo_names [plain [$inst getName]] 1
+  } elseif {[string match sg13g2_*lgcp* $master]} {
+    $iterm connect $gate_net
+    dict set gate_names [plain [$inst getName]] 1
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        dict set gated_names [plain [[$load getInst] getName]] 1
+      }
+    }
+  } else {
+    $iterm connect $top_net
+  }
 }
+puts "Top taps: [expr {[llength $top_sinks] - [dict size $fifo_names] - [dict size $gate_names]}] free sinks,\
+  [dict size $gate_names] clock gates over [dict size $gated_names] registers, [dict size $fifo_names] SRAMs"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -146,7 +162,7 @@ foreach inst [$block getInsts] {
 
 # TOP AND APB TREES
 # Nets behind clock gates get a tree only when they are listed.
-set tree_nets [list [$top_net getName] clk_apb]
+set tree_nets [list [$top_net getName] [$gate_net getName] [$fifo_net getName] clk_apb]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -156,10 +172,9 @@ foreach inst [$block getInsts] {
 # the escaped brackets.
 clock_tree_synthesis {*}$cts_flags -clk_nets [join $tree_nets " "]
 
-# LATENCY MATCH
-# The partition's Liberty gives its internal latency as its clock tree path.
-# The top tap gets a chain of delay buffers, or the partition taps do, until
-# the top's registers and the partitions' registers arrive together.
+# PARTITION LATENCY
+# The partition's Liberty gives its earliest and latest internal latency as
+# clock tree paths, derated. Their middle stands for the partition's registers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set liberty [lsearch -inline $::env(SLOW_LIB_FILES) *cdr_partition_slow.lib]
@@ -170,40 +185,80 @@ set paths {}
 foreach {match type value} [regexp -all -inline {timing_type : (m..)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
   dict lappend paths $type $value
 }
-set partition_latency [tcl::mathfunc::max {*}[dict get $paths max]]
-if {[dict exists $paths min] && [tcl::mathfunc::max {*}[dict get $paths min]] > 0} {
-  set partition_latency [expr {($partition_latency / 1.05 + [tcl::mathfunc::max {*}[dict get $paths min]] / 0.95) / 2}]
-} else {
-  set partition_latency [expr {$partition_latency / 1.05}]
+if {![dict exists $paths max] || ![dict exists $paths min]} {
+  error "no clock tree paths in $liberty"
 }
+set partition_latency [expr {([tcl::mathfunc::max {*}[dict get $paths max]] / 1.05 + \
+  [tcl::mathfunc::max {*}[dict get $paths min]] / 0.95) / 2}]
+puts [format "Partition internal latency %.3f ns" $partition_latency]
 
-proc latency_gap {} {
-  set pin_arrival 0.0
-  foreach iterm $::partition_pins {
-    set pin_arrival [expr {$pin_arrival + [arrival $iterm] / [llength $::partition_pins]}]
-  }
-  set top_mean [mean_clock_arrival clk_core slow]
-  set gap [expr {$pin_arrival + $::partition_latency - $top_mean}]
-  puts [format "Partition pins %.3f ns, partition latency %.3f ns, top registers %.3f ns, gap %.3f ns" \
-    $pin_arrival $::partition_latency $top_mean $gap]
-  return $gap
-}
-
-set stage 0.1
-for {set round 0} {$round < 3} {incr round} {
-  set gap [latency_gap]
-  set count [expr {round(abs($gap) / $stage)}]
-  if {$count == 0} {
-    break
-  }
-  if {$gap > 0} {
-    delay_chain clock_delay_top_$round $top_tap $count
-  } else {
-    foreach tap $partition_taps {
-      delay_chain clock_delay_[$tap getName]_$round $tap $count
+# LATENCY MATCH
+# Mean late arrival of each group without the 5% derate, the partitions' as
+# their pin's arrival plus the internal latency. Every group but the latest
+# gets a chain of delay buffers at its tap, about 0.1 ns a stage.
+proc group_arrivals {} {
+  set sums {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} {
+      continue
     }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::fifo_names $name]} {
+      set group fifo
+    } elseif {[dict exists $::gated_names $name]} {
+      set group gates
+    } else {
+      set group top
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict lappend sums $group $arrival
+    }
+  }
+  set means {}
+  foreach group {top gates fifo} {
+    if {![dict exists $sums $group]} {
+      error "no clock arrival in group $group"
+    }
+    set values [dict get $sums $group]
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] / 1.05}]
+  }
+  # The tap stands 15 um from the partition's clock pin, so its output stands for the pin.
+  foreach tap $::partition_taps {
+    set arrival [get_property [get_pins [$tap getName]/X] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [$tap getName]/X"
+    }
+    dict set means [$tap getName] [expr {$arrival / 1.05 + $::partition_latency}]
+  }
+  return $means
+}
+
+set taps [dict create top [$block findInst clock_tap_top] gates [$block findInst clock_tap_gates] \
+  fifo [$block findInst clock_tap_fifo]]
+foreach tap $partition_taps {
+  dict set taps [$tap getName] $tap
+}
+set stage 0.1
+for {set round 0} {$round < 4} {incr round} {
+  set means [group_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {group mean} $means {
+    puts [format "Round %d: %-18s %.3f ns" $round $group $mean]
+    set count [expr {round(($latest - $mean) / $stage)}]
+    if {$count > 0} {
+      delay_chain clock_delay_${group}_$round [dict get $taps $group] $count
+      incr added $count
+    }
+  }
+  if {$added == 0} {
+    break
   }
   detailed_placement
   estimate_parasitics -placement
 }
-latency_gap
+dict for {group mean} [group_arrivals] {
+  puts [format "Matched: %-18s %.3f ns" $group $mean]
+}
