@@ -57,7 +57,8 @@
       "+test=apb",
       "+test=resets",
       "+test=faults",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=lock_seeds"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1834,6 +1834,52 @@ module cdr_top_tb;
     check_counters('1, "lanes");
   endtask
 
+  // LOCK WITH BIT EDGES ON THE SAMPLES
+  // Every seed starts from cleared lanes at a cycle count that is a multiple of LOCK_SEED_SLOT,
+  // where both clocks are back in the same phase, so a seed gives the same result in any list.
+  // $urandom(seed) reseeds every process in Verilator, the jitter of the line model included.
+  localparam int LOCK_SEED_SLOT  = 1000;
+  localparam int LOCK_SEEDS_FULL = 200;
+
+  task automatic run_lock_seeds();
+    int    seeds[$];
+    int    failed[$];
+    int    errors_before;
+    string failed_list = "";
+
+    for (int seed = 1; seed <= LOCK_SEEDS_FULL; seed++) seeds.push_back(seed);
+    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 2);
+
+    foreach (seeds[i]) begin
+      errors_before = errors;
+      wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+      set_lane_enable('0);
+      set_lane_enable('1);
+      void'($urandom(seeds[i]));
+      set_offset_ppm(0.0);
+      for (int lane = 0; lane < lane_total; lane++) set_phase(lane, 16 * $urandom_range(3));
+      reset_burst_setup();
+      burst_length = 20;
+      random_skew(8);
+      send_burst();
+      wait_until(burst_launch + 165);
+      reg_expect(ADDR_LOCK, 32'(lane_enable), $sformatf("seed %0d, 165 cycles into the preamble", seeds[i]));
+      finish_burst($sformatf("seed %0d", seeds[i]));
+
+      // a lost burst must not spill into the next seed
+      if (errors != errors_before) begin
+        failed.push_back(seeds[i]);
+        failed_list = $sformatf("%s %0d", failed_list, seeds[i]);
+        expected.delete();
+      end
+    end
+
+    check_counters('1, "lock seeds");
+    $display("FIGURE lock_seeds %0d", seeds.size());
+    $display("FIGURE lock_seeds_failed %0d", failed.size());
+    if (failed.size() > 0) $display("failed seeds:%s", failed_list);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     check_code_tables();
@@ -1850,6 +1896,7 @@ module cdr_top_tb;
       "resets":       run_resets();
       "faults":       run_faults();
       "lanes":        run_lanes();
+      "lock_seeds":   run_lock_seeds();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -6,7 +6,7 @@ BUILD=build/tb
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TESTS=${TESTS:-"workload acquire align errors skew burst_end backpressure apb resets faults lanes"}
+TESTS=${TESTS:-"workload acquire align errors skew burst_end backpressure apb resets faults lanes lock_seeds"}
 
 mkdir -p $BUILD
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
