@@ -105,11 +105,14 @@ def decode(character, disparity):
 
 
 # PHASE DETECTOR TABLE, indexed by w[p+12:p+4]
+# Entries are (early minus late votes, transitions, straddles). A straddle is a boundary whose
+# data samples agree while its edge sample differs, and it votes by the phase's upper half.
 def _build_detector():
     table = []
     for bits in range(512):
         votes = 0
         transitions = 0
+        straddles = 0
         for k in (0, 1):
             a = (bits >> (4 * k)) & 1
             e = (bits >> (4 * k + 2)) & 1
@@ -117,7 +120,9 @@ def _build_detector():
             if a != b:
                 transitions += 1
                 votes += 1 if e == a else -1
-        table.append((votes, transitions))
+            elif e != a:
+                straddles += 1
+        table.append((votes, transitions, straddles))
     return table
 
 
@@ -167,6 +172,7 @@ class Lane:
         self.w1 = self.w2 = self.w3 = 0
         self.pd = 0
         self.transitions = 0
+        self.straddle = False
         self.phase = 0
         self.integral = 0
         self.q = 0
@@ -177,6 +183,7 @@ class Lane:
         self.window = 0
         self.edge_count = 0
         self.balance = 0
+        self.straddle_seen = False
         self.quiet = 0
         self.good_windows = 0
         self.bad_windows = 0
@@ -371,6 +378,7 @@ class Lane:
 
         # S3 PHASE PICK
         p = self.phase >> (par.PHASE_WIDTH - 2)
+        upper = (self.phase >> (par.PHASE_WIDTH - 3)) & 1
         q = self.q
         w3 = self.w3
         if q == 3 and p == 0:
@@ -386,6 +394,7 @@ class Lane:
         transitions = self.transitions
         edge_count = self.edge_count + transitions
         balance = self.balance + pd
+        straddle_seen = self.straddle_seen or self.straddle
         self.quiet = 0 if transitions else min(self.quiet + 1, par.LOSS_QUIET_CYCLES)
         window_end = self.window == par.LOCK_WINDOW - 1
         clear_integral = False
@@ -407,7 +416,8 @@ class Lane:
                 self.restarts += 1
                 clear_integral = True
             if window_end:
-                good = edge_count >= par.LOCK_MIN_EDGES and abs(balance) <= par.LOCK_MAX_IMBALANCE
+                good = (not straddle_seen and edge_count >= par.LOCK_MIN_EDGES
+                        and abs(balance) <= par.LOCK_MAX_IMBALANCE)
                 self.good_windows = self.good_windows + 1 if good else 0
                 if self.good_windows >= 2:
                     self.locked = True
@@ -419,10 +429,12 @@ class Lane:
             self.window = 0
             self.edge_count = 0
             self.balance = 0
+            self.straddle_seen = False
         else:
             self.window += 1
             self.edge_count = edge_count
             self.balance = balance
+            self.straddle_seen = straddle_seen
 
         # S2 LOOP FILTER
         if locked:
@@ -437,7 +449,9 @@ class Lane:
             self.integral = max(self.integral_min, min(self.integral_max, integral + pd * (1 << ki)))
 
         # S1 PHASE DETECTOR
-        self.pd, self.transitions = DETECTOR[(self.w1 >> (p + 4)) & 511]
+        votes, self.transitions, straddles = DETECTOR[(self.w1 >> (p + 4)) & 511]
+        self.pd = votes + (straddles if upper else -straddles)
+        self.straddle = straddles > 0
 
         # S0 WINDOW
         window = self.previous | (samples << 8)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import itertools
 import random
 import sys
 import time
@@ -30,7 +31,10 @@ def preamble_cycle(source, burst=0):
 
 
 def run_lane(source, cycles, params, **controls):
-    lane = Lane(params)
+    return run_lane_from(Lane(params), source, cycles, **controls)
+
+
+def run_lane_from(lane, source, cycles, **controls):
     record = {"writes": [], "ends": [], "losses": [], "unlocks": [], "lane": lane}
     for cycle, samples in enumerate(source.cycles(cycles)):
         locked = lane.locked
@@ -93,6 +97,63 @@ def check_lock(params):
                     break
             worst = max(worst, lock)
     report("lock with timeout in preamble", worst <= LOCK_LIMIT, "worst %d cycles" % worst)
+
+
+# (A2) BIT EDGES ON THE SAMPLE POINTS
+# Line phases of whole samples put one sample in four on the bit edges. Initial phases in steps
+# of 1/8 sample over the whole bit start a quarter of the runs with the data sample there.
+def edge_distance(source, cycle, p):
+    period = 4.0 / (1.0 + source.ppm * 1e-6)
+    bit = int((8 * cycle - source.start) // period)
+    edge = source.bit_time(bit) % 4
+    return abs((p - edge + 2) % 4 - 2)
+
+
+def check_edge_phases(params):
+    runs = 0
+    on_edge = 0
+    nearest = 2.0
+    worst = 0
+    for ppm, sample, lead, draw in itertools.product(OFFSETS, range(4), range(40, 72), range(4)):
+        runs += 1
+        source = LaneSource(start=8 * lead + sample, ppm=ppm, jitter=JITTER, seed=10000 * draw + 100 * lead + sample)
+        source.add_burst([], commas=0)
+        start = preamble_cycle(source)
+        lane = Lane(params)
+        lane.phase = 512 * (lead - 40)
+        lock = 10**6
+        for cycle, samples in enumerate(source.cycles(start + LOCK_LIMIT + 80)):
+            lane.step(samples)
+            if lane.locked:
+                lock = cycle + 1 - start
+                break
+        worst = max(worst, lock)
+        distance = edge_distance(source, cycle, lane.phase >> (params.PHASE_WIDTH - 2))
+        nearest = min(nearest, distance)
+        on_edge += distance < 0.5
+    report("lock, bit edges on the samples", on_edge == 0 and worst <= LOCK_LIMIT,
+           "%d starts, %d locked with the data sample on an edge, nearest %.2f samples, worst %d cycles"
+           % (runs, on_edge, nearest, worst))
+
+    runs = 0
+    failures = []
+    for ppm, sample, lead, draw in itertools.product(OFFSETS, range(4), range(40, 72), range(2)):
+        runs += 1
+        seed = 10000 * draw + 1000 * sample + lead
+        data = random_data(20, seed)
+        source = LaneSource(start=8 * lead + sample, ppm=ppm, jitter=JITTER, seed=seed)
+        source.add_burst(data)
+        source.add_idle(160)
+        lane = Lane(params)
+        lane.phase = 512 * (lead - 40)
+        record = run_lane_from(lane, source, len(source.bits) // 2 + lead)
+        problems = lane_burst_checks(record, data)
+        if problems:
+            failures.append((ppm, sample, lead, problems))
+    figure = "%d bursts, %d failed" % (runs, len(failures))
+    if failures:
+        figure += ", first %s" % (failures[0],)
+    report("burst recovery, bit edges on the samples", not failures, figure)
 
 
 # (B) SAMPLE TO PICK LATENCY
@@ -400,7 +461,7 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a cdr_pkg constant")
     parser.add_argument("--proposed", action="store_true", help="use the proposed lock and loss values")
-    parser.add_argument("--only", default="abcdefg")
+    parser.add_argument("--only", default="abcdefgh")
     arguments = parser.parse_args()
 
     overrides = dict(PROPOSED) if arguments.proposed else {}
@@ -413,7 +474,7 @@ def main():
 
     began = time.time()
     checks = {"a": check_lock, "b": check_latency, "c": check_recovery, "d": check_bit_errors,
-              "e": check_deskew, "f": check_throughput, "g": check_faults}
+              "e": check_deskew, "f": check_throughput, "g": check_faults, "h": check_edge_phases}
     for key in arguments.only:
         try:
             checks[key](params)

@@ -79,7 +79,9 @@ module cdr_lane (
   // PHASE LOOP
   logic signed [2:0] pd;
   logic [1:0]        transitions;
+  logic              straddle;
   logic [1:0]        phase;
+  logic              phase_upper;
   logic              lock_state;
   logic              acquire_restart;
   logic              filter_upset;
@@ -91,8 +93,10 @@ module cdr_lane (
     .clear       (clear),
     .window      ({sample_s1, sample_s2[7:4]}),
     .phase       (phase),
+    .phase_upper (phase_upper),
     .pd          (pd),
-    .transitions (transitions)
+    .transitions (transitions),
+    .straddle    (straddle)
   );
 
   cdr_loop_filter u_loop_filter (
@@ -104,6 +108,7 @@ module cdr_lane (
     .restart        (acquire_restart),
     .fault_integral (fault_integral && !clear),
     .phase          (phase),
+    .phase_upper    (phase_upper),
     .upset          (filter_upset)
   );
 
@@ -113,6 +118,7 @@ module cdr_lane (
     .clear       (clear),
     .pd          (pd),
     .transitions (transitions),
+    .straddle    (straddle),
     .locked      (lock_state),
     .restart     (acquire_restart),
     .upset       (lock_upset)

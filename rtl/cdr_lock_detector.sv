@@ -7,6 +7,7 @@ module cdr_lock_detector
   input  logic              clear,
   input  logic signed [2:0] pd,
   input  logic [1:0]        transitions,
+  input  logic              straddle,
   output logic              locked,
   output logic              restart,      // clears the integral
   output logic              upset
@@ -35,19 +36,26 @@ module cdr_lock_detector
   logic                           previous_good_next;
   logic                           previous_bad;
   logic                           previous_bad_next;
+  logic                           straddle_seen;
+  logic                           straddle_seen_next;
 
   // WINDOW TOTALS
   logic                           window_end;
   logic [EDGE_BITS-1:0]           edges_total;
   logic signed [BALANCE_BITS-1:0] balance_total;
+  logic                           straddle_total;
   logic                           window_good;
   logic                           window_bad;
 
-  assign window_end    = window_count == WINDOW_BITS'(LOCK_WINDOW - 1);
-  assign edges_total   = edge_count + EDGE_BITS'(transitions);
-  assign balance_total = balance + BALANCE_BITS'(pd);
+  assign window_end     = window_count == WINDOW_BITS'(LOCK_WINDOW - 1);
+  assign edges_total    = edge_count + EDGE_BITS'(transitions);
+  assign balance_total  = balance + BALANCE_BITS'(pd);
+  assign straddle_total = straddle_seen || straddle;
 
-  assign window_good = (edges_total >= EDGE_BITS'(LOCK_MIN_EDGES))
+  // A window in which the data samples sat on the bit edges even once is never good. Votes
+  // balance at that phase and half of its boundaries still count as transitions.
+  assign window_good = !straddle_total
+                    && (edges_total >= EDGE_BITS'(LOCK_MIN_EDGES))
                     && (balance_total <= BALANCE_BITS'(LOCK_MAX_IMBALANCE))
                     && (balance_total >= -BALANCE_BITS'(LOCK_MAX_IMBALANCE));
   assign window_bad  = (edges_total < EDGE_BITS'(LOSS_MIN_EDGES))
@@ -72,6 +80,7 @@ module cdr_lock_detector
     window_count_next  = window_end ? '0 : window_count + 1'b1;
     edge_count_next    = window_end ? '0 : edges_total;
     balance_next       = window_end ? '0 : balance_total;
+    straddle_seen_next = window_end ? 1'b0 : straddle_total;
     locked_next        = locked;
     previous_good_next = previous_good;
     previous_bad_next  = previous_bad;
@@ -107,6 +116,7 @@ module cdr_lock_detector
       window_count_next  = '0;
       edge_count_next    = '0;
       balance_next       = '0;
+      straddle_seen_next = 1'b0;
       acquire_count_next = '0;
       locked_next        = 1'b0;
       previous_good_next = 1'b0;
@@ -115,7 +125,7 @@ module cdr_lock_detector
   end
 
   // VOTED STATE
-  logic [7:0] field_upset;
+  logic [8:0] field_upset;
 
   tmr_register #(.WIDTH(WINDOW_BITS)) u_window_count (
     .clk          (clk),
@@ -187,6 +197,15 @@ module cdr_lock_detector
     .invert_copy0 (1'b0),
     .q            (previous_bad),
     .upset        (field_upset[7])
+  );
+
+  tmr_register #(.WIDTH(1)) u_straddle_seen (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .d            (straddle_seen_next),
+    .invert_copy0 (1'b0),
+    .q            (straddle_seen),
+    .upset        (field_upset[8])
   );
 
   assign upset = |field_upset;

@@ -10,6 +10,7 @@ module cdr_loop_filter
   input  logic              restart,        // acquisition timeout, clears the integral
   input  logic              fault_integral,
   output logic [1:0]        phase,          // voted integer phase
+  output logic              phase_upper,    // voted phase in the upper half of its sample
   output logic              upset
 );
 
@@ -82,7 +83,8 @@ module cdr_loop_filter
     .upset        (integral_upset)
   );
 
-  assign phase = phase_q[PHASE_WIDTH-1 -: 2];
-  assign upset = phase_upset || integral_upset;
+  assign phase       = phase_q[PHASE_WIDTH-1 -: 2];
+  assign phase_upper = phase_q[PHASE_WIDTH-3];
+  assign upset       = phase_upset || integral_upset;
 
 endmodule

@@ -5,8 +5,10 @@ module cdr_phase_detector (
   input  logic              clear,
   input  logic [15:4]       window,       // S1 window, the oldest four samples are not needed
   input  logic [1:0]        phase,        // voted integer phase
+  input  logic              phase_upper,  // voted phase in the upper half of its sample
   output logic signed [2:0] pd,
-  output logic [1:0]        transitions
+  output logic [1:0]        transitions,
+  output logic              straddle      // a whole bit between the data samples
 );
 
   // SAMPLES AROUND TWO BIT BOUNDARIES
@@ -15,6 +17,7 @@ module cdr_phase_detector (
   logic [1:0] data_after;
   logic [1:0] early;
   logic [1:0] late;
+  logic [1:0] straddled;
 
   for (genvar k = 0; k < 2; k++) begin : g_boundary
     logic [3:0] before_choices;
@@ -31,7 +34,19 @@ module cdr_phase_detector (
 
     assign early[k] = (data_before[k] != data_after[k]) && (edge_sample[k] == data_before[k]);
     assign late[k]  = (data_before[k] != data_after[k]) && (edge_sample[k] == data_after[k]);
+
+    // Equal data samples around a different edge sample have a whole bit between them. That
+    // happens only with the data samples on the bit edges, where early and late votes cancel,
+    // so it votes towards the nearer neighbouring sample to leave that phase.
+    assign straddled[k] = (data_before[k] == data_after[k]) && (edge_sample[k] != data_before[k]);
   end
+
+  // VOTES
+  logic [1:0] vote_up;
+  logic [1:0] vote_down;
+
+  assign vote_up   = early | (straddled & {2{phase_upper}});
+  assign vote_down = late | (straddled & {2{!phase_upper}});
 
   // VOTE SUM
   logic signed [2:0] pd_next;
@@ -41,12 +56,13 @@ module cdr_phase_detector (
     pd_next          = 3'sd0;
     transitions_next = 2'd0;
     for (int k = 0; k < 2; k++) begin
-      if (early[k]) begin
-        pd_next          = pd_next + 3'sd1;
-        transitions_next = transitions_next + 2'd1;
+      if (vote_up[k]) begin
+        pd_next = pd_next + 3'sd1;
       end
-      if (late[k]) begin
-        pd_next          = pd_next - 3'sd1;
+      if (vote_down[k]) begin
+        pd_next = pd_next - 3'sd1;
+      end
+      if (early[k] || late[k]) begin
         transitions_next = transitions_next + 2'd1;
       end
     end
@@ -56,12 +72,15 @@ module cdr_phase_detector (
     if (!rst_n) begin
       pd          <= 3'sd0;
       transitions <= 2'd0;
+      straddle    <= 1'b0;
     end else if (clear) begin
       pd          <= 3'sd0;
       transitions <= 2'd0;
+      straddle    <= 1'b0;
     end else begin
       pd          <= pd_next;
       transitions <= transitions_next;
+      straddle    <= |straddled;
     end
   end
 
