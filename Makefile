@@ -184,15 +184,19 @@ early-top: build/$(TOP)/1_synth.v
 # WHOLE SIGN-OFF
 # Both levels from the committed files to GDS, then the sign-off command and the own checks.
 # Run it as make -k signoff, so that one failure does not hide the others.
-.PHONY: signoff signoff-partition signoff-top
+.PHONY: signoff signoff-partition signoff-top bench-lock-seeds
 
-signoff: signoff-partition signoff-top own-checks test-checks
+signoff: signoff-partition signoff-top own-checks test-checks bench-lock-seeds
 
 signoff-partition: final
 	signoff run signoff/$(PARTITION).toml -j $(THREADS)
 
 signoff-top: final
 	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# The bench and CI run six seeds of lock_seeds, and this runs all 200.
+bench-lock-seeds:
+	LOCK_SEEDS=full TESTS=lock_seeds tb/run_bench.sh
 
 # The flat timing and channel tests need the placed top, which CI does not build.
 ci: bench-top bench-partition place-partition floorplan-check early-partition synth-top early-top cells-check \

@@ -1838,16 +1838,24 @@ module cdr_top_tb;
   // Every seed starts from cleared lanes at a cycle count that is a multiple of LOCK_SEED_SLOT,
   // where both clocks are back in the same phase, so a seed gives the same result in any list.
   // $urandom(seed) reseeds every process in Verilator, the jitter of the line model included.
+  // The short list holds seeds that lost their burst before the phase detector knew the edge
+  // phase, by a false comma in the preamble (10, 12, 26, 30) or in the comma run (4, 20).
   localparam int LOCK_SEED_SLOT  = 1000;
   localparam int LOCK_SEEDS_FULL = 200;
 
   task automatic run_lock_seeds();
+    string list = "short";
     int    seeds[$];
     int    failed[$];
     int    errors_before;
     string failed_list = "";
 
-    for (int seed = 1; seed <= LOCK_SEEDS_FULL; seed++) seeds.push_back(seed);
+    void'($value$plusargs("lock_seeds=%s", list));
+    case (list)
+      "short": seeds = '{4, 10, 12, 20, 26, 30};
+      "full":  for (int seed = 1; seed <= LOCK_SEEDS_FULL; seed++) seeds.push_back(seed);
+      default: fail($sformatf("unknown seed list %s", list));
+    endcase
     max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 2);
 
     foreach (seeds[i]) begin

@@ -7,6 +7,7 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TESTS=${TESTS:-"workload acquire align errors skew burst_end backpressure apb resets faults lanes lock_seeds"}
+LOCK_SEEDS=${LOCK_SEEDS:-short}
 
 mkdir -p $BUILD
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
@@ -19,7 +20,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
 status=0
 for test in $TESTS; do
   start=$(date +%s.%N)
-  $BUILD/obj/Vcdr_top_tb +test=$test +period_ns=7.14 > $BUILD/$test.log 2>&1 || true
+  $BUILD/obj/Vcdr_top_tb +test=$test +lock_seeds=$LOCK_SEEDS +period_ns=7.14 > $BUILD/$test.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' $BUILD/$test.log | tail -1)
   printf '%-14s %6.2f s  %s\n' "$test" "$seconds" "$last"
