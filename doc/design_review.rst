@@ -159,3 +159,35 @@ plan, and the specification was changed before the RTL was written.
      - After every release of ``rst_core_n`` the core asks for the whole configuration and keeps
        the lanes disabled and the deskew logic in WAIT until it arrives.
      - run ``resets``: a core reset with a disabled lane, frames resume without it
+
+Found by the bench after RTL freeze
+-----------------------------------
+
+This case showed on random seeds of the bench after the RTL freeze. Its fix changed the lane RTL,
+the specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - With jitter and bit edges on the sample points, a lane that starts with its data samples
+       on the edges gets as many early as late votes and stays there. On D21.5 half of the
+       boundaries still count as transitions, so windows of 23 to 39 transitions and a balance of
+       -11 to +13 declare lock 75 cycles into the burst. The picked bits are a random mix of
+       neighbouring bits, in which the comma search finds a false K28.5 in the preamble or at a
+       slipped offset in the comma run, and the burst is lost on every lane. 56 of 2,200 bench
+       runs with random seeds failed, and 30 of the 200 seeds of ``lock_seeds``.
+     - high
+     - The phase detector marks a straddle, equal data samples with a different edge sample
+       between them, which only that phase shows. A straddle votes towards the nearer
+       neighbouring sample, and a lock window that had one is not good.
+     - run ``lock_seeds``: 200 seeded bursts with every line phase on a sample point, lock at 165
+       cycles, every frame and counter checked (six seeds by default, all with
+       ``LOCK_SEEDS=full``); model checks of lock phase and burst recovery with bit edges on
+       the samples

@@ -54,11 +54,11 @@ chip's real feed points are not known to the block.
 
 Closed:
 
-- specification, interface, design review and the reference model, whose 19 checks pass
+- specification, interface, design review and the reference model, whose 21 checks pass
   (`make model-check`);
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst));
-- the testbench: eleven runs in about 5 s, bench, coverage and mutants passing at both levels;
+- the testbench: twelve runs in about 6 s, bench, coverage and mutants passing at both levels;
 - `cdr_partition` to GDS with its LEF, GDS and Liberty views, SIGNOFF PASS;
 - the project's own checks, each with a test that shows it rejecting a bad input;
 - scan: 25 chains stitched by location, and a shift simulation of the final netlists delivers
@@ -75,7 +75,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - slew at the antenna diodes beside the partition inputs, one load over its limit on a FIFO SRAM
   output, and one antenna net;
 - flat clock skew of 0.96 ns against 0.7 ns, set by the FIFO SRAMs' clock pins;
-- a lane can lock at the wrong phase with jitter on about 3% of random bench seeds;
 - the top's core scan chains are 984 flops long against the plan's 700;
 - `make -k signoff` has not been run end to end from a clean checkout; its stages ran one by one
   in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst)).
@@ -96,6 +95,7 @@ approved-cell check on both netlists and the project's check tests.
 | `make own-checks` | the project's own checks on the latest databases |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
+| `make bench-lock-seeds` | the bench's `lock_seeds` run over all 200 seeds (`LOCK_SEEDS=full`), also part of `make signoff` |
 
 `THREADS` (default 4) sets the thread count of every tool run. Outputs go to `build/`.
 
