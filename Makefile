@@ -250,6 +250,7 @@ floorplan-check: build/$(PARTITION)/5_place.odb
 	  openroad -exit -no_init -no_splash checks/floorplan_targets.tcl
 
 # The lane lock over the long list of seeds, too slow for the sign-off command's bench
+# The bench and CI run six seeds of lock_seeds, and this runs all 200.
 bench-long:
 	LOCK_SEEDS=full TESTS=lock_seeds tb/run_bench.sh
 
