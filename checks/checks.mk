@@ -63,6 +63,18 @@ check-flat:
 	done; \
 	exit $$status
 
+# The partition's timing model against the flat timing, pin by pin, in func at both corners.
+CHECK_PARTITION_MODEL ?= build/cdr_partition/views/cdr_partition_{corner}.lib
+.PHONY: check-model test-model
+own-checks: check-model
+test-checks: test-model
+
+check-model:
+	$(check_flat) PARTITION_LIB=$(CHECK_PARTITION_MODEL) THREADS=$(THREADS) checks/model_timing.sh slow fast
+
+test-model:
+	$(check_flat) PARTITION_LIB=$(CHECK_PARTITION_MODEL) THREADS=$(THREADS) checks/test_model_timing.sh
+
 check-util:
 	ODB=$(CHECK_PARTITION_ODB) $(check_openroad) checks/utilization.tcl
 	ODB=$(CHECK_TOP_ODB) $(check_openroad) checks/utilization.tcl
