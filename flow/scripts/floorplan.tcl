@@ -196,8 +196,10 @@ if {$design eq "cdr_partition"} {
   }
 
   # FIFO SRAMS
-  # Mid-height at the east edge, facing each other across the FIFO logic.
-  set band 120.0
+  # Mid-height at the east edge, facing each other across the FIFO logic. The
+  # band between them also takes the uplink pins, which can't be reached beside
+  # an SRAM that stands flush with the east edge.
+  set band 160.0
   set core_right [expr {$margin_x + $core_width}]
   set middle [expr {$margin_y + $core_height / 2}]
   set x [expr {floor(($core_right - $fifo_width) / $site_width) * $site_width}]
@@ -294,7 +296,8 @@ if {$design eq "cdr_partition"} {
   set_io_pin_constraint -region $north -group -order -pin_names $top_scan_pins
 
   set middle [expr {$die_height / 2}]
-  set_io_pin_constraint -region right:[format "%.2f-%.2f" [expr {$middle - 150}] [expr {$middle + 150}]] \
+  set half_band [expr {$band / 2 - 5}]
+  set_io_pin_constraint -region right:[format "%.2f-%.2f" [expr {$middle - $half_band}] [expr {$middle + $half_band}]] \
     -pin_names {up_* rst_core_n}
   place_pin -pin_name clk_core -layer $horizontal -location [list $die_width $middle] \
     -pin_size {0.2 0.6} -force_to_die_boundary

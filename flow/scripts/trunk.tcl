@@ -72,9 +72,11 @@ foreach iterm [concat $partition_pins $top_sinks] {
 }
 
 # TRUNK
-# From the east pin to the column's centre line, then north and south to a hub
-# between each pair of partitions, and on to one tap beside each partition's
-# clock pin. Both hubs sit at the same depth, so the four taps match.
+# From the east pin through the band between the FIFO SRAMs to the strip of
+# boundary registers west of them, then north and south to a hub between each
+# pair of partitions, and on to one tap beside each partition's clock pin. Both
+# hubs sit at the same depth, so the four taps match. Nothing of the tree
+# crosses an SRAM, over which only TopMetal1 runs north and south.
 set core [$block getCoreArea]
 set port [$block findBTerm clk_core]
 lassign [$port getFirstPinLocation] found pin_x pin_y
@@ -82,7 +84,13 @@ set column_left 0
 foreach iterm $partition_pins {
   set column_left [expr {max($column_left, [[[$iterm getInst] getBBox] xMax])}]
 }
-set center_x [expr {($column_left + [$core xMax]) / 2}]
+set sram_left [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "cdr_partition"} {
+    set sram_left [expr {min($sram_left, [[$inst getBBox] xMin])}]
+  }
+}
+set center_x [expr {($column_left + $sram_left - [um 40]) / 2}]
 set center_y $pin_y
 
 set root [trunk_buffer clock_root $trunk_master [expr {[$core xMax] - [um 10]}] $pin_y $source]

@@ -16,14 +16,119 @@ set ::env(PORT_DRIVERS) 0
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# The extraction reaches the timer only through the SPEF.
+# The extraction reaches the timer only through the SPEF. Capacitance is
+# scaled to the corner, by 1.12 at slow and 0.88 at fast.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set capacitance_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $capacitance_factor -gndc_factor $capacitance_factor
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 report_clock_latency
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# INPUT CHECKS
+# write_timing_model measures without the derates and with an ideal edge at
+# every input. The top derates the model's arcs but not its setup and hold
+# values, and drives each input with a real edge, which the model limits to
+# 0.5 ns by a max_transition on the pin. So every input's setup value is
+# raised by what the derates and a 0.5 ns edge cost the paths behind it, and
+# its hold value by what the derates cost. An ideal edge is the worst case for
+# hold.
+set edge_budget 0.5
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+
+proc input_slacks {inputs kind} {
+  set slacks {}
+  foreach port $inputs {
+    set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
+    if {[llength $paths] > 0} {
+      dict set slacks [get_full_name $port] [get_property [lindex $paths 0] slack]
+    }
+  }
+  return $slacks
+}
+
+proc set_derates {early late} {
+  set_timing_derate -early $early -cell_delay
+  set_timing_derate -late $late -cell_delay
+  set_timing_derate -early $early -net_delay
+  set_timing_derate -late $late -net_delay
+}
+
+set_input_transition $edge_budget $inputs
+set setup_derated [input_slacks $inputs max]
+set_input_transition 0.0 $inputs
+set hold_derated [input_slacks $inputs min]
+set_derates 1.0 1.0
+set setup_plain [input_slacks $inputs max]
+set hold_plain [input_slacks $inputs min]
+set_derates 0.95 1.05
+
+set added {}
+dict for {name slack} $setup_plain {
+  dict set added $name setup [expr {[dict exists $setup_derated $name] ? \
+    max(0.0, $slack - [dict get $setup_derated $name]) : 0.0}]
+}
+dict for {name slack} $hold_plain {
+  dict set added $name hold [expr {[dict exists $hold_derated $name] ? \
+    max(0.0, $slack - [dict get $hold_derated $name]) : 0.0}]
+}
+
+set input_names [lmap port $inputs {get_full_name $port}]
+set liberty $views/${design}_$corner.lib
+set file [open $liberty]
+set lines [split [read $file] "\n"]
+close $file
+set patched {}
+set pin ""
+set check ""
+set count 0
+foreach line $lines {
+  if {[regexp {^(\s*)pin\("?([^")]+)"?\)} $line -> indent pin]} {
+    set check ""
+    if {$pin in $input_names} {
+      lappend patched $line "$indent  max_transition : $edge_budget;"
+      continue
+    }
+  } elseif {[regexp {timing_type : (setup|recovery)_rising;} $line]} {
+    set check setup
+  } elseif {[regexp {timing_type : (hold|removal)_rising;} $line]} {
+    set check hold
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
+    if {![dict exists $added $pin $check]} {
+      error "no $check path behind partition input $pin"
+    }
+    set line [format "%s%.5f%s" $head [expr {$value + [dict get $added $pin $check]}] $tail]
+    incr count
+  }
+  lappend patched $line
+}
+set file [open $liberty w]
+puts -nonewline $file [join $patched "\n"]
+close $file
+set most {setup 0.0 hold 0.0}
+dict for {name figures} $added {
+  dict for {check value} $figures {
+    dict set most $check [expr {max([dict get $most $check], $value)}]
+  }
+}
+puts [format "Raised %d setup and hold values, setup by up to %.3f ns, hold by up to %.3f ns" \
+  $count [dict get $most setup] [dict get $most hold]]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
