@@ -474,8 +474,9 @@ Clock budget
 ~~~~~~~~~~~~
 
 ``clk_core`` enters at the middle of the east edge. A placed trunk of ``sg13g2_buf_16`` repeaters
-runs to the top column's centre line and then north and south to one tap beside each partition's
-clock pin. Three more taps hang beside the centre buffer, each with its own tree:
+runs west through the band between the FIFO SRAMs to the strip of boundary registers beside the
+partitions, and then north and south to one tap beside each partition's clock pin. No part of the
+tree crosses an SRAM. Three more taps hang beside the centre buffer, each with its own tree:
 
 - the top's free registers,
 - the top's clock gates, whose gated trees sit one gate and one subtree deeper than the free ones,

@@ -15,6 +15,13 @@ set report [open $reports/11_eco.rpt w]
 # the router's patches from a database that may be written unchanged.
 read_spef $build_dir/10_fill.spef
 
+# The fanout count is read from the report, since sta::max_fanout_violation_count
+# crashes in this build.
+proc fanout_violations {} {
+  with_output_to_variable text { report_check_types -max_fanout -violators }
+  return [llength [regexp -all -inline {VIOLATED} $text]]
+}
+
 proc state {label} {
   set figures [dict create \
     setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
@@ -23,7 +30,7 @@ proc state {label} {
     hold_endpoints [sta::endpoint_violation_count min] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count] \
+    fanout [fanout_violations] \
     antennas [check_antennas]]
   set line [format "%-7s setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints), slew %d, capacitance %d, fanout %d, antenna nets %d" \
     $label [dict get $figures setup] [dict get $figures setup_endpoints] [dict get $figures hold] \
