@@ -185,9 +185,9 @@ the specification and the reference model.
        runs with random seeds failed, and 30 of the 200 seeds of ``lock_seeds``.
      - high
      - The phase detector marks a straddle, equal data samples with a different edge sample
-       between them, which only that phase shows. A straddle votes towards the nearer
-       neighbouring sample, and a lock window that had one is not good.
+       between them, which only that phase shows. A cycle with a straddle votes 2 towards the
+       nearer neighbouring sample, and a lock window with more than one such cycle is not good.
      - run ``lock_seeds``: 200 seeded bursts with every line phase on a sample point, lock at 165
        cycles, every frame and counter checked (six seeds by default, all with
-       ``LOCK_SEEDS=full``); model checks of lock phase and burst recovery with bit edges on
-       the samples
+       ``LOCK_SEEDS=full``), and lock on data alone; model checks of lock phase and burst
+       recovery with bit edges on the samples

@@ -88,17 +88,19 @@ judged only where the two neighbouring data samples differ. At the current integ
 - if ``a == b == e`` there is no transition and no vote;
 - if ``a != b`` and ``e == a`` the transition lies after the edge sample, the pick is early and the vote is +1;
 - if ``a != b`` and ``e == b`` the vote is -1;
-- if ``a == b`` and ``e != a`` the boundary is a straddle. It is not a transition, and it votes
-  +1 when ``P[11]`` (voted) is 1 and -1 when it is 0.
+- if ``a == b`` and ``e != a`` the boundary is a straddle, which is not a transition.
 
-The registered outputs are ``pd`` (sum of the votes, -2 to +2), ``transitions`` (0 to 2) and
-``straddle`` (at least one straddle).
+The registered outputs are ``pd``, ``transitions`` (0 to 2) and ``straddle`` (a straddle at either
+boundary). ``pd`` is the sum of the votes (-2 to +2), except in a cycle with a straddle, where it
+is +2 when ``P[11]`` (voted) is 1 and -2 when it is 0.
 
 In a straddle a whole bit of the line lies between the two data samples, which happens when they
 sit on the bit edges. With bit edges on sample points and jitter, that phase gets as many early as
 late votes, and the loop would drift there at random. The straddle vote moves it to the nearer
-neighbouring sample, from where the early/late votes pull it in. One or two samples away from the
-edges, a straddle needs an edge displaced by more than 0.25 UI.
+neighbouring sample, from where the early/late votes pull it in. It replaces the early and late
+votes of its cycle, because a phase just off the edges gets a few more votes of one kind, which
+could otherwise balance the straddle votes and hold the loop there. One or two samples away from
+the edges, a straddle needs an edge displaced by more than 0.25 UI.
 
 Loop filter
 ~~~~~~~~~~~
@@ -144,7 +146,7 @@ The detector counts over windows of ``LOCK_WINDOW`` = 32 cycles the transitions 
 balance ``B`` (sum of ``pd``). It also counts ``quiet``, the cycles since the last transition,
 and the cycles spent acquiring. All of its state is held in three copies and voted.
 
-- A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 0 in each of its
+- A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 1 in at most one of its
   cycles. It is bad when ``T < 12`` or ``|B| > 48``.
 - Unlocked, two good windows in a row declare lock.
 - Locked, lock is lost when ``quiet`` reaches 16 cycles (32 bits, over six times the 8b/10b
@@ -167,17 +169,18 @@ the 4,096 starts at +-200 ppm without jitter, and lost lock inside 7 of 18 long 
 Forwarded Clock*, section 1.2). On D21.5 ``T`` is 64 per window. Lock is declared within
 150 cycles (30 characters) of the start of the preamble from any initial phase and at any offset
 up to 200 ppm. The reference model shows this for every initial phase in steps of 1/16 sample
-and 32 start cycles: the worst lock time was 99 cycles without jitter and 129 cycles with jitter
+and 32 start cycles: the worst lock time was 99 cycles without jitter and 128 cycles with jitter
 of 0.05 UI RMS (``python3 model/check_model.py``).
 
 The straddle condition keeps the detector from declaring lock with the data samples on the bit
 edges. On D21.5 that phase counts about half of the boundaries as transitions (``T`` near 32) and
-its votes cancel, so ``T`` and ``B`` alone would take its windows as good, while about a quarter
-of its boundaries are straddles. Bits picked there are a random mix of neighbouring bits, in which
-the comma search can find a false K28.5 in the preamble. With bit edges on sample points and
-0.05 UI of jitter, the model locked at least one sample away from the edges in all of 1,536 starts
-(line phases of whole samples, initial phases over the whole bit, 0 and +-200 ppm), the latest
-after 142 cycles.
+its votes cancel, so ``T`` and ``B`` alone would take its windows as good. About 14 of its 32
+cycles have a straddle. Bits picked there are a random mix of neighbouring bits, in which the
+comma search can find a false K28.5 in the preamble. One straddle is allowed, so that a rare
+jitter peak at a good phase costs no window. With bit edges on sample points and 0.05 UI of
+jitter, the model locked at least one sample away from the edges in all of 1,536 starts (line
+phases of whole samples, initial phases over the whole bit, 0 and +-200 ppm), the latest after
+118 cycles.
 
 Comma alignment
 ~~~~~~~~~~~~~~~

@@ -106,7 +106,8 @@ def decode(character, disparity):
 
 # PHASE DETECTOR TABLE, indexed by w[p+12:p+4]
 # Entries are (early minus late votes, transitions, straddles). A straddle is a boundary whose
-# data samples agree while its edge sample differs, and it votes by the phase's upper half.
+# data samples agree while its edge sample differs. A cycle with one votes 2 by the phase's
+# upper half in place of its early and late votes.
 def _build_detector():
     table = []
     for bits in range(512):
@@ -183,7 +184,7 @@ class Lane:
         self.window = 0
         self.edge_count = 0
         self.balance = 0
-        self.straddle_seen = False
+        self.straddles = 0
         self.quiet = 0
         self.good_windows = 0
         self.bad_windows = 0
@@ -394,7 +395,7 @@ class Lane:
         transitions = self.transitions
         edge_count = self.edge_count + transitions
         balance = self.balance + pd
-        straddle_seen = self.straddle_seen or self.straddle
+        straddles = min(self.straddles + self.straddle, par.LOCK_MAX_STRADDLES + 1)
         self.quiet = 0 if transitions else min(self.quiet + 1, par.LOSS_QUIET_CYCLES)
         window_end = self.window == par.LOCK_WINDOW - 1
         clear_integral = False
@@ -416,7 +417,7 @@ class Lane:
                 self.restarts += 1
                 clear_integral = True
             if window_end:
-                good = (not straddle_seen and edge_count >= par.LOCK_MIN_EDGES
+                good = (straddles <= par.LOCK_MAX_STRADDLES and edge_count >= par.LOCK_MIN_EDGES
                         and abs(balance) <= par.LOCK_MAX_IMBALANCE)
                 self.good_windows = self.good_windows + 1 if good else 0
                 if self.good_windows >= 2:
@@ -429,12 +430,12 @@ class Lane:
             self.window = 0
             self.edge_count = 0
             self.balance = 0
-            self.straddle_seen = False
+            self.straddles = 0
         else:
             self.window += 1
             self.edge_count = edge_count
             self.balance = balance
-            self.straddle_seen = straddle_seen
+            self.straddles = straddles
 
         # S2 LOOP FILTER
         if locked:
@@ -450,8 +451,11 @@ class Lane:
 
         # S1 PHASE DETECTOR
         votes, self.transitions, straddles = DETECTOR[(self.w1 >> (p + 4)) & 511]
-        self.pd = votes + (straddles if upper else -straddles)
         self.straddle = straddles > 0
+        if self.straddle:
+            self.pd = 2 if upper else -2
+        else:
+            self.pd = votes
 
         # S0 WINDOW
         window = self.previous | (samples << 8)

@@ -13,13 +13,14 @@ module cdr_lock_detector
   output logic              upset
 );
 
-  // Widths hold LOCK_WINDOW = 32, two transitions per cycle, LOSS_QUIET_CYCLES = 16
-  // and ACQUIRE_TIMEOUT = 1024.
-  localparam int WINDOW_BITS  = 5;
-  localparam int EDGE_BITS    = 7;
-  localparam int BALANCE_BITS = 8;
-  localparam int QUIET_BITS   = 5;
-  localparam int ACQUIRE_BITS = 10;
+  // Widths hold LOCK_WINDOW = 32, two transitions per cycle, LOSS_QUIET_CYCLES = 16,
+  // ACQUIRE_TIMEOUT = 1024 and one straddle over LOCK_MAX_STRADDLES = 1.
+  localparam int WINDOW_BITS   = 5;
+  localparam int EDGE_BITS     = 7;
+  localparam int BALANCE_BITS  = 8;
+  localparam int QUIET_BITS    = 5;
+  localparam int ACQUIRE_BITS  = 10;
+  localparam int STRADDLE_BITS = 2;
 
   logic [WINDOW_BITS-1:0]         window_count;
   logic [WINDOW_BITS-1:0]         window_count_next;
@@ -36,25 +37,32 @@ module cdr_lock_detector
   logic                           previous_good_next;
   logic                           previous_bad;
   logic                           previous_bad_next;
-  logic                           straddle_seen;
-  logic                           straddle_seen_next;
+  logic [STRADDLE_BITS-1:0]       straddle_count;
+  logic [STRADDLE_BITS-1:0]       straddle_count_next;
 
   // WINDOW TOTALS
   logic                           window_end;
   logic [EDGE_BITS-1:0]           edges_total;
   logic signed [BALANCE_BITS-1:0] balance_total;
-  logic                           straddle_total;
+  logic [STRADDLE_BITS-1:0]       straddles_total;
   logic                           window_good;
   logic                           window_bad;
 
-  assign window_end     = window_count == WINDOW_BITS'(LOCK_WINDOW - 1);
-  assign edges_total    = edge_count + EDGE_BITS'(transitions);
-  assign balance_total  = balance + BALANCE_BITS'(pd);
-  assign straddle_total = straddle_seen || straddle;
+  assign window_end    = window_count == WINDOW_BITS'(LOCK_WINDOW - 1);
+  assign edges_total   = edge_count + EDGE_BITS'(transitions);
+  assign balance_total = balance + BALANCE_BITS'(pd);
 
-  // A window in which the data samples sat on the bit edges even once is never good. Votes
-  // balance at that phase and half of its boundaries still count as transitions.
-  assign window_good = !straddle_total
+  always_comb begin
+    if (straddle && straddle_count <= STRADDLE_BITS'(LOCK_MAX_STRADDLES)) begin
+      straddles_total = straddle_count + 1'b1;
+    end else begin
+      straddles_total = straddle_count;
+    end
+  end
+
+  // Transitions and balance alone accept a window with the data samples on the bit edges, where
+  // half of the boundaries count as transitions and the votes cancel. Straddles rule it out.
+  assign window_good = (straddles_total <= STRADDLE_BITS'(LOCK_MAX_STRADDLES))
                     && (edges_total >= EDGE_BITS'(LOCK_MIN_EDGES))
                     && (balance_total <= BALANCE_BITS'(LOCK_MAX_IMBALANCE))
                     && (balance_total >= -BALANCE_BITS'(LOCK_MAX_IMBALANCE));
@@ -77,14 +85,14 @@ module cdr_lock_detector
   assign restart = !locked && (acquire_count == ACQUIRE_BITS'(ACQUIRE_TIMEOUT - 1));
 
   always_comb begin
-    window_count_next  = window_end ? '0 : window_count + 1'b1;
-    edge_count_next    = window_end ? '0 : edges_total;
-    balance_next       = window_end ? '0 : balance_total;
-    straddle_seen_next = window_end ? 1'b0 : straddle_total;
-    locked_next        = locked;
-    previous_good_next = previous_good;
-    previous_bad_next  = previous_bad;
-    acquire_count_next = '0;
+    window_count_next   = window_end ? '0 : window_count + 1'b1;
+    edge_count_next     = window_end ? '0 : edges_total;
+    balance_next        = window_end ? '0 : balance_total;
+    straddle_count_next = window_end ? '0 : straddles_total;
+    locked_next         = locked;
+    previous_good_next  = previous_good;
+    previous_bad_next   = previous_bad;
+    acquire_count_next  = '0;
 
     if (!locked) begin
       acquire_count_next = restart ? '0 : acquire_count + 1'b1;
@@ -113,14 +121,14 @@ module cdr_lock_detector
     end
 
     if (clear) begin
-      window_count_next  = '0;
-      edge_count_next    = '0;
-      balance_next       = '0;
-      straddle_seen_next = 1'b0;
-      acquire_count_next = '0;
-      locked_next        = 1'b0;
-      previous_good_next = 1'b0;
-      previous_bad_next  = 1'b0;
+      window_count_next   = '0;
+      edge_count_next     = '0;
+      balance_next        = '0;
+      straddle_count_next = '0;
+      acquire_count_next  = '0;
+      locked_next         = 1'b0;
+      previous_good_next  = 1'b0;
+      previous_bad_next   = 1'b0;
     end
   end
 
@@ -199,12 +207,12 @@ module cdr_lock_detector
     .upset        (field_upset[7])
   );
 
-  tmr_register #(.WIDTH(1)) u_straddle_seen (
+  tmr_register #(.WIDTH(STRADDLE_BITS)) u_straddle_count (
     .clk          (clk),
     .rst_n        (rst_n),
-    .d            (straddle_seen_next),
+    .d            (straddle_count_next),
     .invert_copy0 (1'b0),
-    .q            (straddle_seen),
+    .q            (straddle_count),
     .upset        (field_upset[8])
   );
 

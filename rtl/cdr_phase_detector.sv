@@ -35,20 +35,14 @@ module cdr_phase_detector (
     assign early[k] = (data_before[k] != data_after[k]) && (edge_sample[k] == data_before[k]);
     assign late[k]  = (data_before[k] != data_after[k]) && (edge_sample[k] == data_after[k]);
 
-    // Equal data samples around a different edge sample have a whole bit between them. That
-    // happens only with the data samples on the bit edges, where early and late votes cancel,
-    // so it votes towards the nearer neighbouring sample to leave that phase.
     assign straddled[k] = (data_before[k] == data_after[k]) && (edge_sample[k] != data_before[k]);
   end
 
-  // VOTES
-  logic [1:0] vote_up;
-  logic [1:0] vote_down;
-
-  assign vote_up   = early | (straddled & {2{phase_upper}});
-  assign vote_down = late | (straddled & {2{!phase_upper}});
-
   // VOTE SUM
+  // A straddle, equal data samples around a different edge sample, puts a whole bit between the
+  // data samples and shows only with them on the bit edges, where early and late votes cancel.
+  // A cycle with a straddle votes 2 towards the nearer neighbouring sample and drops its early or
+  // late vote, which just off the edges would otherwise balance the straddles and hold the loop.
   logic signed [2:0] pd_next;
   logic [1:0]        transitions_next;
 
@@ -56,15 +50,17 @@ module cdr_phase_detector (
     pd_next          = 3'sd0;
     transitions_next = 2'd0;
     for (int k = 0; k < 2; k++) begin
-      if (vote_up[k]) begin
-        pd_next = pd_next + 3'sd1;
-      end
-      if (vote_down[k]) begin
-        pd_next = pd_next - 3'sd1;
-      end
-      if (early[k] || late[k]) begin
+      if (early[k]) begin
+        pd_next          = pd_next + 3'sd1;
         transitions_next = transitions_next + 2'd1;
       end
+      if (late[k]) begin
+        pd_next          = pd_next - 3'sd1;
+        transitions_next = transitions_next + 2'd1;
+      end
+    end
+    if (straddled != 2'b00) begin
+      pd_next = phase_upper ? 3'sd2 : -3'sd2;
     end
   end
 

@@ -25,6 +25,7 @@ package cdr_pkg;
   localparam int LOCK_WINDOW         = 32;               // cycles
   localparam int LOCK_MIN_EDGES      = 16;               // transitions in a good window
   localparam int LOCK_MAX_IMBALANCE  = 24;               // |early - late| in a good window
+  localparam int LOCK_MAX_STRADDLES  = 1;                // cycles with a straddle in a good window
   localparam int LOSS_MIN_EDGES      = 12;
   localparam int LOSS_MAX_IMBALANCE  = 48;
   localparam int LOSS_QUIET_CYCLES   = 16;               // 32 bits without a transition
