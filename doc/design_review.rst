@@ -191,3 +191,78 @@ the specification and the reference model.
        cycles, every frame and counter checked (six seeds by default, all with
        ``LOCK_SEEDS=full``), and lock on data alone; model checks of lock phase and burst
        recovery with bit edges on the samples
+
+Review of the partition reshape, the top's scan chains and clock taps
+---------------------------------------------------------------------
+
+The changed plan (partition outline at 51.5%, twelve top core chains, separate clock taps for the
+top's groups) was read again against the requirements alone. Each row was shown with numbers from
+the plan. None fails a requirement at the figures of the trial build, and the last column names
+the run or check that measures each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The FIFO SRAM read row books 5.59 + 0.3 + 0.2 = 6.1 ns without the 5% derate, which gives
+       6.38 ns. The SRAMs and their capture registers now sit on different taps that part at the
+       centre buffer, so about 3.8 ns of clock on each side is derated, 0.38 ns in all, and a
+       capture register 0.3 ns early would miss by 0.12 ns.
+     - medium
+     - The row carries the derate. The tree match brings both taps to one mean, and the read
+       path is judged by sign-off's OCV timing rather than by the budget.
+     - signoff ``slack`` (setup at slow with 5% OCV); ``checks/flat_timing.tcl``
+   * - R19
+     - The outline is sized at 51.5%, so the die limit of 1,160,000 um2 is passed when the
+       synthesized cell area grows by 2.3% (247,100 um2), and no outline meets both that limit
+       and the 51 to 52% band above 251,800 um2. Below 226,900 um2 the north SRAM row no longer
+       fits the core width.
+     - medium
+     - The bounds are stated in the specification. At the current synthesis (245,516 um2) the die
+       is 1,157,924 um2. A larger synthesis must raise the target towards 52% or shrink the lane.
+     - signoff ``die_area_um2`` goal; ``checks/utilization.tcl`` (51 to 52%)
+   * - R20
+     - The boundary budget gives 40% of the period to each side and 20% to the wire, the whole
+       period, with nothing left for the 0.2 ns uncertainty, the skew and the OCV of clocks
+       that part at the centre buffer (about 1.24 ns short if every share were used).
+     - medium
+     - The shares are ceilings for the port budgets of the partition's sign-off, not a sum that
+       must close. The real flat paths are timed with both levels' parasitics.
+     - ``checks/flat_timing.tcl`` in both modes at slow and fast; ``checks/model_timing.tcl``
+   * - R21
+     - With taps that part at the centre buffer, about 1.9 ns of clock is unshared at the fast
+       corner, and its OCV (0.19 ns) takes the whole natural hold margin of a flop to flop
+       path. The FIFO SRAM inputs need about 0.47 ns of hold delay each, so hold buffers for the
+       boundary bits and the FIFO inputs may use 60 to 75% of a 10% cap before other repair.
+     - medium
+     - Hold is repaired by the flow with a 0.15 ns margin and by the ECO stage, and the share of
+       hold buffers is measured against the cap.
+     - signoff ``slack`` (hold at fast); ``checks/hold_buffers.tcl``
+   * - R22
+     - The top's core chains are cut by location and mix the free and gated taps, so a chain can
+       cross between taps many times, each crossing a shift path with the same zero hold margin
+       as R21.
+     - medium
+     - Shift paths are repaired with the functional ones, since the flow leaves the scan enable
+       free, and shift hold is signed off on its own.
+     - signoff ``slack`` (hold in shift at fast); ``checks/flat_timing.tcl`` (shift);
+       ``checks/scan_shift.sh``
+   * - R23
+     - The plan says every top chain starts and ends near its pins on the north edge, but the
+       groups of partitions 1 to 3 lie 0.9 to 2.7 mm south of it, so their nine chains need
+       about 33 mm of feeder wire.
+     - low
+     - The specification says that the southern groups' chains are fed from the north edge.
+     - ``checks/floorplan_targets.tcl`` (pin sides); ``checks/scan_shift.sh``
+   * - R24
+     - The clock budget table did not add up: 1.6 ns of partition latency and 2.2 ns of trunk
+       make 3.8 ns against the 4.2 ns insertion row.
+     - low
+     - The table is rewritten from the built tree's figures.
+     - ``checks/clock_tree.tcl`` (flat insertion and skew)

@@ -448,11 +448,16 @@ tree and repair, 1.10 for hold buffers) overestimated it, and the partition was 
 With five lanes, three SRAMs sit against the north edge (R0, pins facing south) and two against
 the south edge (MX, pins facing north), at the east end. The SRAMs have pins on their facing edge
 only, so neighbours stand 10 um apart. The north row is 3 x 420 + 2 x 10 = 1,280 um long and sets
-the smallest core width. The core itself is sized for 1.5:1, which gives about 1,300 x 870 um at
-the current synthesis, so the row fits with 20 um to spare and the aspect is set by the target and
+the smallest core width. The core itself is sized for 1.5:1, which gives about 1,305 x 873 um at
+the current synthesis, so the row fits with 25 um to spare and the aspect is set by the target and
 not by the SRAMs. Lanes 0 to 2 use the north SRAMs, lanes 3 and 4 the south ones, and the lane
 logic fills the band between them. The flow computes the outline again from each synthesis, and
 ``runs/`` records the figures.
+
+The die limit of 1,160,000 um2 binds first. At 51.5% it is passed when the synthesized cell area
+reaches 247,100 um2, and above 251,800 um2 no outline meets both the limit and the 51 to 52%
+band. Below 226,900 um2 the north row no longer fits the core width. The current synthesis has
+245,516 um2, which gives a die of 1,314.7 x 880.7 um (1,157,924 um2).
 
 Top
 ~~~
@@ -516,7 +521,7 @@ path                                              budget
 ================================================  =======================================
 period less setup uncertainty                     6.94 ns
 lane SRAM read into the capture register          5.14 ns + 5% + 0.3 ns setup + 0.1 ns wire = 5.8 ns
-FIFO SRAM read into the capture register          5.59 ns + 0.3 ns setup + 0.2 ns wire = 6.1 ns
+FIFO SRAM read into the capture register          5.59 ns + 5% + 0.3 ns setup + 0.2 ns wire = 6.4 ns
 integral update (flop, vote, adder, saturation)   5.0 ns target
 ``rx_samples``, 2.9 ns outside                    4.0 ns inside
 ``up_ready``, 3.6 ns outside                      3.3 ns inside
@@ -535,8 +540,9 @@ Scan
 
 Full scan uses ``sg13g2_sdfrbpq_2`` and ``sg13g2_sdfrbp_2``, stitched by location after placement.
 Each partition has one chain per lane. The top's core flops are shared out among the partitions'
-counter groups, and each group is cut by location into three chains that start and end near their
-pins on the north edge (``TOP_CORE_CHAINS`` = 12). The APB domain has one more chain, the last, so
+counter groups, and each group is cut by location into three chains (``TOP_CORE_CHAINS`` = 12).
+Every top chain has its pins on the north edge over the column, so the chains of the groups beside
+partitions 1 to 3 are fed over 0.9 to 2.7 mm of wire each way. The APB domain has one more chain, the last, so
 no chain mixes clocks and none needs a lockup latch. At ``LANES`` = 5 there are 33 chains. No
 chain ends on a synchronizer's first stage.
 
