@@ -1844,11 +1844,12 @@ module cdr_top_tb;
   localparam int LOCK_SEEDS_FULL = 200;
 
   task automatic run_lock_seeds();
-    string list = "short";
-    int    seeds[$];
-    int    failed[$];
-    int    errors_before;
-    string failed_list = "";
+    string  list = "short";
+    int     seeds[$];
+    int     failed[$];
+    int     errors_before;
+    string  failed_list = "";
+    longint enabled;
 
     void'($value$plusargs("lock_seeds=%s", list));
     case (list)
@@ -1856,7 +1857,7 @@ module cdr_top_tb;
       "full":  for (int seed = 1; seed <= LOCK_SEEDS_FULL; seed++) seeds.push_back(seed);
       default: fail($sformatf("unknown seed list %s", list));
     endcase
-    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 2);
+    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 4);
 
     foreach (seeds[i]) begin
       errors_before = errors;
@@ -1881,6 +1882,39 @@ module cdr_top_tb;
         expected.delete();
       end
     end
+
+    // Lanes enabled after the comma run must lock on the data alone
+    wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+    set_lane_enable('0);
+    void'($urandom(LOCK_SEEDS_FULL + 1));
+    random_phases();
+    reset_burst_setup();
+    burst_length = 200;
+    random_skew(8);
+    send_burst(EXPECT_NONE);
+    wait_until(column_time(0));
+    set_lane_enable('1);
+    enabled = cycle;
+    wait_until(enabled + 400);
+    reg_expect(ADDR_LOCK, 32'(lane_enable), "400 cycles after the lanes were enabled inside the data");
+    finish_burst("lock on data");
+
+    // On a line 1.3% fast the loop winds its integral up for about 200 cycles with one-sided
+    // votes, and no lane may lock before they balance
+    wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+    set_lane_enable('0);
+    set_lane_enable('1);
+    void'($urandom(LOCK_SEEDS_FULL + 2));
+    random_phases();
+    set_offset_ppm(13000.0);
+    for (int lane = 0; lane < lane_total; lane++) send_clock(lane, 1600);
+    enabled = cycle;
+    wait_until(enabled + 150);
+    reg_expect(ADDR_LOCK, 32'h0, "150 cycles into a line 1.3% fast");
+    wait_until(enabled + 700);
+    reg_expect(ADDR_LOCK, 32'(lane_enable), "700 cycles into a line 1.3% fast");
+    wait_lines_idle();
+    set_offset_ppm(0.0);
 
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
