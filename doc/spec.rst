@@ -146,8 +146,8 @@ The detector counts over windows of ``LOCK_WINDOW`` = 32 cycles the transitions 
 balance ``B`` (sum of ``pd``). It also counts ``quiet``, the cycles since the last transition,
 and the cycles spent acquiring. All of its state is held in three copies and voted.
 
-- A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 1 in at most one of its
-  cycles. It is bad when ``T < 12`` or ``|B| > 48``.
+- A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 1 in at most
+  ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12`` or ``|B| > 48``.
 - Unlocked, two good windows in a row declare lock.
 - Locked, lock is lost when ``quiet`` reaches 16 cycles (32 bits, over six times the 8b/10b
   run-length bound of 5 bits) or after two bad windows in a row.
@@ -170,7 +170,8 @@ Forwarded Clock*, section 1.2). On D21.5 ``T`` is 64 per window. Lock is declare
 150 cycles (30 characters) of the start of the preamble from any initial phase and at any offset
 up to 200 ppm. The reference model shows this for every initial phase in steps of 1/16 sample
 and 32 start cycles: the worst lock time was 99 cycles without jitter and 128 cycles with jitter
-of 0.05 UI RMS (``python3 model/check_model.py``).
+of 0.05 UI RMS (``python3 model/check_model.py``). A lane enabled inside a burst locks on the
+data alone, in the model within 97 cycles from any phase.
 
 The straddle condition keeps the detector from declaring lock with the data samples on the bit
 edges. On D21.5 that phase counts about half of the boundaries as transitions (``T`` near 32) and
