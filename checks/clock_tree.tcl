@@ -80,7 +80,8 @@ foreach pin $sinks {
   }
   set name [get_full_name $pin]
   set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "SRAMs" : "flops"}]
-  set group [expr {[regexp {^u_partition\d+/} $name] ? "partition $kind" : "top $kind"}]
+  set level [expr {$design eq "cdr_partition" || [regexp {^u_partition\d+/} $name] ? "partition" : "top"}]
+  set group "$level $kind"
   foreach clock $clocks {
     dict lappend arrivals [get_name $clock] [list $arrival $name]
     dict lappend groups "[get_name $clock] $group" $arrival
