@@ -112,7 +112,11 @@ if {$level eq "cdr_partition"} {
   set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
   set expected_macros 2
 }
-set keepout 10.0
+# SRAMs stand 10 um apart. Rows keep 10 um off their pin edge and 5 um off
+# their ends, which fills the gap between neighbours.
+set sram_gap 10.0
+set keepout_x 5.0
+set keepout_y 10.0
 set rows {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $macro_master} {
@@ -148,8 +152,9 @@ dict for {row members} $rows {
   }
   for {set i 1} {$i < [llength $members]} {incr i} {
     set gap [expr {([lindex $members $i 0] - [lindex $members [expr {$i - 1}] 1]) / double($dbu)}]
-    if {abs($gap - 40.0) > 1.0} {
-      fail [format "%s and %s are %.1f um apart, expected 40" [lindex $members [expr {$i - 1}] 2] [lindex $members $i 2] $gap]
+    if {abs($gap - $sram_gap) > 1.0} {
+      fail [format "%s and %s are %.1f um apart, expected %.0f" [lindex $members [expr {$i - 1}] 2] \
+        [lindex $members $i 2] $gap $sram_gap]
     }
   }
 }
@@ -158,14 +163,18 @@ if {$count != $expected_macros} {
 }
 
 # KEEP-OUTS
-# No standard cell within the keep-out around a macro.
+# No standard cell within the keep-out around an SRAM. The partitions at the
+# top are held to their channels instead.
 set intruders 0
 foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $keepout * $dbu}]
-  set y0 [expr {[$box yMin] - $keepout * $dbu}]
-  set x1 [expr {[$box xMax] + $keepout * $dbu}]
-  set y1 [expr {[$box yMax] + $keepout * $dbu}]
+  set x0 [expr {[$box xMin] - $keepout_x * $dbu}]
+  set y0 [expr {[$box yMin] - $keepout_y * $dbu}]
+  set x1 [expr {[$box xMax] + $keepout_x * $dbu}]
+  set y1 [expr {[$box yMax] + $keepout_y * $dbu}]
   foreach cell [$block getInsts] {
     if {[[$cell getMaster] getType] eq "BLOCK" || ![$cell isPlaced]} {
       continue
@@ -177,7 +186,7 @@ foreach inst $macros {
   }
 }
 if {$intruders > 0} {
-  fail "$intruders cells inside the ${keepout} um keep-out of a macro"
+  fail "$intruders cells inside the keep-out of an SRAM (${keepout_x} um at its ends, ${keepout_y} um at its edges)"
 }
 
 # PIN SIDES
