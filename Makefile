@@ -53,6 +53,7 @@ STAGE_SETTINGS = $(value orfs) $(value stage) THREADS=$(THREADS)
 SYNTH_FILES    = $(SCRIPTS)/synth_canonicalize.tcl $(SCRIPTS)/synth_check.tcl
 VIEW_FILES     = $(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_typ.lib $(VIEWS)/$(PARTITION)_fast.lib
 views_of_$(TOP) = $(VIEW_FILES)
+eco_patches_$(TOP) = $(SCRIPTS)/eco_mode_nets.tcl
 gds_of_$(TOP)   = $(VIEWS)/$(PARTITION).gds
 
 level_keys = \
@@ -67,7 +68,7 @@ level_keys = \
   $(call keyed,build/$(1)/8_grt.odb,build/$(1)/7_cts.odb,$(SCRIPTS)/global_route.tcl) \
   $(call keyed,build/$(1)/9_route.odb,build/$(1)/8_grt.odb,$(SCRIPTS)/route.tcl) \
   $(call keyed,build/$(1)/10_fill.odb,build/$(1)/9_route.odb,$(SCRIPTS)/fill.tcl) \
-  $(call keyed,build/$(1)/final.odb,build/$(1)/10_fill.odb,$(SCRIPTS)/eco.tcl,,$(addprefix build/$(1)/,final.v final.def final.spef final.sha256)) \
+  $(call keyed,build/$(1)/final.odb,build/$(1)/10_fill.odb,$(SCRIPTS)/eco.tcl $(eco_patches_$(1)),,$(addprefix build/$(1)/,final.v final.def final.spef final.sha256)) \
   $(call keyed,build/$(1)/final.gds,build/$(1)/final.odb $(gds_of_$(1)),$(SCRIPTS)/stream.tcl)
 
 view_keys = \
@@ -196,9 +197,11 @@ build/%/10_fill.odb:
 
 # The ECO stage writes the netlist, DEF and SPEF in the session that writes the database. Their
 # hashes are kept beside them, so that the hand-off can tie each file to the database it came from.
+# A level's own ECO scripts follow in sessions of their own, each rewriting the same four files.
 build/%/final.odb:
 	$(unstamp)
 	$(call stage,$*,eco,11_eco)
+	$(foreach patch,$(basename $(notdir $(eco_patches_$*))),$(call stage,$*,$(patch),11_$(patch)) && ) true
 	sha256sum $(addprefix build/$*/,final.odb final.v final.def final.spef) > build/$*/final.sha256
 	$(restamp)
 

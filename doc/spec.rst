@@ -495,21 +495,24 @@ The tree is designed against the flat design, not against the top alone. Each gr
 one target latency, the latest group's mean arrival, by chains of ``sg13g2_buf_2`` at its tap
 (about 0.1 ns a stage). A partition counts as its tap's arrival plus the middle of the internal
 latency that its Liberty gives as minimum and maximum clock tree paths. The partition's own
-registers and SRAMs spread about 0.36 ns inside it, which leaves the rest of the 0.7 ns to the
+registers and SRAMs spread about 0.5 ns inside it, which leaves the rest of the 0.7 ns to the
 top's groups and the match between them.
 
-==================================  =========  =========
-item                                budget     limit
-==================================  =========  =========
-partition internal latency          1.6 ns
-trunk and tap chains                2.2 ns
-insertion delay, every flop, SRAM   4.2 ns     5.1 ns
-partition spread                    0.36 ns
-top groups and match                0.3 ns
-skew over both levels               0.66 ns    0.7 ns
-==================================  =========  =========
+The table gives the budget and the figures of the built tree at the slow corner, from
+``checks/clock_tree.tcl`` on the flat netlists (run record 009).
 
-The measured target latency and the spread of each group are in ``runs/``.
+==========================================  =========  ==================  =========
+item                                        budget     measured            limit
+==========================================  =========  ==================  =========
+partition internal latency (Liberty)        1.7 ns     1.70 ns
+trunk to the partition clock pins           1.5 ns     1.42 ns
+target latency, mean of every group         3.2 ns     3.12 to 3.17 ns
+partition flops and SRAMs                   0.5 ns     2.93 to 3.45 ns
+top flops                                   0.4 ns     2.91 to 3.31 ns
+FIFO SRAM clock pins                        .          3.29 ns
+insertion delay, every flop and SRAM        3.5 ns     2.91 to 3.45 ns     5.1 ns
+skew over both levels                       0.6 ns     0.54 ns             0.7 ns
+==========================================  =========  ==================  =========
 
 Timing budget
 -------------

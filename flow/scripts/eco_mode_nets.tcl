@@ -1,0 +1,99 @@
+source [file dirname [info script]]/load.tcl
+
+set clock_tree_built 1
+read_libraries
+read_db $build_dir/final.odb
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc $::env(SDC_FILE)
+set_parasitics
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+set block [ord::get_db_block]
+set reports $build_dir/reports
+set report [open $reports/11_eco_mode_nets.rpt w]
+
+# MODE NETS
+# scan_en and scan_mode are held by case analysis in both modes, and repair
+# leaves a constant net alone. The top's scan_mode net runs from the north edge
+# to the four partitions unbuffered, with slews up to 5 ns at their pins. With
+# the case analysis lifted, repair buffers it like any other net.
+proc slew_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [llength [regexp -all -inline {VIOLATED} $text]]
+}
+set line "before  [slew_violations] pins over their slew limit"
+puts $line
+puts $report $line
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of the new buffers, and the nets that they split, are routed again.
+set added 0
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} {
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/11_eco_mode_nets_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $reports/11_eco_mode_nets_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/11_antennas.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set line "Repair added $added cells and rerouted $rerouted nets"
+puts $line
+puts $report $line
+
+# FINAL VIEWS
+# Written before the extraction, as in the ECO stage.
+write_db $build_dir/final.odb
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set line "after   [slew_violations] pins over their slew limit"
+puts $line
+puts $report $line
+close $report
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+report_design_area
