@@ -11,13 +11,16 @@ read_spef $build_dir/final.spef
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
-set report [open $reports/11_eco_mode_nets.rpt w]
+set report [open $reports/11_eco_electrical.rpt w]
 
-# MODE NETS
+# MODE NETS AND EXTRACTION CORNER
 # scan_en and scan_mode are held by case analysis in both modes, and repair
 # leaves a constant net alone. The top's scan_mode net runs from the north edge
 # to the four partitions unbuffered, with slews up to 5 ns at their pins. With
-# the case analysis lifted, repair buffers it like any other net.
+# the case analysis lifted, repair buffers it like any other net. Sign-off
+# extracts the slow corner with 12% more capacitance than this flow, and read
+# 2.71 ns against 2.51 ns on one net that the flow saw inside its 10% margin,
+# so repair here keeps 20% off the slew and capacitance limits.
 proc slew_violations {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
   return [llength [regexp -all -inline {VIOLATED} $text]]
@@ -41,7 +44,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -64,10 +67,10 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/11_eco_mode_nets_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $reports/11_eco_mode_nets_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/11_antennas.rpt
 filler_placement $::env(FILL_CELLS)
