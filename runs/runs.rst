@@ -141,3 +141,25 @@ the lines and the reasons.
      - .
      - 476,200
      - 007_top_scan_chains.rst
+   * - partition at 51.5%, lane lock fix, views with derates
+     - 06f1930
+     - partition
+     - SIGNOFF PASS (fresh clone of 6e95db6)
+     - +0.897 (sign-off)
+     - 0.00
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 298,100
+     - 008_partition_reshape.rst
+   * - top on the new partition, tree against the flat design
+     - 6e95db6
+     - top
+     - SIGNOFF FAIL, electrical and drc
+     - +0.234 (sign-off)
+     - 0.00
+     - +0.041 (sign-off)
+     - 0
+     - 5 (NW.b1)
+     - 569,200
+     - 009_top_rebuild.rst
