@@ -37,11 +37,43 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# SRAM CORNERS
+# Rows stop 0.96 um short of a FIFO SRAM's ends and 15 um short of its pin
+# edge, so the last cell of a row beside a corner came within 1.8 um of the
+# SRAM's n-well (NW.b1 at sign-off). A hard blockage now covers 2.5 um beyond
+# each SRAM's west end, corners included, and the cells in it move out.
+set corner_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "cdr_partition"} {
+    set box [$inst getBBox]
+    set corner [list [expr {[$box xMin] - [um 2.5]}] [expr {[$box yMin] - [um 2.5]}] \
+      [$box xMin] [expr {[$box yMax] + [um 2.5]}]]
+    odb::dbBlockage_create $block {*}$corner
+    lappend corner_boxes $corner
+  }
+}
+proc in_corner {inst} {
+  set box [$inst getBBox]
+  foreach corner $::corner_boxes {
+    lassign $corner x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set locked {}
+set moved {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {[in_corner $inst]} {
+      lappend moved $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 repair_design -slew_margin 20 -cap_margin 20
@@ -49,6 +81,20 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $moved {
+  if {[in_corner $inst]} {
+    error "[$inst getName] is still beside an SRAM corner"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set line "Moved [llength $moved] cells out of the SRAM corners"
+puts $line
+puts $report $line
 
 # The nets of the new buffers, and the nets that they split, are routed again.
 set added 0
@@ -74,6 +120,11 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $reports/11_antennas.rpt
 filler_placement $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]] && [in_corner $inst]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_connect
 check_placement -verbose
 set line "Repair added $added cells and rerouted $rerouted nets"
