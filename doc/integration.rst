@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``cdr_top`` in the concentrator. The block is
-delivered as a hard macro with its four partitions already inside. Figures marked with a run are
-from the whole sign-off runs of the release named in the README.
+delivered as a hard macro with its four partitions already inside. The figures are from the whole
+``make -k signoff`` of release 1.0 (commit 4064898, run record 009).
 
 Deliverables
 ------------
@@ -73,8 +73,8 @@ inside the block and not the chip's own.
 level           budget    measured, VDD and VSS            run
 ==============  ========  ==============================  =====================================
 cdr_partition   2.0%      0.11% and 0.16%                 signoff ``ir``
-cdr_top         1.0%      see the README                  signoff ``ir``
-both added      3.0%      see the README                  ``checks/ir_sum.py``
+cdr_top         1.0%      0.17% and 0.12%                 signoff ``ir``
+both added      3.0%      0.32% and 0.23%                 ``checks/ir_sum.py``
 ==============  ========  ==============================  =====================================
 
 Clocks
@@ -91,7 +91,7 @@ At the slow corner, measured flat on both levels' netlists and parasitics:
 ========================================  =====================
 figure                                    clk_core
 ========================================  =====================
-insertion delay, every flop and SRAM      2.91 to 3.45 ns
+insertion delay, every flop and SRAM      2.97 to 3.51 ns
 skew                                      0.54 ns
 limit                                     5.1 ns, 0.7 ns
 ========================================  =====================

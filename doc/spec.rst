@@ -499,7 +499,7 @@ registers and SRAMs spread about 0.5 ns inside it, which leaves the rest of the 
 top's groups and the match between them.
 
 The table gives the budget and the figures of the built tree at the slow corner, from
-``checks/clock_tree.tcl`` on the flat netlists (run record 009).
+``checks/clock_tree.tcl`` on the flat netlists and the sign-off runs' parasitics (run record 009).
 
 ==========================================  =========  ==================  =========
 item                                        budget     measured            limit
@@ -507,10 +507,10 @@ item                                        budget     measured            limit
 partition internal latency (Liberty)        1.7 ns     1.70 ns
 trunk to the partition clock pins           1.5 ns     1.42 ns
 target latency, mean of every group         3.2 ns     3.12 to 3.17 ns
-partition flops and SRAMs                   0.5 ns     2.93 to 3.45 ns
-top flops                                   0.4 ns     2.91 to 3.31 ns
-FIFO SRAM clock pins                        .          3.29 ns
-insertion delay, every flop and SRAM        3.5 ns     2.91 to 3.45 ns     5.1 ns
+partition flops and SRAMs                   0.5 ns     3.00 to 3.51 ns
+top flops                                   0.4 ns     2.97 to 3.38 ns
+FIFO SRAM clock pins                        .          3.34 ns
+insertion delay, every flop and SRAM        3.5 ns     2.97 to 3.51 ns     5.1 ns
 skew over both levels                       0.6 ns     0.54 ns             0.7 ns
 ==========================================  =========  ==================  =========
 

@@ -33,13 +33,13 @@ SRAMs, and the free tap's tree crossed an SRAM (an overflow of 298 on Metal4 ove
 route). The centre moved west of the SRAMs, the band between them grew to 160 um so that the
 uplink pins sit in it, and the SRAMs' Metal5 straps stand 30 um apart.
 
-Flat, from ``checks/clock_tree.tcl`` on the netlists and SPEF of the two sign-off runs::
+Flat, from ``checks/clock_tree.tcl`` on the netlists and SPEF of the second run's two sign-off runs::
 
-    clock_tree: clk_core top flops         3934 pins  2.969 to 3.365 ns  median 3.200 ns
-    clock_tree: clk_core partition flops   8592 pins  2.997 to 3.509 ns  median 3.277 ns
-    clock_tree: clk_core partition SRAMs     40 pins  3.158 to 3.315 ns  median 3.232 ns
-    clock_tree: clk_core top SRAMs            4 pins  3.335 to 3.337 ns  median 3.337 ns
-    clock_tree: clk_core  12570 pins  insertion 2.969 to 3.509 ns  skew 0.540 ns
+    clock_tree: clk_core top flops         3934 pins  2.974 to 3.379 ns  median 3.205 ns
+    clock_tree: clk_core partition flops   8592 pins  3.001 to 3.514 ns  median 3.282 ns
+    clock_tree: clk_core partition SRAMs     40 pins  3.162 to 3.321 ns  median 3.238 ns
+    clock_tree: clk_core top SRAMs            4 pins  3.340 to 3.342 ns  median 3.342 ns
+    clock_tree: clk_core  12570 pins  insertion 2.974 to 3.514 ns  skew 0.541 ns
 
 Route and ECO
 -------------
@@ -73,35 +73,43 @@ removed::
 
     before  7 pins over their slew limit
     Moved 4 cells out of the SRAM corners
+    Repair added 14 cells and rerouted 6 nets
+    after   0 pins over their slew limit
+
+The second ``make -k signoff``, in a fresh clone of commit 4064898, found every stage fresh
+(``make -n final`` printed nothing) and gave::
+
+    SIGNOFF PASS cdr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Results
 -------
 
 ========================================  ======================  ======================
-figure                                    first pass (c8d9017)    this build
+figure                                    first pass (c8d9017)    this build (4064898)
 ========================================  ======================  ======================
 die area, um2 (goal at most 8,200,000)    not recorded            8,098,901
-setup, slow, sign-off                     +0.58 ns                +0.234 ns
+setup, slow, sign-off                     +0.58 ns                +0.235 ns
 hold, fast, sign-off                      -0.085 ns               +0.041 ns
-flat setup, slow                          +0.584 ns               +0.234 ns
+flat setup, slow                          +0.584 ns               +0.235 ns
 flat hold, fast                           -0.111 ns               +0.041 ns
 flat insertion, slow                      2.78 to 3.75 ns         2.97 to 3.51 ns
-flat skew, slow                           0.964 ns                0.540 ns
+flat skew, slow                           0.964 ns                0.541 ns
 hold buffers, share of cell area          3.0%                    5.56%
-IR drop, VDD and VSS                      0.14%                   0.17%, 0.13%
-IR, both levels added                     0.25%                   0.32%, 0.24%
-partition model against flat              .                       within 0.054 ns
+IR drop, VDD and VSS                      0.14%                   0.17%, 0.12%
+IR, both levels added                     0.25%                   0.32%, 0.23%
+partition model against flat              .                       within 0.053 ns
 longest scan chain                        984 flops               437 flops
 ========================================  ======================  ======================
 
-The worst paths of the top's run::
+The worst paths of the top's run at 4064898::
 
-    setup/func/slow_1p08V_125C 0.23406 ns, u_error_counters.g_group[0].select_q[12]$_DFF_PN0_/Q to u_error_counters.group_count[2]$_DFF_PN0_/D
-    hold/func/fast_1p32V_m40C 0.040988 ns, u_uplink_fifo.read_pointer[6]$_DFFE_PN0P_/Q to u_uplink_fifo.u_sram_low.u_macro/B_ADDR[6]
-    removal/shift/fast_1p32V_m40C 0.14186 ns, rst_apb_n to u_reset_apb.release_second_stage$_DFF_PN0_/RESET_B
+    setup/func/slow_1p08V_125C 0.23483 ns, u_error_counters.g_group[0].select_q[12]$_DFF_PN0_/Q to u_error_counters.group_count[2]$_DFF_PN0_/D
+    hold/func/fast_1p32V_m40C 0.04091 ns, u_uplink_fifo.read_pointer[6]$_DFFE_PN0P_/Q to u_uplink_fifo.u_sram_low.u_macro/B_ADDR[6]
+    removal/shift/fast_1p32V_m40C 0.14141 ns, rst_apb_n to u_reset_apb.release_second_stage$_DFF_PN0_/RESET_B
 
 The flat checks passed in every mode and corner (``checks/flat_timing.tcl``: func slow setup
-+0.234 ns and hold +0.075 ns, func fast hold +0.041 ns, shift fast hold +0.041 ns). The partition's
-model was never more optimistic than the flat timing by more than 0.054 ns (hold at slow, at
++0.235 ns and hold +0.076 ns, func fast hold +0.041 ns, shift fast hold +0.041 ns). The partition's
+model was never more optimistic than the flat timing by more than 0.053 ns (hold at slow, at
 ``u_partition1/scan_out[0]``) against 0.14 ns. The scan shift simulation passed all 33 chains
 (12,634 flops) and the voted-register check found 1,020 copies in each partition and 4,080 flat.

@@ -163,3 +163,14 @@ the lines and the reasons.
      - 5 (NW.b1)
      - 569,200
      - 009_top_rebuild.rst
+   * - top electrical ECO, whole make -k signoff
+     - 4064898
+     - both
+     - SIGNOFF PASS, both levels
+     - +0.235 (top, sign-off)
+     - 0.00
+     - +0.041 (top, sign-off)
+     - 0
+     - 0
+     - 569,200 (top)
+     - 009_top_rebuild.rst

@@ -1,17 +1,38 @@
 name,figure,value
 cdr_partition,bench_cycles,9637
+cdr_partition,bench_lock_seeds,6
+cdr_partition,bench_lock_seeds_failed,0
 cdr_partition,bench_uplink_beats_per_kcycle,600
 cdr_partition,bench_window_end_ns,45914
 cdr_partition,bench_window_start_ns,10214
-cdr_partition,cell_area_um2,292666
-cdr_partition,core_area_um2,1.16967e+06
-cdr_partition,die_area_um2,1.18834e+06
+cdr_partition,cell_area_um2,298079
+cdr_partition,core_area_um2,1.1396e+06
+cdr_partition,die_area_um2,1.15793e+06
 cdr_partition,excepted_endpoints,0
 cdr_partition,exceptions,4
-cdr_partition,hold_slack_ns,0.029855
+cdr_partition,hold_slack_ns,0.058254
 cdr_partition,period_ns,7.14
-cdr_partition,power_mw,30.1501
-cdr_partition,setup_slack_ns,0.987311
-cdr_partition,synth_cells,13057
-cdr_partition,timed_endpoints,13168
-cdr_partition,wire_length_um,676530
+cdr_partition,power_mw,30.8585
+cdr_partition,setup_slack_ns,0.897052
+cdr_partition,synth_cells,13252
+cdr_partition,timed_endpoints,13408
+cdr_partition,wire_length_um,672534
+cdr_top,bench_cycles,9637
+cdr_top,bench_lock_seeds,6
+cdr_top,bench_lock_seeds_failed,0
+cdr_top,bench_uplink_beats_per_kcycle,600
+cdr_top,bench_window_end_ns,45914
+cdr_top,bench_window_start_ns,10214
+cdr_top,cell_area_um2,569243
+cdr_top,core_area_um2,7.97901e+06
+cdr_top,die_area_um2,8.0989e+06
+cdr_top,excepted_endpoints,408
+cdr_top,exceptions,14
+cdr_top,hold_slack_ns,0.040906
+cdr_top,max_delays_ns,7.14
+cdr_top,period_ns,7.14
+cdr_top,power_mw,159.969
+cdr_top,setup_slack_ns,0.23483
+cdr_top,synth_cells,23093
+cdr_top,timed_endpoints,25334
+cdr_top,wire_length_um,2.23431e+06
