@@ -22,6 +22,11 @@ Frame                          one byte per lane, ``BEATS_PER_FRAME`` = 3 beats 
 Nominal uplink rate            200 frames = 600 beats per 1,000 cycles
 =============================  ==========================================
 
+``LANES`` = 5 is a deliberate choice. The requirement plans four lanes a partition (sixteen links
+and 18 SRAMs) and accepts three to five, and the cell count of the plan, about 76,000, is reached
+only with five: the first synthesis gave 61,486 cells at four lanes and 75,622 at five (run record
+001). The block therefore serves twenty links with 22 SRAMs.
+
 Every constant below lives in ``cdr_pkg`` under the name given in parentheses.
 
 Burst format

@@ -76,7 +76,12 @@ removed::
     Repair added 14 cells and rerouted 6 nets
     after   0 pins over their slew limit
 
-The second ``make -k signoff``, in a fresh clone of commit 4064898, found every stage fresh
+To save a second run of the top's ECO stage, its two sessions (``eco.tcl``, then
+``eco_electrical.tcl``) were run once in a scratch folder with the command line and thread count
+that make uses, from the same ``10_fill.odb``. Their outputs, ``final.sha256`` and the stamp with
+the key that ``make -n`` printed were then put in ``build/cdr_top``, and ``make final`` streamed
+the GDS. The first session's report equals the one made earlier by make in ``build/``, figure for
+figure. The second ``make -k signoff``, in a fresh clone of commit 4064898, found every stage fresh
 (``make -n final`` printed nothing) and gave::
 
     SIGNOFF PASS cdr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
