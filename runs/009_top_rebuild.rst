@@ -118,3 +118,15 @@ The flat checks passed in every mode and corner (``checks/flat_timing.tcl``: fun
 model was never more optimistic than the flat timing by more than 0.053 ns (hold at slow, at
 ``u_partition1/scan_out[0]``) against 0.14 ns. The scan shift simulation passed all 33 chains
 (12,634 flops) and the voted-register check found 1,020 copies in each partition and 4,080 flat.
+
+Release
+-------
+
+``signoff run --release`` on the same databases, in the same clone, gave::
+
+    SIGNOFF PASS cdr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cdr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` then wrote the hand-off set, with a manifest that names commit 4064898 and
+both verdicts PASS. Not run: the IHP extra DRC rules, which both configurations leave out. Open:
+the floorplan check on the placed top (``top_floorplan_keepout`` in ``signoff/pending``).

@@ -174,3 +174,14 @@ the lines and the reasons.
      - 0
      - 569,200 (top)
      - 009_top_rebuild.rst
+   * - release 1.0, signoff run --release
+     - 4064898
+     - both
+     - SIGNOFF PASS, both levels (30 and 31 checks)
+     - +0.235 (top, sign-off)
+     - 0.00
+     - +0.041 (top, sign-off)
+     - 0
+     - 0
+     - 569,200 (top)
+     - 009_top_rebuild.rst

@@ -9,78 +9,89 @@ registers and error counters). The specification is [doc/spec.rst](doc/spec.rst)
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![cdr_top routed, the four partitions in the west column](runs/cdr_top_final.png)
+![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: not signed off.** `cdr_partition` signs off (SIGNOFF PASS, 28 checks, run at commit
-3c80e1e on the layout built from commit c42bb86). `cdr_top` is routed to GDS and its first whole
-sign-off run fails 9 checks, listed below and in [signoff/pending](signoff/pending). The RTL is
-frozen at commit c42bb86: a later change needs a reason from a report, a review or a failing
-test.
+**Status: release 1.0.** One `make -k signoff` from a fresh clone of commit 4064898 gave SIGNOFF PASS for `cdr_partition` (29 checks) and `cdr_top` (30 checks), and every project check that it runs passed, with each check's rejection test. `signoff run --release` passed on both levels (30 and 31 checks). The floorplan check on the placed top, which `make signoff` does not run, stays open (below).
 
 ## Targets and results
 
-Figures are from the sign-off command's whole runs (`build/signoff/NAME/report.json`) unless the
-last column names one of the project's own checks. The top's run was made at commit 67e313f on
-the layout that `make final` built from commit c8d9017, so it still holds the partition views from
-before the partition's reset stage.
+Figures are from one `make -k signoff` in a fresh clone of commit 4064898, whose stages
+were all found fresh by their content keys (see [runs/009_top_rebuild.rst](runs/009_top_rebuild.rst)).
+They come from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the last
+column names one of the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.99 ns | +0.58 ns (flat +0.58 ns) | signoff `slack`; `checks/flat_timing.tcl` |
-| hold, fast corner, 0.05 ns | at least 0 | +0.030 ns | **-0.085 ns** (flat **-0.111 ns**) | signoff `slack`; `checks/flat_timing.tcl` |
-| port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained` |
-| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.33 ns | 2.78 to 3.75 ns, flat | `checks/clock_tree.tcl` |
-| clock skew | at most 0.7 ns | 0.46 ns | **0.96 ns**, flat | `checks/clock_tree.tcl` |
-| hold buffers | under 10% of cell area | 5.4% | 3.0% | `checks/hold_buffers.tcl` |
-| partition utilization | 52% | 49.6% routed | | `checks/utilization.tcl` |
-| channels between partitions | at most 30 um | | 26.5 um | `checks/utilization.tcl` |
-| static IR drop, per rail | 2.0% partition, 1.0% top | 0.13% | 0.14% | signoff `ir`, fed at every supply pin |
-| static IR drop of both levels added, per rail | at most 3% | | 0.25% on VDD and on VSS | `checks/ir_sum.py` on the runs' IR logs |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.897 ns | +0.235 ns (flat +0.235 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| hold, fast corner, 0.05 ns | at least 0 | +0.058 ns | +0.041 ns (flat +0.041 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
+| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.34 ns alone | 2.97 to 3.51 ns, flat | `checks/clock_tree.tcl` |
+| clock skew | at most 0.7 ns | 0.48 ns alone | 0.54 ns, flat | `checks/clock_tree.tcl` |
+| hold buffers | under 10% of cell area | 5.33% | 5.56% | `checks/hold_buffers.tcl` |
+| partition utilization | 52% (51 to 52% held) | 51.39% routed | | `checks/utilization.tcl` |
+| channels between partitions | at most 30 um | | 26.46 um | `checks/utilization.tcl` |
+| die area | goals 1,160,000 and 8,200,000 um2 | 1,157,926 um2 | 8,098,901 um2 | signoff `goals` |
+| static IR drop, per rail | 2.0% partition, 1.0% top | 0.16%, 0.11% | 0.17%, 0.12% | signoff `ir`, fed at every supply pin |
+| static IR drop of both levels added | at most 3% per rail | | 0.32% on VDD, 0.23% on VSS | `checks/ir_sum.py` |
+| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.053 ns optimistic | `checks/model_timing.tcl` |
 | approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
-| voted-register copies | as in the RTL | 990 of 990 | 3,960 of 3,960 flat, none outside partitions | `checks/voted_registers.py` |
-| uplink rate | at least 396 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
-| DRC, LVS | clean | clean, clean | DRC clean, **LVS fails** | signoff `drc`, `lvs` |
-| coverage | 90% of lines and branches | 98.1%, 97.7% | passed | signoff `coverage` |
-| mutants | 85% of 30, 70% of 20 | 86.7%, 90% | 93.3%, 90% | signoff `mutants` |
-| cells, synthesized | about 16,000 and 12,000 | 13,057 | 23,085 | signoff `size` |
-| power, workload | | 30.2 mW | 36.0 mW | signoff `power` |
+| voted-register copies | as in the RTL | 1,020 of 1,020 | 4,080 of 4,080 flat | `checks/voted_registers.py` |
+| uplink rate | at least 594 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
+| scan | every chain shifts | 5 chains, 2,148 flops | 33 chains, 12,634 flops, longest 437 | `checks/scan_shift.sh` |
+| DRC, LVS, antennas | clean | clean | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 98.1%, 97.8% | 98.9%, 98.7% | signoff `coverage` |
+| mutants | 85% of 30, 70% of 20 | 86.7%, 85.0% | 93.3%, 90.0% | signoff `mutants` |
+| cells, synthesized | planned 16,000 and 23,300 | 13,252 | 23,093 | signoff `size` |
+| power, workload, typical | | 30.9 mW | 160 mW with four partitions | signoff `power` |
 
-The IHP extra DRC rules were not run: they work on one core and had not finished after 40
-minutes on the partition, and both configurations leave them out as a release does above 10,000
-cells. The IR figures come from a grid fed at every supply pin shape, which shows little; the
-chip's real feed points are not known to the block.
+The IHP extra DRC rules were not run: both configurations leave them out, as a release does above
+10,000 cells. The IR figures come from a grid fed at every supply pin shape, which shows little;
+the chip's real feed points are not known to the block.
 
 ## What is closed and what is open
 
 Closed:
 
-- specification, interface, design review and the reference model, whose 21 checks pass
-  (`make model-check`);
+- specification, interface, design review (rows R1 to R24) and the reference model, whose 21
+  checks pass (`make model-check`);
 - the RTL at full size, five lanes per partition (the lane count is derived in
-  [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst));
-- the testbench: twelve runs in about 6 s, bench, coverage and mutants passing at both levels;
-- `cdr_partition` to GDS with its LEF, GDS and Liberty views, SIGNOFF PASS;
-- the project's own checks, each with a test that shows it rejecting a bad input;
-- scan: 25 chains stitched by location, and a shift simulation of the final netlists delivers
-  the pattern through every chain (12,474 flops).
+  [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the lane false-lock fix of
+  review row R17;
+- the testbench: twelve runs in about 7 s, and the lane lock run over 200 seeds in
+  `make bench-long`;
+- `cdr_partition` at 51.4% and 1.49:1 ([runs/008_partition_reshape.rst](runs/008_partition_reshape.rst)),
+  SIGNOFF PASS, with its LEF, GDS and Liberty views, the Liberty carrying the derates and a
+  0.5 ns input edge;
+- `cdr_top` rebuilt on the current partition views, with a clock tree designed against the flat
+  design ([runs/009_top_rebuild.rst](runs/009_top_rebuild.rst)), SIGNOFF PASS;
+- the project's own checks, each with a test that shows it rejecting a bad input, all passing in
+  the run above;
+- the build keyed on content: a fresh clone with the kept `build/` rebuilds nothing;
+- the hand-off set: `make handoff` in the release clone wrote every view from the databases that
+  the two runs judged, with a manifest naming commit 4064898, both verdicts PASS and every file's
+  SHA-256 (the tree read dirty there only because `--record` rewrote `runs/signoff.csv`).
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open (the first item stands in [signoff/pending](signoff/pending) with its figure):
 
-- `cdr_top` was routed with the partition views from before the partition's reset stage, so
-  `macros`, `lvs` and `levels` fail until the top is rebuilt from its floorplan;
-- top hold at the fast corner (-0.085 ns at the top, -0.111 ns flat) and a removal miss in
-  shift; the top now repairs hold to 0.15 ns, which reached +0.15 ns at global route in a
-  retry ([runs/006_top_global_route_retry.rst](runs/006_top_global_route_retry.rst)) but has not
-  been routed and signed off;
-- slew at the antenna diodes beside the partition inputs, one load over its limit on a FIFO SRAM
-  output, and one antenna net;
-- flat clock skew of 0.96 ns against 0.7 ns, set by the FIFO SRAMs' clock pins;
-- the top's core scan chains are 984 flops long against the plan's 700;
-- `make -k signoff` has not been run end to end from a clean checkout; its stages ran one by one
-  in the working tree (see [runs/005_first_whole_signoff.rst](runs/005_first_whole_signoff.rst));
-- `make handoff` has been tried only on the databases and runs above, where the top's verdict is
-  FAIL.
+- `top_floorplan_keepout`: `checks/floorplan_targets.tcl` on the placed top finds 9 cells within
+  5 um of a FIFO SRAM's west end, beside the 40 um blockage that covers only the SRAM's own rows.
+  The top's rows stop 0.96 um short of the SRAMs' ends. The ECO moves the cells out of 2.5 um
+  (the distance that DRC rule NW.b1 needs), but the placed database keeps them, and the check is
+  not part of `make signoff` for the top. The fix is a wider row cut at the SRAM ends in the top's
+  floorplan, which needs a top rebuild;
+- the IHP extra DRC rules were not run (see above);
+- a known test weakness: a lane whose straddle flag into the lock detector were stuck at 0 passes
+  every bench run, since the straddle vote alone leaves about 0.1% of wrong locks in the model's
+  worst-case starts, too rare for 200 seeds.
+
+## Hand-off
+
+`make handoff`, after a whole `make -k signoff`, writes `build/handoff/`: the partition's GDS, LEF,
+Liberty at slow, typical and fast, routed netlist and SPEF; the top's GDS, LEF, routed netlist with
+the partitions as instances, SPEF, and the SDC of each mode; the set-up script and the approved
+cell list that it writes; and a manifest. [doc/integration.rst](doc/integration.rst) lists the
+files and gives the notes that the chip team needs to use them.
 
 ## Use
 
@@ -117,8 +128,10 @@ file of it is copied into the repository.
 OpenROAD session that reads the previous database and writes its own (`build/LEVEL/N_stage.odb`):
 floorplan, scan, pdn, place, stitch, cts, global_route, route and fill (`10_fill.odb`). The ECO
 stage (`eco.tcl`) reads `10_fill.odb` and writes `final.odb` with `final.v`, `final.def` and
-`final.spef` from the same session, and the stream stage writes `final.gds` from the DEF. For now
-the ECO stage changes nothing. The partition's views (`views.tcl`, one corner a session) are
+`final.spef` from the same session: it repairs timing, slew, capacitance and antennas on the
+routed database when the fill stage's extraction shows a miss, and writes the database unchanged
+otherwise. The top then runs its own ECO script, `eco_electrical.tcl`, in a session of its own.
+The stream stage writes `final.gds` from the DEF. The partition's views (`views.tcl`, one corner a session) are
 written from its `final.odb`, and the top is built on them.
 
 A target is rebuilt when the content of its inputs changes, and dates are never compared. Each
@@ -143,10 +156,12 @@ Tool and kit versions are not part of the keys, beyond the paths `FLOW_HOME` and
 run `make clean` after an update of OpenROAD, ORFS or the PDK. An output that was deleted is
 rebuilt from the same inputs, and the stages after it are kept.
 
-We checked the keys on a copy of the previous build with stamps written for it by hand. After a
-`touch` of every committed file, `make -n final` printed nothing. After a change to
-`flow/scripts/floorplan.tcl` it listed the partition from its floorplan to its GDS and views, and
-the whole top after its synthesis. No stage was run.
+The release build was made with `THREADS=8`, and a run with another count redoes the stages
+from the floorplan. In the release run a fresh clone of 4064898 with the kept `build/` found every
+stage fresh (`make -n final` printed nothing). Earlier in the same session an edit of
+`flow/scripts/floorplan.tcl` redid the partition from its floorplan on and then the top, and an
+edit of `flow/scripts/eco_electrical.tcl`, which only the top's ECO reads, redid the top's ECO and
+GDS alone.
 
 ## Layout of the repository
 
