@@ -54,12 +54,13 @@ SYNTH_FILES    = $(SCRIPTS)/synth_canonicalize.tcl $(SCRIPTS)/synth_check.tcl
 VIEW_FILES     = $(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_typ.lib $(VIEWS)/$(PARTITION)_fast.lib
 views_of_$(TOP) = $(VIEW_FILES)
 eco_patches_$(TOP) = $(SCRIPTS)/eco_electrical.tcl
+floorplan_patches_$(TOP) = $(SCRIPTS)/fifo_keepout.tcl
 gds_of_$(TOP)   = $(VIEWS)/$(PARTITION).gds
 
 level_keys = \
   $(call keyed,build/$(1)/1_synth.v,$(PLATFORM),$(rtl_$(1)) flow/$(1)/config.mk $(SDC_DIR)/$(1).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS)) \
   $(call keyed,build/$(1)/synth.v,build/$(1)/1_synth.v) \
-  $(call keyed,build/$(1)/2_floorplan.odb,build/$(1)/1_synth.v $(views_of_$(1)),$(SCRIPTS)/floorplan.tcl $(LOAD),$(STAGE_SETTINGS)) \
+  $(call keyed,build/$(1)/2_floorplan.odb,build/$(1)/1_synth.v $(views_of_$(1)),$(SCRIPTS)/floorplan.tcl $(LOAD) $(floorplan_patches_$(1)),$(STAGE_SETTINGS)) \
   $(call keyed,build/$(1)/3_scan.odb,build/$(1)/2_floorplan.odb,$(SCRIPTS)/scan.tcl) \
   $(call keyed,build/$(1)/4_pdn.odb,build/$(1)/3_scan.odb,$(SCRIPTS)/pdn.tcl) \
   $(call keyed,build/$(1)/5_place.odb,build/$(1)/4_pdn.odb,$(SCRIPTS)/place.tcl) \
@@ -150,9 +151,11 @@ build/%/synth.v:
 	$(restamp)
 
 # OWN STAGES
+# A level's own floorplan scripts follow in sessions of their own, as its ECO scripts do.
 build/%/2_floorplan.odb:
 	$(unstamp)
 	$(call stage,$*,floorplan,2_floorplan)
+	$(foreach patch,$(basename $(notdir $(floorplan_patches_$*))),$(call stage,$*,$(patch),2_$(patch)) && ) true
 	$(restamp)
 
 build/%/3_scan.odb:
@@ -251,6 +254,22 @@ cells-check: build/$(PARTITION)/1_synth.v build/$(TOP)/1_synth.v | setup
 floorplan-check: build/$(PARTITION)/5_place.odb
 	ODB=build/$(PARTITION)/5_place.odb LEVEL=$(PARTITION) CONFIG=flow/$(PARTITION)/config.mk \
 	  openroad -exit -no_init -no_splash checks/floorplan_targets.tcl
+
+# Both placed levels, in make signoff. CI places the partition alone.
+.PHONY: check-floorplan test-floorplan-top
+own-checks: check-floorplan
+test-checks: test-floorplan-top
+
+check-floorplan: build/$(PARTITION)/5_place.odb build/$(TOP)/5_place.odb
+	@status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  ODB=build/$$level/5_place.odb LEVEL=$$level CONFIG=flow/$$level/config.mk \
+	    openroad -exit -no_init -no_splash checks/floorplan_targets.tcl || status=1; \
+	done; \
+	exit $$status
+
+test-floorplan-top: build/$(PARTITION)/5_place.odb build/$(TOP)/5_place.odb
+	checks/test_floorplan_targets.sh build/$(PARTITION)/5_place.odb build/$(TOP)/5_place.odb
 
 # The lane lock over the long list of seeds, too slow for the sign-off command's bench
 # The bench and CI run six seeds of lock_seeds, and this runs all 200.

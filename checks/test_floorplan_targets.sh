@@ -38,6 +38,45 @@ else
   echo "test_floorplan_targets: ok: partition rejected against the top's targets"
 fi
 
+# KEEP-OUT
+# One cell moved 3 um beyond an SRAM's west end, at each level given
+cat > /tmp/floorplan_targets.$$.tcl <<'EOF_TCL'
+read_db $::env(SOURCE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set sram [$inst getBBox]
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setLocation [expr {[$sram xMin] - 3 * $dbu - [[$inst getMaster] getWidth]}] [$sram yMin]
+    break
+  }
+}
+write_db $::env(BAD_ODB)
+EOF_TCL
+for pair in "cdr_partition:$odb" ${top_odb:+"cdr_top:$top_odb"}; do
+  level=${pair%%:*}
+  database=${pair#*:}
+  bad=/tmp/floorplan_targets.$$.odb
+  SOURCE_ODB=$database BAD_ODB=$bad openroad -exit -no_init -no_splash /tmp/floorplan_targets.$$.tcl > /dev/null 2>&1
+  if run $level flow/$level/config.mk $bad; then
+    echo "test_floorplan_targets: FAIL: $level with a cell beside an SRAM accepted"
+    status=1
+  elif grep -q "inside the keep-out" /tmp/floorplan_targets.$$.log; then
+    echo "test_floorplan_targets: ok: $level with a cell beside an SRAM rejected"
+  else
+    echo "test_floorplan_targets: FAIL: $level with a cell beside an SRAM rejected, but not for its keep-out"
+    grep FAIL /tmp/floorplan_targets.$$.log
+    status=1
+  fi
+  rm -f $bad
+done
+rm -f /tmp/floorplan_targets.$$.tcl
+
 # TOP
 # A package with one core chain per partition, as before the split, must not match the top's pins.
 if [ -n "$top_odb" ]; then

@@ -470,7 +470,9 @@ Top
 
 The top column is about 850 um wide, set by the 703 um FIFO SRAMs plus 40 um halos and a strip
 for boundary registers. The FIFO SRAMs face each other across the FIFO logic at mid-height beside
-the east edge. APB, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``scan_mode`` and the top's scan
+the east edge. Rows stop 15 um short of each FIFO SRAM's long edges, and a hard blockage covers
+40 um beyond its west end out to that row cut, so no cell stands within 5 um of an SRAM's end or
+10 um of its edge. APB, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``scan_mode`` and the top's scan
 chains are on the north edge. ``up_*``, ``clk_core`` and ``rst_core_n`` are in the middle of the
 east edge.
 
