@@ -135,6 +135,10 @@ module cdr_top_tb;
   longint line_position[TOTAL_LANES];
   longint line_step   = 64'sd1 << 30;
   int     jitter_peak = 16;                            // 1/256 bit
+  bit     edges_held  = 1'b0;
+  longint held_from[TOTAL_LANES];                      // first bit of the held line
+
+  localparam logic [3:0] HELD_EARLY = 4'b0001;         // held edges, of four, that read the bit before
 
   initial begin
     for (int lane = 0; lane < TOTAL_LANES; lane++) begin
@@ -154,7 +158,11 @@ module cdr_top_tb;
     for (int lane = 0; lane < TOTAL_LANES; lane++) begin
       for (int s = 0; s < SAMPLES_PER_CYCLE; s++) begin
         position = line_position[lane] + s * line_step;
-        if (jitter_peak > 0)
+
+        // a sample on a held edge reads as the jitter could, in a fixed order
+        if (edges_held && position[31:0] == 0 && (position >>> 32) >= held_from[lane])
+          position -= longint'(HELD_EARLY[((position >>> 32) - held_from[lane]) % 4]);
+        else if (jitter_peak > 0)
           position += (longint'($urandom_range(2 * jitter_peak)) - jitter_peak) <<< 24;
         samples[8 * lane + s] = line_bit(lane, position >>> 32);
       end
@@ -1840,6 +1848,9 @@ module cdr_top_tb;
   // $urandom(seed) reseeds every process in Verilator, the jitter of the line model included.
   // The short list holds seeds that lost their burst before the phase detector knew the edge
   // phase, by a false comma in the preamble (10, 12, 26, 30) or in the comma run (4, 20).
+  // The straddle vote of the phase detector takes a lane off the edges in all but about 0.1% of
+  // the worst starts, too few for any seed list to show that the lock detector counts straddles.
+  // The case with held edges after the seeds keeps the loop on the edges to show it.
   localparam int LOCK_SEED_SLOT  = 1000;
   localparam int LOCK_SEEDS_FULL = 200;
 
@@ -1915,6 +1926,31 @@ module cdr_top_tb;
     reg_expect(ADDR_LOCK, 32'(lane_enable), "700 cycles into a line 1.3% fast");
     wait_lines_idle();
     set_offset_ppm(0.0);
+
+    // Edges on sample 0 put the data samples of a cleared lane (P = 0) on the bit edges. When the
+    // sample at one held edge in four reads the bit before and the others read the bit after,
+    // every other cycle has a straddle, which votes -2 in the lower half of the sample, and each
+    // cycle between has two early votes. These cancel, so the loop stays on the edges and only
+    // the straddle count keeps the lanes from locking there. Released to the jitter, every lane
+    // must lock.
+    wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+    set_lane_enable('0);
+    set_lane_enable('1);
+    void'($urandom(LOCK_SEEDS_FULL + 3));
+    for (int lane = 0; lane < lane_total; lane++) begin
+      set_phase(lane, 0);
+      line_start(lane);
+      held_from[lane] = line_end[lane];
+      send_clock(lane, 1200);
+    end
+    edges_held = 1'b1;
+    enabled    = cycle;
+    wait_until(enabled + 250);
+    reg_expect(ADDR_LOCK, 32'h0, "250 cycles into a line held on the bit edges");
+    edges_held = 1'b0;
+    wait_until(enabled + 450);
+    reg_expect(ADDR_LOCK, 32'(lane_enable), "200 cycles after the bit edges were released");
+    wait_lines_idle();
 
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
