@@ -89,6 +89,28 @@ check-flat:
 	done; \
 	exit $$status
 
+# Antennas in the GDS of each level, without the kit's credit for a driver that only a higher metal
+# joins. The two levels run side by side, and the top takes about 25 minutes.
+CHECK_PARTITION_GDS ?= build/cdr_partition/final.gds
+CHECK_TOP_GDS       ?= build/cdr_top/final.gds
+.PHONY: check-antenna test-antenna
+own-checks: check-antenna
+test-checks: test-antenna
+
+check-antenna:
+	@mkdir -p build/checks/antenna
+	@status=0; \
+	python3 checks/antenna_strict.py --gds $(CHECK_PARTITION_GDS) --top-cell cdr_partition \
+	  --report build/checks/antenna/cdr_partition.lyrdb > build/checks/antenna/cdr_partition.out 2>&1 & partition=$$!; \
+	python3 checks/antenna_strict.py --gds $(CHECK_TOP_GDS) --top-cell cdr_top \
+	  --report build/checks/antenna/cdr_top.lyrdb || status=1; \
+	wait $$partition || status=1; \
+	cat build/checks/antenna/cdr_partition.out; \
+	exit $$status
+
+test-antenna:
+	checks/test_antenna_strict.sh
+
 # The partition's timing model against the flat timing, pin by pin, in func at both corners.
 CHECK_PARTITION_MODEL ?= build/cdr_partition/views/cdr_partition_{corner}.lib
 .PHONY: check-model test-model

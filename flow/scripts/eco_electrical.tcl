@@ -39,10 +39,9 @@ remove_fillers
 global_route -start_incremental
 
 # SRAM CORNERS
-# Rows stop 0.96 um short of a FIFO SRAM's ends and 15 um short of its pin
-# edge, so the last cell of a row beside a corner came within 1.8 um of the
-# SRAM's n-well (NW.b1 at sign-off). A hard blockage now covers 2.5 um beyond
-# each SRAM's west end, corners included, and the cells in it move out.
+# A cell within 2.5 um of a FIFO SRAM's west end breaks NW.b1 against the
+# SRAM's n-well. The floorplan keeps the corners there empty, and this box
+# holds the cells that repair adds out of them too.
 set corner_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "cdr_partition"} {
@@ -76,6 +75,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# SRAM INPUT DIODES
+# The kit's antenna deck credits a net's driver even where only Metal4 or
+# above joins it to the gates, and without that credit the FIFO SRAM address
+# and data nets read cumulative ratios up to 252 against 200. Every driven
+# input of a FIFO SRAM gets a diode beside its pin.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set cell [odb::dbInst_create $block $diode sram_input_diode_$diodes]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr diodes
+  }
+}
+set line "Placed $diodes diodes at FIFO SRAM inputs"
+puts $line
+puts $report $line
+
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 foreach inst $locked {
