@@ -189,8 +189,11 @@ the specification and the reference model.
        nearer neighbouring sample, and a lock window with more than one such cycle is not good.
      - run ``lock_seeds``: 200 seeded bursts with every line phase on a sample point, lock at 165
        cycles, every frame and counter checked (six seeds by default, all with
-       ``LOCK_SEEDS=full``), and lock on data alone; model checks of lock phase and burst
-       recovery with bit edges on the samples
+       ``LOCK_SEEDS=full``), and lock on data alone; in the same run, every lane's data samples
+       held on the bit edges with edge reads in a fixed order whose early votes cancel the
+       straddle votes, where no lane may lock within 250 cycles and every lane must lock within
+       200 cycles of the release (a lock detector that ignores straddles locks there at about 75
+       cycles); model checks of lock phase and burst recovery with bit edges on the samples
 
 Review of the partition reshape, the top's scan chains and clock taps
 ---------------------------------------------------------------------

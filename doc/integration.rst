@@ -196,6 +196,4 @@ Known limits
   release does above 10,000 cells.
 - The IR figures come from a grid fed at every supply pin shape. The chip's own feed points are
   not known to the block.
-- A lane whose straddle flag into the lock detector were stuck at 0 would pass every bench run,
-  since the straddle vote alone leaves about 0.1% of wrong locks in the model's worst starts.
 - Open items stand in ``signoff/pending`` and in the README, with their figures.

@@ -69,7 +69,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into one chain per lane after placement"
 
 # DECKS
-# The extra rules run on one core and had not finished after 40 minutes on the partition. The
-# release bar leaves them out above 10,000 cells too, so every run prints that they were skipped.
+# The kit's extra rules too, although a release leaves them out above 10,000 cells. They take
+# about 37 minutes at -j 4.
 [decks]
-extra_rules = false
+extra_rules = true

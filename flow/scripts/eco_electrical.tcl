@@ -76,6 +76,70 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PORT HOLD CHAINS
+# Hold repair before routing strung seven buffers behind up_ready, and the
+# routed fast corner leaves 0.38 ns of hold slack through them, at a cost of
+# 0.75 ns of setup at slow. Buffers of such a chain are taken out from the
+# port side while every path from the port keeps 0.1 ns of hold. Scan and
+# reset inputs are left alone, since their hold counts in shift mode.
+proc min_arrival {pin} {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+set hold_keep 0.1
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set trimmed_ports {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || [string match scan_* $name] || [string match rst_* $name]} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match hold* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain [$inst getName]
+    set net [[$inst findITerm X] getNet]
+  }
+  if {[llength $chain] == 0} {
+    continue
+  }
+  set slack [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]
+  set start [min_arrival [get_pins [lindex $chain 0]/A]]
+  set count 0
+  foreach buffer $chain {
+    if {$slack - ([min_arrival [get_pins $buffer/X]] - $start) < $hold_keep} {
+      break
+    }
+    incr count
+  }
+  if {$count > 0} {
+    remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+    lappend trimmed_ports $name
+  }
+  set after [get_property [lindex [find_timing_paths -from $port -path_delay min] 0] slack]
+  set line [format "%s: %d hold buffers in series, %d removed, hold slack %.3f to %.3f ns" \
+    $name [llength $chain] $count $slack $after]
+  puts $line
+  puts $report $line
+}
+
 # SRAM INPUT DIODES
 # The kit's antenna deck credits a net's driver even where only Metal4 or
 # above joins it to the gates, and without that credit the FIFO SRAM address
@@ -147,6 +211,13 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
+  }
+}
+foreach name $trimmed_ports {
+  set net [[$block findBTerm $name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 global_route -end_incremental
