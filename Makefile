@@ -381,6 +381,6 @@ handoff:
 
 # The flat timing and channel tests need the placed top, which CI does not build.
 ci: bench-top bench-partition place-partition floorplan-check early-partition synth-top early-top cells-check \
-    test-cells test-floorplan test-voted test-reset test-scan test-hold test-clock test-ir
+    test-cells test-floorplan test-voted test-reset test-scan test-hold test-clock test-ir test-antenna
 
 include checks/checks.mk

@@ -222,11 +222,17 @@ foreach name $trimmed_ports {
 }
 global_route -end_incremental
 detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
+
+# Each detailed route after a repair can break the rule on another long net
+# (three rounds left net7544, a 1.5 mm Metal4 run, at 384 against 200), so
+# the diodes keep 20% off the limit and there are up to five rounds.
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $reports/11_antennas.rpt
+set line "Antenna nets after [expr {$round}] rounds of repair: [check_antennas -report_file $reports/11_antennas.rpt]"
+puts $line
+puts $report $line
 filler_placement $::env(FILL_CELLS)
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill* [[$inst getMaster] getName]] && [in_corner $inst]} {
