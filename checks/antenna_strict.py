@@ -69,6 +69,11 @@ def main():
     parser.add_argument("--report", required=True, help="marker database, written when --gds is given")
     arguments = parser.parse_args()
 
+    # The kit's deck opens the report beside the input, so both paths are made absolute
+    arguments.report = os.path.abspath(arguments.report)
+    if arguments.gds:
+        arguments.gds = os.path.abspath(arguments.gds)
+
     if arguments.gds:
         if not arguments.top_cell:
             fail("--gds needs --top-cell")
