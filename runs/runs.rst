@@ -185,3 +185,36 @@ the lines and the reasons.
      - 0
      - 569,200 (top)
      - 009_top_rebuild.rst
+   * - top with blocked FIFO SRAM corners, diodes, make -k signoff
+     - 24ddda6
+     - both
+     - partition SIGNOFF PASS; top FAIL, antenna (one net)
+     - +0.230 (top, sign-off)
+     - 0.00
+     - +0.079 (top, sign-off)
+     - 0
+     - 0
+     - 573,915 (top)
+     - 010_top_keepout_antennas.rst
+   * - top ECO with antenna margin, signoff-top and own checks
+     - 74a2f95
+     - top
+     - SIGNOFF PASS, every own check passes
+     - +0.230 (top, sign-off)
+     - 0.00
+     - +0.079 (top, sign-off)
+     - 0
+     - 0
+     - 573,920 (top)
+     - 010_top_keepout_antennas.rst
+   * - signoff run --release
+     - 74a2f95
+     - both
+     - SIGNOFF PASS, both levels (30 and 31 checks)
+     - +0.230 (top, sign-off)
+     - 0.00
+     - +0.079 (top, sign-off)
+     - 0
+     - 0
+     - 573,920 (top)
+     - 010_top_keepout_antennas.rst

@@ -11,42 +11,51 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.0.** One `make -k signoff` from a fresh clone of commit 4064898 gave SIGNOFF PASS for `cdr_partition` (29 checks) and `cdr_top` (30 checks), and every project check that it runs passed, with each check's rejection test. `signoff run --release` passed on both levels (30 and 31 checks). The floorplan check on the placed top, which `make signoff` does not run, stays open (below).
+**Status: signed off.** The top was rebuilt from its floorplan after release 1.0 (see
+[runs/010_top_keepout_antennas.rst](runs/010_top_keepout_antennas.rst)). In fresh clones with the
+kept `build/`, where every stage was found fresh by its content key, `cdr_partition` gave SIGNOFF
+PASS (29 checks, the IHP extra DRC rules included) in `make -k signoff` at commit 24ddda6, and
+`cdr_top` gave SIGNOFF PASS (30 checks) in `make -k signoff-top own-checks test-checks` at commit
+74a2f95, whose partition inputs are those of 24ddda6. Every project check and its rejection test
+passed in that run. `signoff run --release` in the clone at 74a2f95 passed on both levels (30 and 31 checks).
 
 ## Targets and results
 
-Figures are from one `make -k signoff` in a fresh clone of commit 4064898, whose stages
-were all found fresh by their content keys (see [runs/009_top_rebuild.rst](runs/009_top_rebuild.rst)).
-They come from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the last
-column names one of the project's own checks.
+Figures for `cdr_partition` are from its sign-off run at 24ddda6, and those for `cdr_top` and
+the flat checks from the run at 74a2f95 (see the status above and
+[runs/010_top_keepout_antennas.rst](runs/010_top_keepout_antennas.rst)). They come from the
+sign-off command's reports (`build/signoff/NAME/report.json`) unless the last column names one of
+the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.897 ns | +0.235 ns (flat +0.235 ns) | signoff `slack`; `checks/flat_timing.tcl` |
-| hold, fast corner, 0.05 ns | at least 0 | +0.058 ns | +0.041 ns (flat +0.041 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.897 ns | +0.230 ns (flat +0.230 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| hold, fast corner, 0.05 ns | at least 0 | +0.058 ns | +0.079 ns (flat +0.070 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
-| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.34 ns alone | 2.97 to 3.51 ns, flat | `checks/clock_tree.tcl` |
-| clock skew | at most 0.7 ns | 0.48 ns alone | 0.54 ns, flat | `checks/clock_tree.tcl` |
-| hold buffers | under 10% of cell area | 5.33% | 5.56% | `checks/hold_buffers.tcl` |
+| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.34 ns alone | 2.94 to 3.59 ns, flat | `checks/clock_tree.tcl` |
+| clock skew | at most 0.7 ns | 0.48 ns alone | 0.65 ns, flat | `checks/clock_tree.tcl` |
+| hold buffers | under 10% of cell area | 5.33% | 6.09% | `checks/hold_buffers.tcl` |
 | partition utilization | 52% (51 to 52% held) | 51.39% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.46 um | `checks/utilization.tcl` |
 | die area | goals 1,160,000 and 8,200,000 um2 | 1,157,926 um2 | 8,098,901 um2 | signoff `goals` |
-| static IR drop, per rail | 2.0% partition, 1.0% top | 0.16%, 0.11% | 0.17%, 0.12% | signoff `ir`, fed at every supply pin |
-| static IR drop of both levels added | at most 3% per rail | | 0.32% on VDD, 0.23% on VSS | `checks/ir_sum.py` |
-| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.053 ns optimistic | `checks/model_timing.tcl` |
+| static IR drop, per rail | 2.0% partition, 1.0% top | 0.16%, 0.11% | 0.13%, 0.15% | signoff `ir`, fed at every supply pin |
+| static IR drop of both levels added | at most 3% per rail | | 0.29% on VDD, 0.26% on VSS | `checks/ir_sum.py` |
+| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.029 ns optimistic | `checks/model_timing.tcl` |
 | approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
 | voted-register copies | as in the RTL | 1,020 of 1,020 | 4,080 of 4,080 flat | `checks/voted_registers.py` |
 | uplink rate | at least 594 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
 | scan | every chain shifts | 5 chains, 2,148 flops | 33 chains, 12,634 flops, longest 437 | `checks/scan_shift.sh` |
-| DRC, LVS, antennas | clean | clean | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean, with the extra rules | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
+| antennas without the driver's credit | no marker | none | none | `checks/antenna_strict.py` |
+| SRAM keep-outs, pin sides, chains | as planned | placed partition passes | placed top passes | `checks/floorplan_targets.tcl` |
 | coverage | 90% of lines and branches | 98.1%, 97.8% | 98.9%, 98.7% | signoff `coverage` |
 | mutants | 85% of 30, 70% of 20 | 86.7%, 85.0% | 93.3%, 90.0% | signoff `mutants` |
 | cells, synthesized | planned 16,000 and 23,300 | 13,252 | 23,093 | signoff `size` |
-| power, workload, typical | | 30.9 mW | 160 mW with four partitions | signoff `power` |
+| power, workload, typical | | 30.9 mW | 161 mW with four partitions | signoff `power` |
 
-The IHP extra DRC rules were not run: both configurations leave them out, as a release does above
-10,000 cells. The IR figures come from a grid fed at every supply pin shape, which shows little;
+The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
+release does above 10,000 cells (see Open). The IR figures come from a grid fed at every supply pin shape, which shows little;
 the chip's real feed points are not known to the block.
 
 ## What is closed and what is open
@@ -59,31 +68,34 @@ Closed:
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the lane false-lock fix of
   review row R17;
 - the testbench: twelve runs in about 7 s, and the lane lock run over 200 seeds in
-  `make bench-long`;
+  `make bench-long`. The lock run also holds every lane's samples on the bit edges, where a lock
+  detector that ignored straddles locks (the bench fails that mutant, which 200 random seeds
+  never showed);
 - `cdr_partition` at 51.4% and 1.49:1 ([runs/008_partition_reshape.rst](runs/008_partition_reshape.rst)),
-  SIGNOFF PASS, with its LEF, GDS and Liberty views, the Liberty carrying the derates and a
-  0.5 ns input edge;
-- `cdr_top` rebuilt on the current partition views, with a clock tree designed against the flat
-  design ([runs/009_top_rebuild.rst](runs/009_top_rebuild.rst)), SIGNOFF PASS;
+  SIGNOFF PASS with the IHP extra DRC rules, with its LEF, GDS and Liberty views, the Liberty
+  carrying the derates and a 0.5 ns input edge;
+- `cdr_top` on the current partition views, with a clock tree designed against the flat design
+  ([runs/009_top_rebuild.rst](runs/009_top_rebuild.rst)), rebuilt with the FIFO SRAM corners
+  blocked, a diode at every driven FIFO SRAM input and a trimmed hold chain behind `up_ready`
+  ([runs/010_top_keepout_antennas.rst](runs/010_top_keepout_antennas.rst)), SIGNOFF PASS;
 - the project's own checks, each with a test that shows it rejecting a bad input, all passing in
   the run above;
 - the build keyed on content: a fresh clone with the kept `build/` rebuilds nothing;
-- the hand-off set: `make handoff` in the release clone wrote every view from the databases that
-  the two runs judged, with a manifest naming commit 4064898, both verdicts PASS and every file's
-  SHA-256 (the tree read dirty there only because `--record` rewrote `runs/signoff.csv`).
+- the hand-off set: `make handoff` in the clone at 74a2f95 wrote every view from the databases
+  that the two runs judged, with a manifest naming that commit, both verdicts PASS and every
+  file's SHA-256 (the tree read dirty there only because `--record` rewrote `runs/signoff.csv`);
+- the floorplan check on both placed levels and the strict antenna check on both GDS files, now
+  part of `make signoff` (run 010).
 
-Open (the first item stands in [signoff/pending](signoff/pending) with its figure):
+Open:
 
-- `top_floorplan_keepout`: `checks/floorplan_targets.tcl` on the placed top finds 9 cells within
-  5 um of a FIFO SRAM's west end, beside the 40 um blockage that covers only the SRAM's own rows.
-  The top's rows stop 0.96 um short of the SRAMs' ends. The ECO moves the cells out of 2.5 um
-  (the distance that DRC rule NW.b1 needs), but the placed database keeps them, and the check is
-  not part of `make signoff` for the top. The fix is a wider row cut at the SRAM ends in the top's
-  floorplan, which needs a top rebuild;
-- the IHP extra DRC rules were not run (see above);
-- a known test weakness: a lane whose straddle flag into the lock detector were stuck at 0 passes
-  every bench run, since the straddle vote alone leaves about 0.1% of wrong locks in the model's
-  worst-case starts, too rare for 200 seeds.
+- the clock tree against its own budgets: the rebuilt top's flat skew is 0.65 ns, inside the
+  0.7 ns limit but over the 0.6 ns budget of doc/spec.rst, with the top's own flops 0.65 ns apart
+  against 0.4 ns. The cause inside the top's groups has not been found;
+- the IHP extra DRC rules at the top: the partition's sign-off runs them and passes (above), but
+  a release leaves them out above 10,000 cells and the top's configuration does too. A drc-only
+  run with them on the top GDS of the first ECO pass of run 010 finished four of its six parts
+  without a marker and was stopped after an hour in the other two.
 
 ## Hand-off
 
@@ -130,7 +142,10 @@ floorplan, scan, pdn, place, stitch, cts, global_route, route and fill (`10_fill
 stage (`eco.tcl`) reads `10_fill.odb` and writes `final.odb` with `final.v`, `final.def` and
 `final.spef` from the same session: it repairs timing, slew, capacitance and antennas on the
 routed database when the fill stage's extraction shows a miss, and writes the database unchanged
-otherwise. The top then runs its own ECO script, `eco_electrical.tcl`, in a session of its own.
+otherwise. The top then runs its own ECO script, `eco_electrical.tcl`, in a session of its own: it trims
+hold buffer chains behind data inputs, puts a diode at every driven FIFO SRAM input, buffers the
+constant `scan_mode` net and repairs antennas. The top's floorplan is likewise followed by
+`fifo_keepout.tcl`, which blocks the corners beyond each FIFO SRAM's west end.
 The stream stage writes `final.gds` from the DEF. The partition's views (`views.tcl`, one corner a session) are
 written from its `final.odb`, and the top is built on them.
 
@@ -157,11 +172,11 @@ run `make clean` after an update of OpenROAD, ORFS or the PDK. An output that wa
 rebuilt from the same inputs, and the stages after it are kept.
 
 The release build was made with `THREADS=8`, and a run with another count redoes the stages
-from the floorplan. In the release run a fresh clone of 4064898 with the kept `build/` found every
-stage fresh (`make -n final` printed nothing). Earlier in the same session an edit of
-`flow/scripts/floorplan.tcl` redid the partition from its floorplan on and then the top, and an
-edit of `flow/scripts/eco_electrical.tcl`, which only the top's ECO reads, redid the top's ECO and
-GDS alone.
+from the floorplan. In the sign-off runs of run 010 fresh clones of 24ddda6 and 74a2f95 with the
+kept `build/` found every stage fresh (`make -n final` printed nothing). Adding
+`fifo_keepout.tcl`, which only the top's floorplan reads, redid the top from its floorplan and left
+the partition alone, and each edit of `flow/scripts/eco_electrical.tcl` redid the top's ECO
+stages and GDS alone.
 
 ## Layout of the repository
 
