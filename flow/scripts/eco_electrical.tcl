@@ -221,51 +221,30 @@ foreach net [$block getNets] {
   puts $report $line
 }
 
-# SLEW AT THE FIFO SRAMS
+# FIFO SRAM INPUT BUFFERS
 # The placement estimate missed long nets around the FIFO SRAMs: an
-# sg13g2_buf_2 in the band between them drove A_MEN about 500 um away, at
-# 0.99 ns on the ECO stage's extraction, where sign-off read 1.11 ns against
-# the SRAM's limit of 0.60 ns at slow and 0.49 ns against 0.38 ns at fast.
-# Every SRAM input whose slew on that extraction passes 0.30 ns, half the
-# slow limit, gets an sg13g2_buf_8 beside the pin, just outside the
-# keep-out, for the pin and its diode. Sizing the driver up instead would
-# take delay from the SRAM address paths, whose hold at fast is the top's
-# thinnest. The slews are read here, before the diodes and the reroutes,
-# because an extraction in this session rewrites the routed wires, which
-# then lose the router's minimum-area patches.
-set input_master [[ord::get_db] findMaster sg13g2_buf_8]
-set buffers 0
-foreach input [driven_sram_inputs] {
-  lassign $input inst iterm
-  set net [$iterm getNet]
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= 0.30} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set name sram_input_buffer_[incr buffers]
-  set buffer [odb::dbInst_create $block $input_master $name]
-  $buffer setLocation [expr {[[$inst getBBox] xMin] - [um 12]}] $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm X] connect $output
-  $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm A] connect $net
-  set line [format "%s: %.3f ns, buffer %s beside the pin" [get_full_name $pin] $slew $name]
-  puts $line
-  puts $report $line
-}
-
-# SRAM INPUT DIODES
-# The kit's antenna deck credits a net's driver even where only Metal4 or
-# above joins it to the gates, and without that credit the FIFO SRAM address
-# and data nets read cumulative ratios up to 252 against 200. Every driven
-# input of a FIFO SRAM gets a diode beside its pin. The floorplan's 40 um
-# blockage on the pin side held the diodes that far off, and the strict
-# antenna check then found 46 markers up to a ratio of 232 on Metal5, so the
-# blockage is cut back to the 10 um keep-out for the ECO's cells.
+# sg13g2_buf_2 in the band between them drove A_MEN about 500 um away, and
+# sign-off read 1.11 ns against the SRAM's limit of 0.60 ns at slow and
+# 0.49 ns against 0.38 ns at fast. Buffering only the inputs whose slew on
+# the ECO stage's extraction passed 0.30 ns left A_ADDR[3] of the upper SRAM
+# at 0.390 ns against 0.38 ns at fast, since the slews change once the nets
+# are routed again.
+# The same nets broke the strict antenna reading: the SRAM's input gates
+# (0.20 um2 behind each Metal2 pin) joined their driver only above Metal4,
+# so the Metal1 to Metal4 wiring on the pin's side counted against them alone,
+# at ratios up to 234 against 200, and a diode 10 um off the pin did not
+# change that, since the router joined it from above as well.
+# So every driven input of a FIFO SRAM gets an sg13g2_buf_8 beside its pin,
+# just outside the keep-out. The pin's net is then about 20 um long and
+# driven by the buffer's drain, which the antenna rules count as a diode at
+# every layer, and its slew stays far below the fast limit. The long net now
+# ends at a standard cell's input, which the router's own antenna repair
+# judges from the cell's LEF. The buffer adds about 0.1 ns to the paths into
+# the SRAMs, whose least setup slack at slow was 1.57 ns (B_MEN of the upper
+# SRAM, first whole pass at 4354606, read on sign-off's extraction), and adds
+# to their hold slack at fast, the top's thinnest.
+# The floorplan's 40 um blockage on the pin side is cut back to the 10 um
+# keep-out first, so that the buffers stand in the freed strip.
 set sram_edges {}
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
@@ -287,18 +266,31 @@ foreach blockage [$block getBlockages] {
 if {$narrowed != 2} {
   error "found $narrowed pin-side blockages of the FIFO SRAMs, expected 2"
 }
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
+set input_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffers 0
 foreach input [driven_sram_inputs] {
   lassign $input inst iterm
+  set net [$iterm getNet]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set slew [get_property $pin slew_max]
   lassign [$iterm getAvgXY] found x y
-  set cell [odb::dbInst_create $block $diode sram_input_diode_$diodes]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect [$iterm getNet]
-  incr diodes
+  set name sram_input_buffer_[incr buffers]
+  set buffer [odb::dbInst_create $block $input_master $name]
+  $buffer setLocation [expr {[[$inst getBBox] xMin] - [um 10] - [$input_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  set line [format "%s: %s ns before, buffer %s beside the pin" [get_full_name $pin] $slew $name]
+  puts $line
+  puts $report $line
 }
-set line "Placed $diodes diodes at FIFO SRAM inputs"
+if {$buffers != 104} {
+  error "buffered $buffers driven FIFO SRAM inputs, expected 104 (52 a SRAM)"
+}
+set line "Buffered $buffers FIFO SRAM inputs beside their pins"
 puts $line
 puts $report $line
 
