@@ -294,6 +294,48 @@ set line "Buffered $buffers FIFO SRAM inputs beside their pins"
 puts $line
 puts $report $line
 
+# FIFO SRAM TIE CELLS
+# The 46 strict antenna markers stayed on the same gates, at the same ratios,
+# through three builds whose signal nets at the SRAMs were routed differently:
+# they sit behind tied inputs (B_DIN, A_BIST_BM, A_BIST_DIN, B_BIST_DIN,
+# B_BIST_ADDR), whose sg13g2_tielo cells the placer had put beyond the 40 um
+# pin-side blockage. Their nets ran up to about 160 um on Metal4 before they
+# joined the tie cell's drain. Every tie cell of a FIFO SRAM input is moved
+# beside its pin, as the buffers are, and its net is routed again.
+set tie_cells {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie [$other getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]] && ![dict exists $tie_cells [$tie getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        $tie setLocation [expr {[[$inst getBBox] xMin] - [um 10] - [[$tie getMaster] getWidth]}] $y
+        $tie setPlacementStatus PLACED
+        dict set tie_cells [$tie getName] 1
+        foreach tie_iterm [$tie getITerms] {
+          set tie_net [$tie_iterm getNet]
+          if {$tie_net ne "NULL" && [$tie_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$tie_net getWire]
+          }
+        }
+      }
+    }
+  }
+}
+if {[dict size $tie_cells] == 0} {
+  error "found no tie cell at the FIFO SRAM inputs"
+}
+set line "Moved [dict size $tie_cells] FIFO SRAM tie cells beside their pins"
+puts $line
+puts $report $line
+
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 foreach inst $locked {
@@ -367,7 +409,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 check_placement -verbose
-set line "Repair added $added cells and rerouted $rerouted nets"
+set line "Repair added $added cells, moved [dict size $tie_cells] tie cells and rerouted $rerouted nets"
 puts $line
 puts $report $line
 
