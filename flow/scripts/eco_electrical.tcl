@@ -316,8 +316,8 @@ foreach inst [$block getInsts] {
       set tie [$other getInst]
       if {[string match sg13g2_tie* [[$tie getMaster] getName]] && ![dict exists $tie_cells [$tie getName]]} {
         lassign [$iterm getAvgXY] found x y
-        $tie setLocation [expr {[[$inst getBBox] xMin] - [um 10] - [[$tie getMaster] getWidth]}] $y
         $tie setPlacementStatus PLACED
+        $tie setLocation [expr {[[$inst getBBox] xMin] - [um 10] - [[$tie getMaster] getWidth]}] $y
         dict set tie_cells [$tie getName] 1
         foreach tie_iterm [$tie getITerms] {
           set tie_net [$tie_iterm getNet]
