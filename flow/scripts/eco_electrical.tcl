@@ -239,10 +239,10 @@ foreach net [$block getNets] {
 # driven by the buffer's drain, which the antenna rules count as a diode at
 # every layer, and its slew stays far below the fast limit. The long net now
 # ends at a standard cell's input, which the router's own antenna repair
-# judges from the cell's LEF. The buffer adds about 0.1 ns to the paths into
-# the SRAMs, whose least setup slack at slow was 1.57 ns (B_MEN of the upper
-# SRAM, first whole pass at 4354606, read on sign-off's extraction), and adds
-# to their hold slack at fast, the top's thinnest.
+# judges from the cell's LEF. With the stage below that leads each buffer,
+# this adds about 0.25 ns at slow to the paths into the SRAMs, whose least
+# setup slack at slow was 1.57 ns (B_MEN of the upper SRAM, first whole pass
+# at 4354606, read on sign-off's extraction).
 # The floorplan's 40 um blockage on the pin side is cut back to the 10 um
 # keep-out first, so that the buffers stand in the freed strip.
 set sram_edges {}
@@ -266,7 +266,14 @@ foreach blockage [$block getBlockages] {
 if {$narrowed != 2} {
   error "found $narrowed pin-side blockages of the FIFO SRAMs, expected 2"
 }
+# The SRAM's hold requirement at fast grows as the edge at its pin gets
+# sharper, to 0.35 ns behind a buffer, and with the buf_8 alone the read
+# address B_ADDR[6] of the lower SRAM missed hold by 0.002 ns in a trial on
+# the routed top, with three more address pins under 0.04 ns. The paths into
+# the SRAMs have setup to spare, so each pin buffer is led by an
+# sg13g2_buf_2, one stage of about 0.06 ns at fast and 0.12 ns at slow.
 set input_master [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set buffers 0
 foreach input [driven_sram_inputs] {
   lassign $input inst iterm
@@ -275,15 +282,22 @@ foreach input [driven_sram_inputs] {
   set slew [get_property $pin slew_max]
   lassign [$iterm getAvgXY] found x y
   set name sram_input_buffer_[incr buffers]
+  set x_buffer [expr {[[$inst getBBox] xMin] - [um 10] - [$input_master getWidth]}]
   set buffer [odb::dbInst_create $block $input_master $name]
-  $buffer setLocation [expr {[[$inst getBBox] xMin] - [um 10] - [$input_master getWidth]}] $y
+  $buffer setLocation $x_buffer $y
   $buffer setPlacementStatus PLACED
+  set lead [odb::dbInst_create $block $delay_master sram_input_delay_$buffers]
+  $lead setLocation [expr {$x_buffer - [$delay_master getWidth]}] $y
+  $lead setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
+  set middle [odb::dbNet_create $block sram_input_delay_${buffers}_net]
   [$buffer findITerm X] connect $output
   $iterm disconnect
   $iterm connect $output
-  [$buffer findITerm A] connect $net
-  set line [format "%s: %s ns before, buffer %s beside the pin" [get_full_name $pin] $slew $name]
+  [$buffer findITerm A] connect $middle
+  [$lead findITerm X] connect $middle
+  [$lead findITerm A] connect $net
+  set line [format "%s: %s ns before, buffers sram_input_delay_%d and %s beside the pin" [get_full_name $pin] $slew $buffers $name]
   puts $line
   puts $report $line
 }
