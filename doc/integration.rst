@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``cdr_top`` in the concentrator. The block is
-delivered as a hard macro with its four partitions already inside. The figures are from the sign-off
-runs of run record 010 (the partition at commit 24ddda6, the top and the flat checks at 74a2f95).
+delivered as a hard macro with its four partitions already inside. The figures are from the release
+1.1 run of run record 011 (both levels and the flat checks at commit 70d0a2c).
 
 Deliverables
 ------------
@@ -76,8 +76,8 @@ inside the block and not the chip's own.
 level           budget    measured, VDD and VSS            run
 ==============  ========  ==============================  =====================================
 cdr_partition   2.0%      0.16% and 0.11%                 signoff ``ir``
-cdr_top         1.0%      0.13% and 0.15%                 signoff ``ir``
-both added      3.0%      0.29% and 0.26%                 ``checks/ir_sum.py``
+cdr_top         1.0%      0.16% and 0.25%                 signoff ``ir``
+both added      3.0%      0.31% and 0.35%                 ``checks/ir_sum.py``
 ==============  ========  ==============================  =====================================
 
 Clocks
@@ -94,8 +94,8 @@ At the slow corner, measured flat on both levels' netlists and parasitics:
 ========================================  =====================
 figure                                    clk_core
 ========================================  =====================
-insertion delay, every flop and SRAM      2.94 to 3.59 ns
-skew                                      0.65 ns
+insertion delay, every flop and SRAM      2.87 to 3.37 ns
+skew                                      0.50 ns
 limit                                     5.1 ns, 0.7 ns
 ========================================  =====================
 
@@ -195,8 +195,10 @@ may be more pessimistic than the flat timing, and must never be more optimistic 
 Known limits
 ------------
 
-- The IHP extra DRC rules pass on the partition but were not run to the end on the top, whose
-  sign-off configuration leaves them out, as a release does above 10,000 cells.
+- The top's sign-off configuration leaves the IHP extra DRC rules out, as a release does above
+  10,000 cells. They pass on the partition in its sign-off; on the top they ran in a run of their
+  own (run record 011): they passed on the release GDS, with the partitions judged by their own run and density
+  not checked.
 - The IR figures come from a grid fed at every supply pin shape. The chip's own feed points are
   not known to the block.
 - Open items stand in ``signoff/pending`` and in the README, with their figures.

@@ -185,13 +185,132 @@ So the diodes' distance from the pins is not the cause. The markers are on Metal
 where the strict deck counts a diode only if the net joins it at or below the layer being judged;
 which part of these nets' routing leaves the diodes out has not been found.
 
-The final picture (``runs/cdr_top_final.png``) shows the second pass's database.
+Pin buffers and tie cells beside the SRAM pins
+----------------------------------------------
 
-Release 1.0 against the first whole pass
-----------------------------------------
+A first change of the ECO (2ead830) put an ``sg13g2_buf_8`` beside every driven FIFO SRAM input,
+whatever its slew. It was built once to GDS in a scratch folder, from the fill stage of a build
+at f85bfde, at 4 threads (those stages ran outside ``make``). Its partial sign-off
+(``--only electrical,slack,routing,antenna,placement``) passed ``electrical``, and the strict
+antenna check found the same 46 markers on the same gate shapes at the same ratios (204.7 to
+233.7) as the two passes before. The signal nets at the SRAM pins
+had been routed three different ways by then, so these markers could not be on them. Each marked
+gate sits beside a tied input: ``B_DIN[27]``, ``B_BIST_DIN[27]``, ``A_BIST_BM[23]``,
+``A_BIST_DIN[12]`` and ``B_BIST_DIN[12]`` of the upper SRAM, ``B_BIST_ADDR[3]`` and
+``B_BIST_DIN[16]`` of the lower one, each on a net of its own from an ``sg13g2_tielo``. The placer
+had put those tie cells beyond the 40 um pin-side blockage, and their nets ran up to about 160 um
+on Metal4 (``m4_ratio 160.5`` in the marker above) before they joined the tie cell's drain,
+higher up. The tie nets were routed alike in every pass, since no ECO touched them, which is why
+the markers never changed.
+
+The top's ECO (``eco_electrical.tcl``) now, after it cuts the pin-side blockage back to 10 um:
+
+- puts an ``sg13g2_buf_8`` beside the pin of each of the 104 driven FIFO SRAM inputs, led by an
+  ``sg13g2_buf_2``, in place of the 0.30 ns slew threshold and the pin diodes. The pin's net is
+  then about 20 um long and driven by the buffer's drain. The slew threshold had left
+  ``A_ADDR[3]`` unbuffered, because the slews change once the nets are routed again;
+- moves each of the 508 tie cells of the FIFO SRAMs beside its pin and routes its net again.
+  Every buffer and tie cell then stood 10.7 to 27.7 um (x plus y) from its pin in the trial.
+
+Trials on that scratch database, from its fill stage (built at f85bfde): the ECO stage at 4
+threads, then ``eco_electrical.tcl`` (at 4 threads in the first trial, at 8 in the others, each
+from the ECO stage's output of the second), the stream, the partial sign-off and the strict
+antenna check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - electrical
+     - setup, slow
+     - hold, fast
+     - strict antenna
+   * - a buf_8 at each driven input (2ead830, at 4 threads)
+     - passed
+     - +0.167 ns
+     - +0.025 ns
+     - the same 46 markers
+   * - and the tie cells moved (bdcf3a9)
+     - passed
+     - +0.205 ns
+     - -0.002 ns on the lower SRAM's ``B_ADDR[6]``
+     - no marker
+   * - and a buf_2 ahead of each buf_8 (70d0a2c)
+     - passed
+     - +0.209 ns
+     - +0.027 ns
+     - no marker
+
+With the buffer right at the pin, the edge at ``B_ADDR[6]`` was 0.023 ns at fast, and the SRAM's
+Liberty asked 0.351 ns of hold behind it. Three more address pins of the lower SRAM were under
+0.04 ns of hold. The paths into the SRAMs had at least 1.57 ns of setup at slow in the first pass
+(``B_MEN`` of the upper SRAM), so every pin buffer is now led by a ``buf_2``, one stage of about
+0.06 ns at fast.
+
+Release run
+-----------
+
+Release 1.1 is one ``make -k signoff`` on a clean clone of 70d0a2c with an empty ``build/``
+(a link to an empty folder), at the default of 8 threads. It exited 0 after 1 h 20 min
+(``/usr/bin/time``: 1:19:57)::
+
+    SIGNOFF PASS cdr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    antenna_strict: PASS: cdr_partition: no marker of 31 antenna rules
+    antenna_strict: PASS: cdr_top: no marker of 31 antenna rules
+    ir_sum: PASS: 2 rails within 3% over 2 levels
+    flat_timing: func slow  setup 0.209 ns (TNS 0.000)  hold 0.140 ns (TNS 0.000)
+    flat_timing: func fast  setup 2.273 ns (TNS 0.000)  hold 0.027 ns (TNS 0.000)
+    model_timing: func slow hold  worst optimistic  gap   0.051 ns at u_partition2/scan_out[2]
+
+Every own check and its test passed, and no target failed. The partition came out with release
+1.0's netlist, DEF, LEF and Liberty views (the same SHA-256), and its GDS is the timestamp-free
+stream of those (``66bdc443...``). Its ``final.odb`` differs in 629,686 bytes from release 1.0's
+at the same size; what differs in the database was not looked into. The top's figures equal
+those of the last trial above, and its ECO reported::
+
+    Buffered 104 FIFO SRAM inputs beside their pins
+    Moved 508 FIFO SRAM tie cells beside their pins
+    Antenna nets after 1 rounds of repair: 0
+    Repair added 217 cells, moved 508 tie cells and rerouted 114 nets
+    after   0 pins over their slew limit
+
+The stages ran side by side as the Makefile orders them (times from the files' dates): the
+partition to GDS and views in 8 minutes, its sign-off from 0:09 to 0:35, the top from its
+floorplan to GDS from 0:08 to 1:07 (global route 7 minutes, detailed route 33, ECO 7, electrical
+ECO 7), the top's sign-off from 1:07 to 1:18 beside its strict antenna check (11 minutes), and
+the flat checks to 1:20. Other work shared the machine: a scratch ECO trial in the first 25
+minutes, the partition's ``--release`` run from 0:36 to 0:43, and the extra DRC rules on the top
+from 1:16.
+
+In the same clone, ``signoff run --release`` (each with an ``--out`` of its own) gave::
+
+    SIGNOFF PASS cdr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cdr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+and ``make handoff`` wrote the hand-off set with a manifest naming 70d0a2c, both verdicts PASS and
+``tree dirty``: the ``--record`` of the sign-off runs had renewed ``runs/signoff.csv`` in the
+clone, the one file that differed from 70d0a2c, and it was committed afterwards.
+
+The kit's extra DRC rules on the release GDS ran in a run of their own, started from the clone
+beside the top's sign-off (``signoff run signoff/cdr_top_extra_rules.toml --only drc -j 5 --out
+build/signoff/cdr_top.extra_rules``, 1:16 into the release run). It passed in 1,405 s, with
+no marker in any of its nine deck parts::
+
+    PASS  drc          3 of 3 items passed, 1405 s
+            note: black boxes, not checked inside: cdr_partition (passed in .../signoff/cdr_partition/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+This is the first run of the extra rules on the top to complete. The sign-off configuration keeps
+leaving them out at the top, as the release bar allows above 10,000 cells.
+
+Release 1.0 against release 1.1
+-------------------------------
 
 Sign-off figures are from ``signoff run`` on each top, the flat ones from the project's checks on
-the sign-off runs' netlists and parasitics. Release 1.0 is the run at 74a2f95 of run record 010.
+the sign-off runs' netlists and parasitics. Release 1.0 is the run at 74a2f95 of run record 010;
+the first whole pass is at 4354606, and release 1.1 is the release run at 70d0a2c.
 
 .. list-table::
    :header-rows: 1
@@ -199,75 +318,99 @@ the sign-off runs' netlists and parasitics. Release 1.0 is the run at 74a2f95 of
    * - figure
      - release 1.0
      - 1.1, first whole pass
+     - release 1.1
    * - die area
      - 8,098,901 um2 (2,227.2 x 3,636.4 um)
+     - 6,405,812 um2 (1,761.6 x 3,636.4 um)
      - 6,405,812 um2 (1,761.6 x 3,636.4 um)
    * - column width
      - 853.0 um
      - 387.4 um
+     - 387.4 um
    * - top cells over the column's free area
      - 20%
      - 49% (555,299 um2 over 1,140,400 um2)
+     - 49% (558,231 um2 over 1,140,400 um2)
    * - top cell area, routed
      - 573,920 um2
      - 555,299 um2
+     - 558,231 um2
    * - setup, slow (sign-off)
      - +0.230 ns
      - +0.167 ns
+     - +0.209 ns
    * - hold, fast (sign-off)
      - +0.079 ns
      - +0.008 ns
+     - +0.027 ns
    * - flat setup and hold
      - +0.230 and +0.070 ns
      - +0.167 and +0.008 ns
+     - +0.209 and +0.027 ns
    * - top flops, flat insertion
      - 2.94 to 3.59 ns
      - 2.96 to 3.27 ns
+     - 2.93 to 3.24 ns
    * - partition flops, flat insertion
      - 2.99 to 3.56 ns
      - 2.90 to 3.38 ns
+     - 2.87 to 3.37 ns
    * - FIFO SRAM clock pins
      - 3.29 ns
      - 3.07 to 3.08 ns
+     - 3.06 to 3.07 ns
    * - flat skew
      - 0.65 ns
      - 0.48 ns
+     - 0.50 ns
    * - hold buffers
      - 6.09%
      - 2.08%
+     - 2.07%
    * - IR drop of both levels added, VDD and VSS
      - 0.29% and 0.26%
+     - 0.31% and 0.35%
      - 0.31% and 0.35%
    * - power, workload, typical
      - 160.8 mW
      - 159.3 mW
+     - 159.3 mW
    * - wire length
      - 2,268,430 um
      - 2,495,590 um
+     - 2,250,003 um
    * - DRC, LVS (sign-off)
+     - clean, clean
      - clean, clean
      - clean, clean
    * - electrical (sign-off)
      - passed
      - 3 slews and 1 fanout over
+     - passed
    * - strict antenna markers
      - 0
      - 46
+     - 0
 
-The worst paths of the first whole pass::
+The worst paths of release 1.1, from sign-off's reports (clock tree stages left out)::
 
-    setup/func/slow   0.1666 ns  u_uplink_fifo.u_sram_low.u_macro/B_DOUT[7] to u_uplink_fifo.capture_data[7]
-    hold/func/fast    0.008138 ns  u_uplink_fifo.read_pointer[6] to u_uplink_fifo.u_sram_low.u_macro/B_ADDR[6]
+    setup/func/slow_1p08V_125C  +0.2088 ns
+      u_uplink_fifo.u_sram_low.u_macro/B_CLK         3.0551 ^
+      u_uplink_fifo.u_sram_low.u_macro/B_DOUT[7]     8.6291 ^  (5.5740 the SRAM's read)
+      sram_output_433/X (sg13g2_buf_2)               8.9707 ^
+      u_uplink_fifo.capture_data[7]/D                9.0096 ^
+      capture clock 9.8135, uncertainty -0.2000, library setup -0.4278: required 9.2185
+
+    hold/func/fast_1p32V_m40C  +0.0268 ns
+      u_uplink_fifo.read_pointer[6]/Q                1.3186 ^
+      hold9344, place7279 (sg13g2_buf_2), wire8254 (sg13g2_buf_8)
+      sram_input_delay_98/X (sg13g2_buf_2)           1.6620 ^
+      sram_input_buffer_98/X (sg13g2_buf_8)          1.7057 ^
+      u_uplink_fifo.u_sram_low.u_macro/B_ADDR[6]     1.7065 ^
+      B_CLK 1.2890, uncertainty +0.0500, library hold +0.3542: required 1.6797
 
 The FIFO read path, flagged by review row R26, is the top's worst setup path, and the read address
-into the lower SRAM its thinnest hold. Neither was touched by the ECO's own timing repair.
+into the lower SRAM its thinnest hold, now behind the pin buffer pair.
 
-Not run or not finished
------------------------
-
-- the sign-off of the top built by the head of the tree (f85bfde), and the own checks on it;
-- the kit's extra DRC rules on the top (``make drc-extra-top``): a run on the first pass's GDS was
-  stopped when the ECO changed that GDS;
-- the release run from a clean checkout with an empty ``build/``, ``signoff run --release`` and
-  ``make handoff``;
-- the time of one whole ``make signoff`` with the side-by-side order.
+The layout pictures (``runs/cdr_top_place.png``, ``runs/cdr_top_final.png`` and
+``runs/cdr_top_small.png``) are of the release run's databases.

@@ -273,3 +273,58 @@ the lines and the reasons.
      - 9,651 (sign-off routing)
      - .
      - 011_top_tight_outline.rst
+   * - 1.1 top, a buf_8 at every driven FIFO SRAM input (trial, partial sign-off)
+     - 2ead830
+     - top
+     - electrical, slack, routing, antenna and placement passed; 46 strict antenna markers
+     - +0.167 (sign-off)
+     - 0.00
+     - +0.025 (sign-off)
+     - 0
+     - 0
+     - 557,210
+     - 011_top_tight_outline.rst
+   * - 1.1 top, and the SRAM tie cells beside their pins (trial, partial sign-off)
+     - bdcf3a9
+     - top
+     - sign-off FAIL, slack (hold on one SRAM address pin); no strict antenna marker
+     - +0.205 (sign-off)
+     - 0.00
+     - -0.002 (sign-off)
+     - 0
+     - 0
+     - 557,210
+     - 011_top_tight_outline.rst
+   * - 1.1 top, and a buf_2 ahead of each pin buffer (trial, partial sign-off)
+     - 70d0a2c
+     - top
+     - electrical, slack, routing, antenna and placement passed; no strict antenna marker
+     - +0.209 (sign-off)
+     - 0.00
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     - 558,230
+     - 011_top_tight_outline.rst
+   * - release 1.1, whole make -k signoff on a clean clone
+     - 70d0a2c
+     - both
+     - SIGNOFF PASS, both levels (29 and 30 checks), every own check passes, 1 h 20 min
+     - +0.209 (top, sign-off)
+     - 0.00
+     - +0.027 (top, sign-off)
+     - 0
+     - 0
+     - 558,231 (top)
+     - 011_top_tight_outline.rst
+   * - release 1.1, signoff run --release
+     - 70d0a2c
+     - both
+     - SIGNOFF PASS, both levels (30 and 31 checks)
+     - +0.209 (top, sign-off)
+     - 0.00
+     - +0.027 (top, sign-off)
+     - 0
+     - 0
+     - 558,231 (top)
+     - 011_top_tight_outline.rst

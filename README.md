@@ -11,53 +11,49 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.1 in progress, the top not signed off.** The top now stands on a die of
-1,761.6 x 3,636.4 um (6,405,812 um2, 21% below release 1.0), with a 387 um column and the FIFO
-SRAMs upright at its east edge ([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst)).
-`cdr_partition` gave SIGNOFF PASS (29 checks, the IHP extra DRC rules included) at commit 4354606,
-rebuilt by `make` and equal byte for byte to release 1.0's. The first whole pass of the top at
-4354606 passed every sign-off check but `electrical`: three FIFO SRAM inputs over their slew limit
-(up to 1.11 ns against 0.60 ns) and one clock buffer at fanout 16 against 8. Its strict antenna
-check found 46 markers on gate shapes inside the FIFO SRAMs. The top's ECO script now puts a
-buffer beside each slow SRAM input and clones the over-fanned clock buffer. Keeping the SRAM input
-diodes within 10 um of the pins left the 46 antenna markers as they were, and their cause is
-open. A first version of that fix (d46185c) passed `electrical` but broke 9,651 routing rules,
-because an extraction inside the ECO session rewrote the routed wires. The version at the head of
-the tree reads the slews from the ECO stage's extraction instead. Its build was started in the
-session and not signed off, and it left one pin that missed at fast unbuffered (see Open).
+**Status: release 1.1, signed off at commit 70d0a2c.** The top now stands on a die of
+1,761.6 x 3,636.4 um (6,405,812 um2, 21% below release 1.0's 8,098,901 um2), with a 387 um
+column and the FIFO SRAMs upright at its east edge
+([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst)). One `make -k signoff` on a
+clean clone of 70d0a2c with an empty `build/` exited 0 after 1 h 20 min on 15 cores: SIGNOFF PASS
+for `cdr_partition` (29 checks, with the IHP extra DRC rules) and for `cdr_top` (30 checks), and
+every own check and its test passed. In the same clone `signoff run --release` passed on both
+levels (30 checks on the partition, 31 on the top), and `make handoff` wrote the hand-off set with a manifest naming
+70d0a2c and both verdicts PASS. The partition came out with release 1.0's netlist, DEF, LEF and
+Liberty views, and the GDS that a stream of release 1.0's database gives without timestamps. The kit's extra DRC rules passed on the top's GDS of this run, in a run of their own (23 min,
+the partitions judged by their own run, the SRAMs the kit's black boxes).
 
 Release 1.0 is commit a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds and
 signs it off from an empty `build/` in about 5 h 50 min.
 
 ## Targets and results
 
-Figures for `cdr_partition` are from its sign-off run at 4354606, equal to release 1.0's, and
-those for `cdr_top` and the flat checks from the top's first whole pass at 4354606 (run record
-011). They come from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the
+Figures are from the release run at 70d0a2c (run record 011): the whole `make -k signoff` on a
+clean clone. They come from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the
 last column names one of the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.897 ns | +0.167 ns (flat +0.167 ns) | signoff `slack`; `checks/flat_timing.tcl` |
-| hold, fast corner, 0.05 ns | at least 0 | +0.058 ns | +0.008 ns (flat +0.008 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.897 ns | +0.209 ns (flat +0.209 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| hold, fast corner, 0.05 ns | at least 0 | +0.058 ns | +0.027 ns (flat +0.027 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
-| slew, capacitance, fanout | within the Liberty limits | passed | **3 FIFO SRAM inputs and 1 clock buffer over** | signoff `electrical` |
-| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.34 ns alone | 2.90 to 3.38 ns, flat | `checks/clock_tree.tcl` |
-| clock skew | at most 0.7 ns | 0.48 ns alone | 0.48 ns, flat | `checks/clock_tree.tcl` |
-| hold buffers | under 10% of cell area | 5.33% | 2.08% | `checks/hold_buffers.tcl` |
+| slew, capacitance, fanout | within the Liberty limits | passed | passed | signoff `electrical` |
+| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.34 ns alone | 2.87 to 3.37 ns, flat | `checks/clock_tree.tcl` |
+| clock skew | at most 0.7 ns | 0.48 ns alone | 0.50 ns, flat | `checks/clock_tree.tcl` |
+| hold buffers | under 10% of cell area | 5.33% | 2.07% | `checks/hold_buffers.tcl` |
 | partition utilization | 52% (51 to 52% held) | 51.39% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.46 um | `checks/utilization.tcl` |
 | die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 for release 1.1 | 1,157,926 um2 | 6,405,812 um2 | signoff `goals` |
 | static IR drop, per rail | 2.0% partition, 1.0% top | 0.16%, 0.11% | 0.16%, 0.25% | signoff `ir`, fed at every supply pin |
 | static IR drop of both levels added | at most 3% per rail | | 0.31% on VDD, 0.35% on VSS | `checks/ir_sum.py` |
-| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.049 ns optimistic | `checks/model_timing.tcl` |
+| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.051 ns optimistic | `checks/model_timing.tcl` |
 | approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
 | voted-register copies | as in the RTL | 1,020 of 1,020 | 4,080 of 4,080 flat | `checks/voted_registers.py` |
 | uplink rate | at least 594 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
-| scan | every chain shifts | 5 chains, 2,148 flops | 33 chains, 12,634 flops, longest 437 | `checks/scan_shift.sh` |
+| scan | every chain shifts | 5 chains, 2,148 flops | 33 chains, 12,634 flops, longest 445 | `checks/scan_shift.sh` |
 | DRC, LVS, antennas | clean | clean, with the extra rules | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
-| antennas without the driver's credit | no marker | none | **46 markers, ratio up to 234** | `checks/antenna_strict.py` |
+| antennas without the driver's credit | no marker | none | none | `checks/antenna_strict.py` |
 | SRAM keep-outs, pin sides, chains | as planned | placed partition passes | placed top passes | `checks/floorplan_targets.tcl` |
 | coverage | 90% of lines and branches | 98.1%, 97.8% | 98.9%, 98.7% | signoff `coverage` |
 | mutants | 85% of 30, 70% of 20 | 86.7%, 85.0% | 93.3%, 90.0% | signoff `mutants` |
@@ -65,7 +61,9 @@ last column names one of the project's own checks.
 | power, workload, typical | | 30.9 mW | 159 mW with four partitions | signoff `power` |
 
 The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
-release does above 10,000 cells (see Open). The IR figures come from a grid fed at every supply
+release does above 10,000 cells, and `make drc-extra-top` runs them on the top in a run of its
+own (passed on the release GDS in 23 minutes; the partitions inside are judged by their own
+run, and density is not checked). The IR figures come from a grid fed at every supply
 pin shape, which shows little; the chip's real feed points are not known to the block.
 
 ## What is closed and what is open
@@ -83,37 +81,38 @@ Closed:
   never showed);
 - `cdr_partition` at 51.4% and 1.49:1 ([runs/008_partition_reshape.rst](runs/008_partition_reshape.rst)),
   SIGNOFF PASS with the IHP extra DRC rules, with its LEF, GDS and Liberty views, the Liberty
-  carrying the derates and a 0.5 ns input edge. Rebuilt in this release's runs, its databases
-  and views came out equal to release 1.0's byte for byte;
+  carrying the derates and a 0.5 ns input edge. Rebuilt in this release's runs, its netlist, DEF,
+  LEF and Liberty views came out equal to release 1.0's byte for byte;
 - the top's outline for release 1.1: planned in doc/spec.rst (Floorplan, Top) from the top's
   cells, reviewed (rows R25 to R29) and built on a 387 um column with the FIFO SRAMs upright, on
-  6,405,812 um2 ([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst));
+  6,405,812 um2 ([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst)), signed off
+  in release 1.1;
 - the clock tree against its budgets: the top's free registers hang on one band tap per
   partition instead of one tree over the whole column, whose branches detoured around both FIFO
-  SRAMs. The top's flops spread 0.30 ns (budget 0.4) and the flat skew is 0.48 ns (budget 0.6,
+  SRAMs. The top's flops spread 0.31 ns (budget 0.4) and the flat skew is 0.50 ns (budget 0.6,
   limit 0.7), against 0.65 ns in release 1.0;
+- the FIFO SRAM inputs: the top's ECO puts a buffer pair beside each driven input's pin and moves
+  each tie cell beside its pin, which cleared the SRAM input slews and the 46 strict antenna
+  markers of the first passes (they were on tie nets up to 160 um long);
 - the project's own checks, each with a test that shows it rejecting a bad input; the floorplan
   check holds the upright SRAMs, their keep-outs by orientation and the die limit of 6,500,000 um2;
 - the build keyed on content, now with a GDS written without timestamps, so that a rebuild of an
   unchanged database keeps the hash that sign-off judged. `THREADS` defaults to 8, the count
-  the release is built with.
+  the release is built with;
+- the turnaround: `make signoff` runs independent work side by side, and took 1 h 20 min from an
+  empty `build/` in the release run (Use, below).
 
 Open:
 
-- the top's sign-off: its first whole pass misses `electrical` and the strict antenna check
-  (above, and in signoff/pending). The ECO at the head of the tree answers most of the first,
-  but reads the slews before the diodes and reroutes and left `A_ADDR[3]` of the upper SRAM
-  (0.390 ns against 0.38 ns at fast) unbuffered, and its build was not signed off in the session. The 46 strict antenna markers inside the FIFO SRAMs
-  stay with the diodes beside the pins, and their cause has not been found;
-- the release run of 1.1: one `make signoff` on a clean checkout with an empty `build/`,
-  `signoff run --release` on both levels and `make handoff`. The side-by-side order of
-  `make signoff` (Use, below) has not been timed in such a run;
-- the IHP extra DRC rules on the top: `make drc-extra-top` runs them in a run of its own. A run
-  on the first whole pass's GDS was stopped when the ECO changed that GDS, and none has run to
-  completion on the top;
+- the hand-off manifest of the release run says `tree dirty`: the sign-off runs' `--record`
+  renewed `runs/signoff.csv` in the clone, which was committed afterwards, and no other file
+  differed from 70d0a2c;
 - a script that both levels read (floorplan, power grid, tree, global route, stream) is part of
-  the partition's keys, so an edit for the top alone rebuilds the partition too. Such rebuilds
-  gave the same partition three times in the runs of record 011, at about 12 minutes each.
+  the partition's keys, so an edit for the top alone rebuilds the partition too (about 8 minutes
+  in the release run; each such rebuild gave the same netlist, DEF and views);
+- the partition's `final.odb` from the release run differs in bytes from release 1.0's, which
+  the earlier rebuilds in the working tree matched, while its netlist, DEF, GDS and views are
+  equal; what in the database differs was not looked into.
 
 ## Hand-off
 
@@ -155,18 +154,20 @@ check beside the top's sign-off two threads. The top's sign-off starts only once
 run has finished, because it reads that run, and the flat checks wait for both runs. A failure
 stops nothing else under `make -k`, and the target fails.
 
-| phase | runs | threads | estimated time |
+| phase | runs | threads | time in the release run |
 |---|---|---|---|
-| build | partition (12 min), then top from its floorplan to GDS (about 1 h 45 min) | 8 | 0:00 to 2:00 |
-| beside the build | partition sign-off, from the partition's GDS on (48 min) | 5 | 0:12 to 1:00 |
-| beside the build | `bench-long`, the check tests on no build or on the partition alone, then the strict antenna and reset checks on the partition | 1 each | 0:00 to 1:00 |
-| top sign-off | `signoff run` on the top (17 min) | 8 | 2:00 to 2:20 |
-| beside the top's sign-off | strict antenna check on the top GDS (about 25 minutes), the floorplan, hold, utilization, cell, voted-register and scan checks, and the tests on the placed top | 2 each | 2:00 to 2:30 |
-| after both runs | flat timing, clock tree, IR sum, partition model and its test (about 10 min) | 3 each | 2:20 to 2:30 |
+| build | partition to GDS and views (8 min), then the top from its floorplan to GDS (59 min: global route 7, detailed route 33, ECO 7, electrical ECO 7) | 8 | 0:00 to 1:07 |
+| beside the build | partition sign-off, from the partition's GDS on (26 min) | 5 | 0:09 to 0:35 |
+| beside the build | `bench-long`, the check tests on no build or on the partition alone, then the strict antenna and reset checks on the partition | 1 each | 0:00 to 0:12 |
+| top sign-off | `signoff run` on the top (11 min) | 8 | 1:07 to 1:18 |
+| beside the top's sign-off | strict antenna check on the top GDS (11 min), the floorplan, hold, utilization, cell, voted-register and scan checks, and the tests on the placed top | 2 each | 1:07 to 1:18 |
+| after both runs | flat timing, clock tree, IR sum, partition model and its test (2 min) | 3 each | 1:18 to 1:20 |
 
-The stage times are those of the runs of record 011 on the 1.1 outline, each stage run on its own
-through `make` in the working tree, not of one clean `make signoff`. Such a run has not been
-timed yet.
+The times are those of the release run: one `make -k signoff` on a clean clone of 70d0a2c with an
+empty `build/`, 1 h 20 min in all, on the 15-core build machine. Other work ran beside it: a
+scratch ECO trial with its partial sign-off and strict antenna check (its first 25 minutes), the
+partition's `signoff run --release` (0:36 to 0:43) and the extra DRC rules on the top (from 1:16).
+Release 1.0's run took 5 h 47 min, one step after another.
 
 Tools: the `signoff` command (the project's sign-off, installed on the machine), OpenROAD-flow-
 scripts with the IHP SG13G2 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
@@ -182,9 +183,9 @@ stage (`eco.tcl`) reads `10_fill.odb` and writes `final.odb` with `final.v`, `fi
 `final.spef` from the same session: it repairs timing, slew, capacitance and antennas on the
 routed database when the fill stage's extraction shows a miss, and writes the database unchanged
 otherwise. The top then runs its own ECO script, `eco_electrical.tcl`, in a session of its own: it trims
-hold buffer chains behind data inputs, clones a clock buffer over the fanout limit, buffers each
-FIFO SRAM input whose extracted slew passes 0.30 ns beside its pin, puts a diode at every driven
-FIFO SRAM input, buffers the constant `scan_mode` net and repairs antennas.
+hold buffer chains behind data inputs, clones a clock buffer over the fanout limit, puts an
+`sg13g2_buf_8` beside the pin of every driven FIFO SRAM input (104), buffers the constant
+`scan_mode` net and repairs antennas.
 The stream stage writes `final.gds` from the DEF and then writes it again without timestamps, so
 that a stream of an unchanged database keeps its hash. The partition's views (`views.tcl`, one
 corner a session) are written from its `final.odb`, and the top is built on them.
