@@ -510,9 +510,10 @@ every pin of both SRAMs and none through a via. A hard blockage covers 40 um on 
 15 um past both ends, and the rows stop 15 um short of both ends, so no cell stands within 10 um
 of the pin edge or 5 um of an end, and the corners beyond the pin edge stay empty. The east
 edges of the SRAMs stand at the core's edge. Once the top is routed, its ECO cuts the blockage
-back to the 10 um keep-out and puts an ``sg13g2_buf_8`` for every driven SRAM input and the tie
-cell of every tied input in the freed strip beside its pin, so that every net at an SRAM input is
-a short one. Routed from the logic around the SRAMs' ends, such nets broke the SRAM's input slew
+back to the 10 um keep-out and puts a buffer pair (an ``sg13g2_buf_2`` leading an
+``sg13g2_buf_8``) for every driven SRAM input and the tie cell of every tied input in the freed
+strip beside its pin, so that every net at an SRAM input is a short one. The leading buffer keeps
+hold at fast, since the SRAM asks more hold behind a sharp edge. Routed from the logic around the SRAMs' ends, such nets broke the SRAM's input slew
 limit, and behind tied inputs the strict antenna reading, in the top's first builds (run record
 011).
 
