@@ -111,8 +111,9 @@ Open:
   the partition's keys, so an edit for the top alone rebuilds the partition too (about 8 minutes
   in the release run; each such rebuild gave the same netlist, DEF and views);
 - the partition's `final.odb` from the release run differs in bytes from release 1.0's, which
-  the earlier rebuilds in the working tree matched, while its netlist, DEF, GDS and views are
-  equal; what in the database differs was not looked into.
+  the earlier rebuilds in the working tree matched, while its netlist, DEF and views are equal
+  and its GDS is the timestamp-free stream of release 1.0's database; what in the database
+  differs was not looked into.
 
 ## Hand-off
 
