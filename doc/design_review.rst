@@ -332,3 +332,178 @@ build.
      - The power grid generator stops the column's pairs at the SRAMs' grid. The specification
        counts three pairs beside the SRAMs and four beyond them.
      - CI flow through placement (unconnected supply); signoff ``grid`` and ``ir``
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for the frame trailer (lane mask, restart flag and frame number in bits 63:32 of each
+frame's last beat, in the top alone) was first read against the requirements and the release 1.1
+build, which gave rows T1 to T5. Rows T6 to T14 come from one independent reading of the changed
+specification, made with only the requirements and that specification at hand. Their fixes are in
+the specification and the interface, and none of them changes the design. Row T15 is a fault of
+release 1.1 that the new trailer check of the testbench showed, fixed in the same patch. Each row
+gives the case that fails, and the last column names the bench run, check or run record that
+covers it in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A mask taken only at the issue marks a disabled lane's 0x00 as data. With the lane
+       disabled in cycle c, the reads decided in c-2 to c still go out, but the lane's read
+       register is cleared at the end of c+3 and its clock gated, so those frames carry 0x00
+       with mask bit 1.
+     - high
+     - A mask bit is 1 only if the lane was enabled at the issue and still enabled when its read
+       data is loaded, that is, in the top's enables of the decision cycle and of three cycles
+       later.
+     - bench run ``lanes``: a lane-enable change in a burst, where every byte whose mask bit is 1
+       must equal that lane's character; model check "trailer, lane enable changes in a burst"
+   * - T2
+     - Running the release 1.1 electrical ECO again on the changed top either stops at its guard
+       or stacks a second buffer pair on the 104 driven FIFO SRAM inputs.
+     - high
+     - The electrical ECO is not run again. Repair covers only the nets that the change touched.
+     - log of the top's ECO stage; signoff ``frozen`` (placement) and ``electrical``
+   * - T3
+     - Putting the trailer's constants in ``cdr_pkg.sv`` changes the partition's RTL, and the
+       top's ``levels`` check fails against the hardened partition.
+     - high
+     - The trailer's parameters and ``BEATS_PER_FRAME`` are in the top-only package
+       ``cdr_top_pkg``, and every RTL file of the partition stays byte-identical.
+     - signoff ``levels`` on the top; hashes of the partition's RTL files
+   * - T4
+     - The 140 to 240 new flops of the frame builder, stitched into one chain, make it 468 to
+       570 flops long, longer than every lane chain (417 to 437).
+     - medium
+     - The new flops are shared among the three chains of their counter group, each kept under
+       417 flops, and the chain report is written again.
+     - ``checks/scan_shift.sh`` (shift through every chain); chain lengths in run record 012
+   * - T5
+     - A number given at the issue runs on without a gap within an alignment, so a burst cut by
+       an overflow restart after frame 250 of 400 columns looks complete at the far end.
+     - medium
+     - Bit 52 flags the first frame after each ``ctl_restart``. The number moves to bits 63:53
+       and wraps at 2,048.
+     - bench runs ``backpressure`` (overflow restart), ``errors`` (lock-loss restart) and
+       ``align`` (``REALIGN``): flag and numbering of the next alignment's first frame; the wrap
+       at 2,048 in run ``workload``; model checks "trailer, restart on overflow", "trailer,
+       restart on lock loss" and "trailer numbering, wrap at 2,048"
+   * - T6
+     - The interface said that at a ``LANE_ENABLE`` change the frames already in the FIFO are
+       sent and those of the discarded burst are not. A column read before the transfer reaches
+       the FIFO up to 7 cycles later and is still sent. The mask window, the read that leaves
+       with ``ctl_restart`` and the rule that a configuration restart lets no read through in
+       its decision cycle were only in the specification, so the interface could not be
+       verified alone.
+     - medium
+     - The interface counts cycles from the transfer (*a*) and says that columns read up to *a*
+       are sent. It gives the mask window of *a-2* to *a* for a lane disabled or enabled by the
+       transfer, and has rows for ``REALIGN`` and for a restart that meets a read.
+     - bench runs ``lanes`` (enable changes at every distance from the last read), ``align``
+       (``REALIGN`` with frames in flight), ``errors`` and ``backpressure`` (lock-loss and
+       overflow restarts)
+   * - T7
+     - A lane enabled in cycle *a* while reads are in flight loads a stale word for the read
+       decided in *a-2* to *a* as its clock restarts. The word's parity may be wrong, so the
+       lane's parity counter can rise by one, while the specification said that parity errors
+       are counted per lane and that a disabled lane sends 0x00.
+     - medium
+     - None in the design. The behaviour is release 1.1's, the byte's mask bit is 0, and gating
+       the count would change 160 more registers in the top's ECO. The specification (frame
+       builder, counters) and the interface state it as a limit.
+     - none, a documented limit. Run ``lanes`` makes such changes but expects no parity error,
+       so it does not exercise a stale word with wrong parity
+   * - T8
+     - Two sentences contradicted the flag's rule. A burst aligned from WAIT after a complete
+       drain was said to start with flag 0, but when the next burst misses its skew timer after
+       the drain the top sends ``ctl_restart``, and the burst aligned after it carries the flag.
+       The row for the next burst gave flag 0, which holds only if a read has left since the
+       last ``ctl_restart``, because an alignment without a read keeps a pending flag.
+     - medium
+     - The flag is given only through its rule (set by ``ctl_restart``, cleared by ``ctl_read``,
+       set wins). The sentence on bursts aligned from WAIT is replaced, and the row reads
+       "flag 0 unless no read has left since the last ``ctl_restart``".
+     - bench runs ``burst_end`` and ``backpressure`` (alignment at the end of a drain) and
+       ``skew`` (skew timeout), with the trailer checked on every frame
+   * - T9
+     - Two timing claims did not follow from the stated rules: that the old burst's last read is
+       decided at least ``BEATS_PER_FRAME`` cycles before the ``ctl_align`` decided in cycle *g*
+       at the end of DRAIN, and that a burst aligned from WAIT after a complete drain has no
+       column in flight at its ``ctl_align``. The rules alone allow a last read in *d* with
+       *g* = *d+1*, and an alignment from WAIT while a column is in flight.
+     - low
+     - Checked against ``cdr_deskew``. The first holds, because a drain ends only when
+       ``read_holdoff`` is 0, in *d* + ``BEATS_PER_FRAME`` at the earliest, and the row now gives
+       that reason. The second does not: at three beats per frame the drain can end in *d+3*,
+       and with the last marker seen in that cycle ``ctl_align`` is decided from WAIT in *d+4*
+       while column *d* reaches the frame builder in *d+7*. That claim is removed. No trailer
+       depends on either, because the number and flag are taken when ``ctl_read`` leaves.
+     - specification text
+   * - T10
+     - ``BEATS_PER_FRAME`` has two values under one name. ``cdr_pkg`` keeps ceil(TOTAL_LANES / 8)
+       and ``cdr_top_pkg`` has the new formula. They agree at ``LANES`` = 5, but a top module
+       that took ``cdr_pkg``'s value would build frames of two beats at ``LANES`` = 4.
+     - low
+     - The name stays. Every top module that uses it takes it from ``cdr_top_pkg``
+       (``cdr_deskew`` and ``cdr_uplink_fifo`` by name, the frame builder and trailer through
+       ``cdr_top_pkg::*`` with only ``TOTAL_LANES`` from ``cdr_pkg``), and no module reads
+       ``cdr_pkg``'s value, which is kept so that the partition's files stay byte-identical.
+       The specification says so.
+     - specification text. The bench compares ``cdr_top_pkg::BEATS_PER_FRAME`` with its own
+       frame format at the start of every run
+   * - T11
+     - The far end was promised more than it gets. A burst of exactly 2,048 x k frames is
+       followed by the next burst's frame 0 right after number 2,047, so that boundary is not
+       visible. A burst in which no enabled lane records a marker starts no skew timer, is never
+       aligned and disappears without a flag.
+     - low
+     - None in the design. The interface lists both limits with the far end's rules.
+     - none, a documented limit
+   * - T12
+     - A core reset can cut a frame. With beats 0 and 1 taken, ``rst_core_n`` is asserted, the
+       FIFO is cleared and the next beats are the flagged first frame after the reset, so the
+       far end sees five beats before ``up_last``.
+     - low
+     - None in the design. The interface's Uplink section states it: the far end frames on
+       ``up_last`` and drops a frame of the wrong length, which loses the flag of the reset.
+     - none, a documented limit. Run ``resets`` asserts ``rst_core_n`` in mid-traffic, and its
+       monitor starts a new frame at the reset
+   * - T13
+     - The flag's priority was only implied. A read that leaves with ``ctl_restart`` must take
+       the old flag and leave the flag set for the next alignment.
+     - low
+     - The specification says that the set wins over the clear. ``cdr_frame_trailer`` tests
+       ``ctl_restart`` before ``ctl_read`` when it loads ``restart_pending``.
+     - specification text. Runs ``errors`` and ``backpressure`` make lock-loss and overflow
+       restarts but do not force a read into the restart's decision cycle
+   * - T14
+     - Two sentences were ambiguous. "Forms each column's trailer when the read leaves" is wrong
+       for the mask, which is taken from the enables of *d* and ANDed in *d+4* with those of
+       *d+3*. "The lanes load its data ... from the partition's enable register" reads as if the
+       data came from that register.
+     - low
+     - Rewritten: the number and flag are taken when ``ctl_read`` leaves in *d+1*, the mask as
+       above, and the lanes load the data at the end of *d+5*, gated by the partition's enable
+       register.
+     - specification text. The mask timing is exercised by run ``lanes``
+   * - T15
+     - Found by the trailer check of run ``backpressure``, not by the reading: under
+       back-pressure the following burst is written to its end while the deskew logic still
+       drains the burst before it. That burst's end of burst arrives in DRAIN, where the lane's
+       end flag is already set, and is lost when the counts advance. The deskew logic then reads
+       the burst after it on in the same alignment, with no ``ctl_align`` and no skew check, and
+       the frame numbers run on (frame 100 where 0 was due). Release 1.1 had the same fault; its
+       bytes matched only because every lane wrote the same number of characters.
+     - high
+     - ``cdr_deskew`` keeps a lane's end of burst that arrives after its pending marker in a flag
+       of its own, which becomes the lane's end flag when ``next`` becomes ``current``. The fix
+       is part of the release 1.2 patch.
+     - bench run ``backpressure`` (burst gap under back-pressure): ``ALIGN`` status and the
+       frame number of the next burst's first frame

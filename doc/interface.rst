@@ -16,7 +16,7 @@ port                   dir    width     clock      function
 ``rst_apb_n``          in     1         async      APB reset, active low
 ``rx_samples``         in     160       clk_core   lane ``i`` in bits ``8i+7:8i``, sample 0 (earliest) in bit ``8i``
 ``up_valid``           out    1         clk_core   a beat is offered
-``up_data``            out    64        clk_core   beat data, lane ``8b+j`` of beat ``b`` in bits ``8j+7:8j``
+``up_data``            out    64        clk_core   beat data, lane ``8b+j`` of beat ``b`` in bits ``8j+7:8j``, trailer in the last beat
 ``up_last``            out    1         clk_core   last beat of a frame
 ``up_ready``           in     1         clk_core   the serializer takes the beat
 ``apb_psel``           in     1         clk_apb    APB select
@@ -42,9 +42,48 @@ Uplink
 
 The uplink follows valid/ready rules. Once ``up_valid`` is high, it stays high and ``up_data``
 and ``up_last`` hold until the beat is taken. A frame is ``BEATS_PER_FRAME`` = 3 consecutive beats
-and the third carries ``up_last``. Bits 63:32 of the third beat are 0. Frames leave in the order of their columns. ``up_ready`` may
-stay low for any time; the lanes' buffers then fill and the top starts a new alignment when one
-reaches its overflow level. ``up_valid`` is 0 while ``rst_core_n`` is asserted.
+and the third carries ``up_last``. The lane bytes fill the first two beats and bits 31:0 of the
+third, and bits 63:32 of the third carry the frame's trailer:
+
+=======  ===================================================================
+bits     content
+=======  ===================================================================
+51:32    lane mask, bit ``32 + i`` for lane ``i``
+52       restart flag
+63:53    frame number within its alignment, 0 to 2,047
+=======  ===================================================================
+
+Frames leave in the order of their columns. ``up_ready`` may stay low for any time; the lanes'
+buffers then fill and the top starts a new alignment when one reaches its overflow level.
+``up_valid`` is 0 while ``rst_core_n`` is asserted.
+
+A core reset asserted inside a frame cuts it, because the FIFO is cleared. The beats of the first
+frame after the reset follow those already taken, so the far end can see up to five beats before
+``up_last`` (beats 0 and 1 of the cut frame, then a whole frame). The far end must frame on
+``up_last`` and drop a frame of the wrong length. The dropped frame holds the flagged first frame
+after the reset, so the far end loses the flag that marks the reset, and the frames it keeps from
+that alignment start at number 1.
+
+The far end can rely on the trailer as follows:
+
+- A byte whose mask bit is 1 is that lane's character of the column. A byte whose mask bit is 0
+  carries no character. It is 0x00 for a disabled lane, except in a frame read in the three
+  cycles up to the transfer that enables the lane (Requests that meet).
+- The frames of one alignment are numbered 0, 1, 2 and so on, in order. Numbering starts again at
+  0 with each alignment, that is, with each burst and after each restart, and wraps at 2,048.
+- A frame with the restart flag always has number 0. It is the first frame after a restart (an
+  overflow, a lock loss, a skew timeout, ``REALIGN`` or a change of ``LANE_ENABLE``), which
+  discards the unread rest of a burst, or the first frame after a core reset. The burst before
+  it may therefore end early.
+- A frame numbered 0 without the flag, unless it follows number 2,047, starts a burst whose
+  predecessor was read to its end.
+
+Two boundaries are not visible to the far end:
+
+- A burst of exactly 2,048 x k frames is followed by the next burst's frame 0 right after its own
+  number 2,047, which looks like a wrap within one burst.
+- A burst in which no enabled lane records a marker starts no skew timer and is never aligned. It
+  sends no frame, and no flag shows that it was lost.
 
 Partition ports
 ---------------
@@ -118,7 +157,9 @@ k    counts
 5    cycles with disagreeing voter copies
 ===  ==================================================
 
-Counters saturate at 0xFFFF and clear only through ``CLEAR_COUNTERS`` or ``rst_core_n``.
+Counters saturate at 0xFFFF and clear only through ``CLEAR_COUNTERS`` or ``rst_core_n``. The
+parity counter of a lane can count one extra error when the lane is enabled while reads are in
+flight (Requests that meet).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +168,10 @@ A write to ``LANE_ENABLE``, ``FAULT_PARITY``, ``FAULT_INTEGRAL`` or ``CONTROL`` 
 register and starts a transfer of the whole configuration (both enables, the fault and control
 strobes) to the core. The core applies a transfer in one cycle, so every lane sees the same
 configuration from the same cycle on.
+
+Cycles below are ``clk_core`` cycles. The core applies a transfer in cycle *a*. A column is read
+in cycle *d* when the top decides its read there, which puts ``ctl_read`` at the partitions'
+ports in *d+2* and the column at the frame builder in *d+7* (``spec.rst``, Column reads).
 
 Requests that meet
 ------------------
@@ -137,9 +182,24 @@ case                                                   outcome
 configuration write while a transfer is in flight      the write waits (``apb_pready`` low) until the previous transfer
                                                        is acknowledged, then completes and starts its own. Transfers
                                                        reach the core in the order of the writes
-``LANE_ENABLE`` changed during traffic                 the core starts a new alignment when the transfer arrives.
-                                                       Frames already in the FIFO are sent. Frames of the discarded
-                                                       burst are not
+``LANE_ENABLE`` changed during traffic                 the core starts a new alignment, decided in *a+1*, where no
+                                                       column is read. Columns read up to *a* are sent with the old
+                                                       alignment's numbers and flag, and the unread rest of the burst
+                                                       is discarded. The next alignment's first frame has number 0
+                                                       and the flag
+lane disabled by a ``LANE_ENABLE`` transfer            its mask bit is 0 and its byte 0x00 in columns read in *a-2* to
+                                                       *a*, and earlier columns carry its character with mask bit 1
+lane enabled by a ``LANE_ENABLE`` transfer             its mask bit is 0 in every column read up to *a*, and its byte
+                                                       is 0x00 there, except in the column read in *a-2* to *a* (one
+                                                       at most). That byte is a stale word of the lane, and its parity
+                                                       can add one to the lane's parity counter
+``REALIGN`` during traffic                             as for ``LANE_ENABLE``: the restart is decided in *a+1*, where
+                                                       no column is read, and columns read up to *a* are sent with the
+                                                       old alignment's numbers and flag
+lock loss or overflow restart in the cycle of a read   the column is sent. Its ``ctl_read`` leaves with ``ctl_restart``,
+                                                       and it takes the old alignment's number and flag. The flag is
+                                                       then set, so the next alignment's first frame has number 0 and
+                                                       the flag. A skew timeout never meets a read
 ``FAULT_PARITY`` changed during traffic                characters written from the transfer's cycle on carry the new
                                                        parity. Which character is the first is free
 counter increment and ``CLEAR_COUNTERS`` in one cycle  the clear wins and that increment is lost

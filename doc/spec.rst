@@ -18,7 +18,8 @@ Characters                     one 10-bit character per lane every 5 cycles
 APB clock ``clk_apb``          50 MHz (20 ns), asynchronous to ``clk_core``
 Scan shift                     both clocks at 25 MHz (40 ns)
 Lanes per partition            ``LANES`` = 5 (``cdr_pkg``), 3 to 5 accepted
-Frame                          one byte per lane, ``BEATS_PER_FRAME`` = 3 beats of 64 bits
+Frame                          one byte per lane and a 32-bit trailer
+Beats per frame                ``BEATS_PER_FRAME`` = 3 of 64 bits
 Nominal uplink rate            200 frames = 600 beats per 1,000 cycles
 =============================  ==========================================
 
@@ -27,7 +28,8 @@ and 18 SRAMs) and accepts three to five, and the cell count of the plan, about 7
 only with five: the first synthesis gave 61,486 cells at four lanes and 75,622 at five (run record
 001). The block therefore serves twenty links with 22 SRAMs.
 
-Every constant below lives in ``cdr_pkg`` under the name given in parentheses.
+Every constant below lives in ``cdr_pkg`` under the name given in parentheses, except the frame
+layout, which is in the top's own package ``cdr_top_pkg``.
 
 Burst format
 ------------
@@ -339,6 +341,13 @@ If the drain ends before every enabled lane has a marker of the next burst, and 
 expired, the deskew logic returns to WAIT and keeps those markers and the timer running. A marker
 in RUN from a lane that has not reported end of burst is ignored.
 
+Under back-pressure the next burst can be written to its end before the drain finishes. A lane's
+end of burst that arrives in RUN or DRAIN after its pending marker belongs to that next burst. It
+is kept in a flag of its own and becomes the lane's end of burst when ``next`` becomes
+``current``, so the next burst drains in its turn and the burst after it is aligned on its own
+markers. Release 1.1 lost that end of burst and read the burst after it on in the same
+alignment, which the trailer's frame number showed (run ``backpressure``).
+
 The tail of a burst is therefore read out completely even when the next burst has already been
 written behind it under back-pressure, and no frame is repeated or lost across a burst gap.
 
@@ -350,10 +359,13 @@ A new alignment (``ctl_restart``, all counts and flags cleared, state WAIT) is s
 - any change of the lane enables.
 
 After ``ctl_restart`` the top ignores lane events for 4 cycles, the round trip to the lanes, so
-no marker or write that the lane has already discarded is counted. Columns already issued when
-the restart is decided are still written to the FIFO and sent. Only the unread rest of the burst
-is discarded. An overflow is counted for each lane whose count reached the level in the cycle in
-which the restart was decided.
+no marker or write that the lane has already discarded is counted. Columns issued before the
+restart is decided are still written to the FIFO and sent. So is a read decided in the same cycle
+as a lock loss or overflow restart, which leaves with ``ctl_restart`` and reads a column that is
+still in the buffers. A restart requested by the configuration lets no read through in its
+decision cycle. Only the unread rest of the burst is discarded, and the restart flag of the frame
+trailer marks the first frame after it. An overflow is counted for each lane whose count reached
+the level in the cycle in which the restart was decided.
 
 The overflow level leaves 8 entries for reads and writes in flight. A read is counted when it is
 issued and reaches the SRAM 3 cycles later, and a write is seen by the top 2 cycles after the
@@ -368,20 +380,117 @@ A column read is issued in RUN or DRAIN when all of these hold:
 - every enabled lane's ``current`` is at least 1;
 - at least ``BEATS_PER_FRAME`` cycles have passed since the previous column read;
 - the FIFO credit is at least ``BEATS_PER_FRAME``;
-- ``ctl_align`` is not sent in the same cycle.
+- ``ctl_align`` is not sent in the same cycle;
+- the configuration requests no restart in the same cycle (``restart_request``, below).
 
 Issuing a read decrements every enabled lane's ``current`` and takes ``BEATS_PER_FRAME`` from
 the credit. The count of a lane only under-counts its buffer, because writes are seen late and
 reads are counted early, so a read never reaches the address being written. At least one
 enabled lane is required for any read.
 
+A read decided in cycle *d* (the combinational ``read`` of ``cdr_deskew``) leaves as ``ctl_read``
+in *d+1*. The lanes load its data at the end of *d+5*, gated by the partition's enable register,
+which then holds the top's applied enables of *d+3*. The column reaches the frame builder
+(``column_valid``) in *d+7*. The core applies a configuration transfer in one cycle *a*
+(``config_apply``). The top's enable register ``lane_enable`` holds the new enables from *a+1*,
+and ``restart_request`` is high in *a+1* for a ``REALIGN`` or a changed enable.
+
 Frame builder and uplink FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cdr_frame_builder`` takes one column (one byte and a parity error flag per lane, 0x00 for a
-disabled lane) and writes ``BEATS_PER_FRAME`` beats into the FIFO in consecutive cycles. Beat
-``b`` carries lanes ``8b`` to ``8b + 7``, lane ``8b`` in bits 7:0. The last beat carries
-``up_last``. Parity errors are counted per lane.
+``cdr_frame_builder`` takes one column (one byte and a parity error flag per lane) with its
+trailer and writes ``BEATS_PER_FRAME`` beats into the FIFO in consecutive cycles. Beat ``b``
+carries lanes ``8b`` to ``8b + 7``, lane ``8b`` in bits 7:0, and bits 63:32 of the last beat carry
+the trailer. Bits between the last lane and the trailer are 0 (bits 31:0 of the third beat at
+``LANES`` = 4). The last beat carries ``up_last``. A disabled lane's byte is 0x00, and parity
+errors are counted per lane, with one exception.
+
+When a lane is enabled in cycle *a* while reads are in flight, the read decided in *a-2* to *a*
+(one at most, because reads are at least three cycles apart at the built size) is loaded in the
+first three cycles of the lane's restarted clock. The lane's read port still holds a word from
+before the lane was disabled, so the byte is that stale word and its parity may be wrong. The
+lane's parity counter can then rise by one. The frame's mask bit for the lane is 0. This is
+release 1.1's behaviour, and it is kept because gating the count would change 160 more registers
+in the top's ECO.
+
+The frame length is
+
+    BEATS_PER_FRAME = ceil((8 x TOTAL_LANES + 32) / 64)
+
+which gives three beats at ``LANES`` = 5 and 4, and two at ``LANES`` = 3. At the built size the
+trailer fills bits that release 1.1 sent as 0, so the frame keeps its three beats and the nominal
+uplink rate stays at 600 beats per 1,000 cycles. At ``LANES`` = 4 a frame grows from two beats to
+three. The constant and the trailer's bit positions are in ``cdr_top_pkg``
+(``rtl/cdr_top_pkg.sv``). ``cdr_pkg`` also defines ``BEATS_PER_FRAME``, and the name is kept in
+both because every top module that uses it takes it from ``cdr_top_pkg`` (``cdr_deskew`` and
+``cdr_uplink_fifo`` by name, the frame builder and trailer through ``cdr_top_pkg::*`` with only
+``TOTAL_LANES`` from ``cdr_pkg``) and no module reads the value in ``cdr_pkg``. That value,
+ceil(TOTAL_LANES / 8), is release 1.1's and is kept only so that the partition's files stay
+byte-identical.
+
+======================  ==========================================================================
+bits of the last beat   content
+======================  ==========================================================================
+31+TOTAL_LANES:32       lane mask (51:32 at ``LANES`` = 5). Bit 32 + ``i`` is 1 when the frame's
+                        byte of lane ``i`` is that lane's character
+51:32+TOTAL_LANES       0 (below ``LANES`` = 5 only)
+52                      restart flag, set on the first frame read after each ``ctl_restart``
+63:53                   frame number within its alignment, modulo 2,048
+======================  ==========================================================================
+
+``cdr_frame_trailer`` keeps each column's trailer beside the column, because columns issued
+before a ``ctl_restart`` or a ``ctl_align`` are still written and reach the frame builder 6 cycles
+after ``ctl_read``. The number and the flag are taken when ``ctl_read`` leaves, in *d+1*. The mask
+is taken in the same cycle from the enables of *d* and ANDed in *d+4* with the enables of *d+3*.
+Its registers reset to 0.
+
+- The number is a counter that ``ctl_align`` clears and ``ctl_read`` advances. A read takes the
+  count before it advances, so the first read after each ``ctl_align`` is numbered 0.
+- The flag is set by ``ctl_restart`` and cleared by ``ctl_read``, and the set wins over the clear
+  when both are high in one cycle. A read takes the flag before it changes. A read that leaves
+  with ``ctl_restart`` therefore takes the old flag and belongs to the old alignment, while the
+  flag stays set for the next one.
+- Mask bit ``i`` is ``lane_enable[i]`` of cycle *d* AND ``lane_enable[i]`` of *d+3* (Column
+  reads, above). A lane disabled before its read data is loaded sends 0x00, so its bit is 1 only
+  if the lane was enabled at the issue and still enabled when the data was loaded.
+
+A read takes flag 1 exactly when a ``ctl_restart`` has left since the previous read, counting one
+that left with the previous read but not one that leaves with this read. The flag stays set over
+several restarts and alignments with no read between them. The first read after a
+``ctl_restart`` always follows a new ``ctl_align``, so a frame with the flag always has number 0.
+After a core reset the first configuration changes the enables from 0, so the first frame after
+a reset carries the flag. Frames in flight at a restart, an alignment or an enable change get
+their trailers as follows, with cycles *d*, *a* as in Column reads:
+
+============================  ============================================================  =================
+case                          columns already issued                                        next alignment
+============================  ============================================================  =================
+lock loss, overflow, timeout  restart decided in cycle *r*. Every read decided up to *r*    number 0, flag 1
+                              is sent and numbered on from the old alignment. A read in
+                              *r* itself, possible at a lock loss or an overflow, leaves
+                              with ``ctl_restart`` and keeps the old flag
+``REALIGN``                   restart decided in *a+1*, where no read is decided. Reads     number 0, flag 1
+                              decided up to *a* are sent with their numbers and flag
+next burst                    ``ctl_align`` decided in cycle *g* at the end of DRAIN. A     number 0, flag 0
+                              drain ends only once the read spacing has run out, so the     unless no read
+                              old burst's last read was decided at least                    has left since
+                              ``BEATS_PER_FRAME`` cycles before *g* and has taken its       the last
+                              number. Its column may reach the frame builder after          ``ctl_restart``
+                              ``ctl_align``
+lane ``i`` disabled           reads decided in *a-2* to *a* carry 0x00 with bit ``i`` at    number 0, flag 1,
+                              0, because the lane's read register is cleared at the end of  bit ``i`` 0
+                              *a+3* and its clock gated. Earlier reads carry its character
+                              with bit ``i`` at 1. The restart is as for ``REALIGN``
+lane ``i`` enabled            reads decided up to *a* have bit ``i`` at 0. Their byte of    number 0, flag 1,
+                              lane ``i`` is 0x00, except for the read decided in *a-2* to   bit ``i`` 1
+                              *a*, which carries a stale word and can add one to the
+                              lane's parity counter (above). The restart is as for
+                              ``REALIGN``
+============================  ============================================================  =================
+
+A burst aligned from WAIT after a drain also starts at number 0, and its flag follows the rule
+above. Columns of the old burst can still be in flight at its ``ctl_align``, because the top can
+align in the cycle after the drain ends.
 
 ``cdr_uplink_fifo`` stores 65-bit beats (data and last) in two 256x32 SRAMs used as one 256x64
 memory, with the last flags in flops. A plain register beside the SRAM output pins captures each
@@ -397,8 +506,10 @@ The APB slave, its register file and the configuration it sends to the core are 
 handshake with the data held. Counters and status are read through the same kind of handshake:
 the APB side sends the address, the core captures the value into a holding register and
 acknowledges. Each lane has six 16-bit saturating counters: code errors, disparity errors, parity
-errors, lock losses inside a burst, overflows and voter disagreements. ``interface.rst`` gives the
-register map and the outcome of colliding requests.
+errors, lock losses inside a burst, overflows and voter disagreements. The parity counter of a
+lane that is enabled while reads are in flight can count one extra error (Frame builder and
+uplink FIFO, above). ``interface.rst`` gives the register map and the outcome
+of colliding requests.
 
 Clocks, resets and modes
 ------------------------

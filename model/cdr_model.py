@@ -1,6 +1,6 @@
 import os
 import re
-from collections import deque
+from collections import deque, namedtuple
 
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "cdr_pkg.sv")
 
@@ -486,8 +486,32 @@ DESKEW_NAMES = ("WAIT", "RUN", "DRAIN")
 
 COMMAND_DELAY = 2          # deskew decision to the lane logic
 READ_RETURN = 3            # SRAM read to the frame builder
+COLUMN_DELAY = COMMAND_DELAY + 1 + READ_RETURN     # deskew decision to the frame builder
 RESTART_BLIND = 4
 FIFO_OUTPUT_DELAY = 3      # FIFO write to up_valid
+
+# FRAME TRAILER, bits 63:32 of the last beat
+# cdr_top_pkg is not in rtl/, which keeps the release 1.1 sources, so its frame layout is
+# repeated here.
+TRAILER_BITS = 32
+RESTART_BIT = 20           # beat bit 52, the lane mask below it
+NUMBER_LSB = 21            # beat bits 63:53
+NUMBER_WIDTH = 11
+
+Trailer = namedtuple("Trailer", "mask restart number spare")
+
+
+def beats_per_frame(total_lanes):
+    return (8 * total_lanes + TRAILER_BITS + 63) // 64
+
+
+def decode_trailer(frame, total_lanes):
+    """Trailer of a frame given as its bytes, lowest first. spare ORs every unused bit."""
+    word = int.from_bytes(bytes(frame[-4:]), "little")
+    mask = word & ((1 << total_lanes) - 1)
+    spare = (word >> total_lanes) & ((1 << (RESTART_BIT - total_lanes)) - 1)
+    spare |= int.from_bytes(bytes(frame[total_lanes:-4]), "little")
+    return Trailer(mask, word >> RESTART_BIT & 1, word >> NUMBER_LSB, spare)
 
 
 class Aggregator:
@@ -495,20 +519,28 @@ class Aggregator:
 
     streams holds one list per lane of 8-bit sample words, one per cycle. A lane whose
     enable bit is 0 is not simulated and reads as 0x00. up_ready is a function of the
-    cycle, always 1 by default.
+    cycle, always 1 by default. changes maps a cycle to (enable, realign), a configuration
+    that the top applies from that cycle on: the new enables (None keeps them) and the
+    REALIGN strobe. In that cycle restart_request is high.
+
+    frames and trailers hold what the uplink carried, one entry per frame, and read_cycles
+    the decision cycle of each column read.
     """
 
-    def __init__(self, streams, params=None, enable=None, up_ready=None, fault_parity=0):
+    def __init__(self, streams, params=None, enable=None, up_ready=None, fault_parity=0, changes=None):
         self.params = params if params is not None else Params()
         par = self.params
         self.lanes_total = len(streams)
-        self.beats_per_frame = (self.lanes_total + 7) // 8
+        if self.lanes_total > RESTART_BIT:
+            raise ValueError("the trailer's lane mask holds %d lanes" % RESTART_BIT)
+        self.beats_per_frame = beats_per_frame(self.lanes_total)
         self.streams = streams
         self.enable = enable if enable is not None else (1 << self.lanes_total) - 1
         self.enabled = [lane for lane in range(self.lanes_total) if self.enable >> lane & 1]
         self.lanes = [Lane(par, lane) for lane in range(self.lanes_total)]
         self.up_ready = up_ready if up_ready is not None else (lambda cycle: True)
         self.fault_parity = fault_parity
+        self.changes = dict(changes or {})
 
         self.state = WAIT
         self.current = [0] * self.lanes_total
@@ -516,11 +548,19 @@ class Aggregator:
         self.marker = [False] * self.lanes_total
         self.pending = [False] * self.lanes_total
         self.ended = [False] * self.lanes_total
+        self.following_ended = [False] * self.lanes_total     # end of the pending burst, seen in RUN or DRAIN
         self.timer = None
         self.timer_expired = False
         self.last_read = -100
         self.blind_until = -1
+        self.last_restart = None
         self.credit = par.FIFO_DEPTH
+
+        # The configuration that follows a core reset changes the enables from 0 and so
+        # restarts the deskew logic. The first frame therefore carries the restart flag.
+        self.number = 0
+        self.restart_flag = self.enable != 0
+        self.issued = {}
 
         self.commands = {}
         self.pending_events = []
@@ -529,6 +569,8 @@ class Aggregator:
         self.fifo_peak = 0
         self.beats = []
         self.frames = []
+        self.trailers = []
+        self.read_cycles = []
         self.partial = []
         self.cycle = 0
 
@@ -547,10 +589,19 @@ class Aggregator:
 
     def step(self):
         cycle = self.cycle
+        restart_request = self._configure(cycle)
         restart, align, read = self.commands.pop(cycle, (False, False, False))
 
         # LANES
+        # The lanes load a read's data from the enables that the top held 3 cycles after
+        # the decision, the cycle in which the model's lanes read their SRAM. A lane
+        # disabled by then sends 0x00, so its mask bit is cleared.
+        issued = self.issued.pop(cycle, None)
         column = None
+        if issued is not None:
+            column = [(0, False)] * self.lanes_total
+            mask, flag, number = issued
+            trailer = (mask & self.enable) | flag << RESTART_BIT | number << NUMBER_LSB
         events = []
         for lane_index, lane in enumerate(self.lanes):
             if not self.enable >> lane_index & 1:
@@ -562,17 +613,18 @@ class Aggregator:
                 self.collisions += 1
             if lane.read_word is not None:
                 if column is None:
-                    column = [(0, False)] * self.lanes_total
+                    raise AssertionError("lane %d read without a column read in cycle %d" % (lane_index, cycle))
                 word = lane.read_word
                 column[lane_index] = (word & 0xFF, bool(_ones(word & 0x3FF) & 1))
             if lane.write or lane.end_of_burst or lane.lock_loss:
                 events.append((lane_index, lane.write, lane.end_of_burst, lane.lock_loss))
         if column is not None:
-            self.columns[cycle + READ_RETURN] = column
+            self.columns[cycle + READ_RETURN] = (column, trailer)
 
         # FRAME BUILDER
-        column = self.columns.pop(cycle, None)
-        if column is not None:
+        built = self.columns.pop(cycle, None)
+        if built is not None:
+            column, trailer = built
             for lane_index, (_, parity_error) in enumerate(column):
                 if parity_error:
                     self.counters["parity_error"][lane_index] += 1
@@ -583,6 +635,8 @@ class Aggregator:
                     if lane_index < self.lanes_total:
                         data |= column[lane_index][0] << (8 * slot)
                 last = beat == self.beats_per_frame - 1
+                if last:
+                    data |= trailer << (64 - TRAILER_BITS)
                 self.fifo.append((cycle + beat + FIFO_OUTPUT_DELAY, data, last))
             self.fifo_peak = max(self.fifo_peak, len(self.fifo))
             if len(self.fifo) > self.params.FIFO_DEPTH:
@@ -600,14 +654,49 @@ class Aggregator:
                 for data in self.partial:
                     frame.extend((data >> (8 * slot)) & 0xFF for slot in range(8))
                 self.frames.append(frame[: self.lanes_total])
+                self.trailers.append(decode_trailer(frame, self.lanes_total))
                 self.partial = []
 
         # DESKEW
-        self._deskew(cycle, self.pending_events)
+        self._deskew(cycle, self.pending_events, restart_request)
+        self._number_and_flag(cycle)
         self.pending_events = events
         if popped:
             self.credit += 1
         self.cycle += 1
+
+    def _configure(self, cycle):
+        change = self.changes.get(cycle)
+        if change is None:
+            return False
+        enable, realign = change
+        if enable is None:
+            enable = self.enable
+        for lane_index in range(self.lanes_total):
+            if enable >> lane_index & 1 and not self.enable >> lane_index & 1:
+                lane = Lane(self.params, lane_index)
+                lane.cycle = cycle - 1
+                self.lanes[lane_index] = lane
+        request = realign or enable != self.enable
+        self.enable = enable
+        self.enabled = [lane for lane in range(self.lanes_total) if enable >> lane & 1]
+        return request
+
+    def _number_and_flag(self, cycle):
+        # Registers of cdr_frame_trailer, updated by this cycle's decisions as by
+        # ctl_align, ctl_read and ctl_restart a cycle later. A read let through in a
+        # restart's decision cycle keeps the old flag.
+        restart, align, read = self.commands.get(cycle + COMMAND_DELAY, (False, False, False))
+        if read:
+            self.issued[cycle + COMMAND_DELAY + 1] = (self.enable, self.restart_flag, self.number)
+        if align:
+            self.number = 0
+        elif read:
+            self.number = (self.number + 1) % (1 << NUMBER_WIDTH)
+        if restart:
+            self.restart_flag = True
+        elif read:
+            self.restart_flag = False
 
     def _send(self, cycle, restart=False, align=False, read=False):
         key = cycle + COMMAND_DELAY
@@ -625,11 +714,13 @@ class Aggregator:
             self.marker[lane_index] = False
             self.pending[lane_index] = False
             self.ended[lane_index] = False
+            self.following_ended[lane_index] = False
         self.timer = None
         self.timer_expired = False
         self.blind_until = cycle + RESTART_BLIND
+        self.last_restart = cycle
 
-    def _deskew(self, cycle, events):
+    def _deskew(self, cycle, events, restart_request=False):
         par = self.params
         enabled = self.enabled
         bpf = self.beats_per_frame
@@ -638,10 +729,11 @@ class Aggregator:
         issued = False
         if (self.state in (RUN, DRAIN) and enabled
                 and all(self.current[lane] >= 1 for lane in enabled)
-                and cycle - self.last_read >= bpf and self.credit >= bpf):
+                and cycle - self.last_read >= bpf and self.credit >= bpf and not restart_request):
             self._send(cycle, read=True)
             issued = True
             self.last_read = cycle
+            self.read_cycles.append(cycle)
             self.credit -= bpf
             self.reads += 1
             for lane in enabled:
@@ -650,6 +742,7 @@ class Aggregator:
         # lane events
         if cycle > self.blind_until:
             for lane, write, end_of_burst, lock_loss in events:
+                pending = self.pending[lane]
                 if write is not None:
                     symbol = write[1]
                     if symbol.code_error:
@@ -657,8 +750,13 @@ class Aggregator:
                     if symbol.disparity_error:
                         self.counters["disparity_error"][lane] += 1
                     self._count_write(cycle, lane, symbol.marker)
+                # Under back-pressure the pending burst can be written to its end before the
+                # drain finishes. Its end is kept apart for the advance, or that burst would
+                # be read on into the one after it.
                 if end_of_burst and (self.state != WAIT or self.marker[lane]):
                     self.ended[lane] = True
+                    if self.state != WAIT and pending:
+                        self.following_ended[lane] = True
                 if lock_loss:
                     self.counters["lock_loss"][lane] += 1
             if any(lock_loss for _, _, _, lock_loss in events):
@@ -671,8 +769,18 @@ class Aggregator:
                 self._restart(cycle, "overflow")
                 return
 
+        # configuration
+        # A restart is carried out in the cycle after its decision, in which the RTL takes
+        # no other restart.
+        if restart_request and self.last_restart != cycle - 1:
+            self._restart(cycle, "configuration")
+            return
+
         # skew timer
-        if self.timer is not None:
+        # It stops once every enabled lane has a marker of the following burst, however
+        # long the drain of the burst before it takes.
+        settled = self.state != WAIT and enabled and all(self.pending[lane] for lane in enabled)
+        if self.timer is not None and not settled:
             self.timer += 1
             if self.timer >= par.DESKEW_TIMEOUT:
                 self.timer_expired = True
@@ -693,7 +801,8 @@ class Aggregator:
                     self.next[lane] = 0
                     self.marker[lane] = self.pending[lane]
                     self.pending[lane] = False
-                    self.ended[lane] = False
+                    self.ended[lane] = self.following_ended[lane]
+                    self.following_ended[lane] = False
                 if self.timer_expired:
                     self._restart(cycle, "skew timeout")
                 elif all(self.marker[lane] for lane in enabled):
@@ -732,7 +841,8 @@ class Aggregator:
 def expected_frames(streams, cycles=None, **options):
     """Frames that the uplink carries for the given lane sample streams.
 
-    Returns (frames, aggregator). Each frame is a list of one byte per lane, lane 0 first.
+    Returns (frames, aggregator). Each frame is a list of one byte per lane, lane 0 first,
+    and aggregator.trailers holds its trailer.
     """
     if cycles is None:
         cycles = max(len(stream) for stream in streams) + 200

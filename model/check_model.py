@@ -8,7 +8,7 @@ import time
 
 import numpy as np
 
-from cdr_model import Aggregator, Lane, Params, DECODE
+from cdr_model import Aggregator, Lane, Params, DECODE, COLUMN_DELAY, DRAIN, NUMBER_WIDTH, beats_per_frame
 from source import LaneSource, burst_characters, character_bits, PREAMBLE_CHARS, COMMA_CHARS
 
 LOCK_LIMIT = 150
@@ -435,6 +435,19 @@ def check_throughput(params):
     passed = frames_right and all(abs(count - target) <= 1 for count in counts)
     report("throughput at 0 ppm", passed, "beats per 1,000 cycles %s, target %d" % (counts, target))
 
+    # the same burst's trailers, numbered past the wrap
+    trailers = aggregator.trailers
+    numbers = [trailer.number for trailer in trailers]
+    flags = [trailer.restart for trailer in trailers]
+    masks = set(trailer.mask for trailer in trailers)
+    passed = (len(trailers) > 1 << NUMBER_WIDTH and numbers == [index % (1 << NUMBER_WIDTH) for index in range(len(trailers))]
+              and flags == [1] + [0] * (len(trailers) - 1) and masks == {(1 << lanes) - 1}
+              and not any(trailer.spare for trailer in trailers))
+    report("trailer numbering, wrap at 2,048", passed,
+           "%d frames, numbers %s, restart flags %d, masks %s"
+           % (len(trailers), " ".join(str(number) for number in numbers[2045:2050]), sum(flags),
+              " ".join("%05x" % mask for mask in sorted(masks))))
+
 
 # (G) FAULT INJECTION
 def check_faults(params):
@@ -456,12 +469,204 @@ def check_faults(params):
            % (sum(upsets), lane.phase == reference.phase))
 
 
+# (I) FRAME TRAILER
+def character_cycle(lengths, burst, index, gap=40):
+    """Approximate cycle of character index of a burst from lane_streams, before skew."""
+    bit = sum(10 * (PREAMBLE_CHARS + COMMA_CHARS + 1 + length) + gap for length in lengths[:burst])
+    return 30 + (bit + 10 * (PREAMBLE_CHARS + COMMA_CHARS + 1 + index)) // 2
+
+
+def trailer_run(params, lengths, seed, lock_loss=None, observe=None, **options):
+    lanes = params.TOTAL_LANES
+    generator = random.Random(seed)
+    skews = [generator.random() * 5 for _ in range(lanes)]
+    bursts = [[random_data(length, 1000 * seed + 10 * lane + number) for number, length in enumerate(lengths)]
+              for lane in range(lanes)]
+    streams, cycles = lane_streams(lanes, bursts, skews, 200, seed)
+    aggregator = Aggregator(streams, params, **options)
+    for cycle in range(cycles + 400):
+        if lock_loss is not None and cycle == lock_loss[0]:
+            aggregator.lanes[lock_loss[1]].locked = False
+        aggregator.step()
+        if observe is not None:
+            observe(aggregator)
+    return aggregator, bursts
+
+
+def trailer_problems(aggregator, bursts, framed):
+    """Check the frames of each alignment against the burst that it framed.
+
+    framed holds (burst, restart flag of the first frame, whole burst sent) for each alignment.
+    A frame numbered 0 starts an alignment.
+    """
+    groups = []
+    for index, (frame, trailer) in enumerate(zip(aggregator.frames, aggregator.trailers)):
+        if trailer.number == 0 or not groups:
+            groups.append([])
+        groups[-1].append((index, frame, trailer))
+    if len(groups) != len(framed):
+        return ["%d alignments, expected %d" % (len(groups), len(framed))]
+
+    problems = []
+    for group, (burst, flag, whole) in zip(groups, framed):
+        length = len(bursts[0][burst])
+        if len(group) > length or (whole and len(group) != length):
+            problems.append("alignment of burst %d sent %d of %d frames" % (burst, len(group), length))
+        for position, (index, frame, trailer) in enumerate(group):
+            if trailer.spare:
+                problems.append("frame %d: spare bits set" % index)
+            if trailer.number != position:
+                problems.append("frame %d: number %d, expected %d" % (index, trailer.number, position))
+            if trailer.restart != (flag if position == 0 else 0):
+                problems.append("frame %d: restart flag %d" % (index, trailer.restart))
+            if position >= length:
+                continue
+            for lane in range(aggregator.lanes_total):
+                if trailer.mask >> lane & 1 and frame[lane] != bursts[lane][burst][position]:
+                    problems.append("frame %d: lane %d has mask 1 and a wrong byte" % (index, lane))
+    return problems
+
+
+def first_problems(problems):
+    return "%d problems%s" % (len(problems), ", first: %s" % problems[0] if problems else "")
+
+
+def check_trailer(params):
+    lanes = params.TOTAL_LANES
+    full = (1 << lanes) - 1
+
+    # frame length at every accepted lane count
+    planned = {3: 2, 4: 3, 5: 3}
+    beats = {count: beats_per_frame(count * params.PARTITIONS) for count in planned}
+    report("frame length with the trailer", beats == planned,
+           "beats per frame at LANES = 3, 4, 5: %s" % ", ".join(str(beats[count]) for count in sorted(beats)))
+
+    # one lane disabled, up_ready low until the second burst's markers are recorded, so that
+    # the first burst's tail is read in DRAIN and its last columns are in flight at the align
+    disabled = 7
+    enable = full & ~(1 << disabled)
+    lengths = [120, 40]
+    stall = character_cycle(lengths, 1, 0) + 60
+    aggregator, bursts = trailer_run(params, lengths, 21, enable=enable, up_ready=lambda cycle: cycle >= stall)
+    problems = trailer_problems(aggregator, bursts, [(0, 1, True), (1, 0, True)])
+    masks = set(trailer.mask for trailer in aggregator.trailers)
+    silent = all(frame[disabled] == 0 for frame in aggregator.frames)
+    report("trailer, lane disabled throughout", not problems and masks == {enable} and silent,
+           "%d frames, masks %s, lane %d bytes all 0x00 %s, %s"
+           % (len(aggregator.frames), " ".join("%05x" % mask for mask in sorted(masks)), disabled, silent,
+              first_problems(problems)))
+
+    aligns = [cycle for cycle, kind, _ in aggregator.log if kind == "align"]
+    in_flight = 0
+    if len(aligns) == 2:
+        in_flight = sum(read < aligns[1] < read + COLUMN_DELAY for read in aggregator.read_cycles[:lengths[0]])
+    report("trailer, columns in flight at an alignment", not problems and len(aligns) == 2 and in_flight >= 1,
+           "%d aligns, %d columns of the first burst reached the frame builder after the second align, %s"
+           % (len(aligns), in_flight, first_problems(problems)))
+
+    # three bursts, up_ready low until the second is written to its end while the first
+    # drains. The third burst must start an alignment of its own.
+    lengths = [120, 40, 40]
+    stall = character_cycle(lengths, 1, 40) + 60
+    ends = [[] for _ in range(lanes)]
+
+    def record_ends(aggregator):
+        for lane_index, lane in enumerate(aggregator.lanes):
+            if lane.end_of_burst:
+                ends[lane_index].append(aggregator.state)
+
+    aggregator, bursts = trailer_run(params, lengths, 70, observe=record_ends, up_ready=lambda cycle: cycle >= stall)
+    problems = trailer_problems(aggregator, bursts, [(0, 1, True), (1, 0, True), (2, 0, True)])
+    if aggregator.frames != column_frames(bursts):
+        problems.append("%d frames, expected %d in burst order" % (len(aggregator.frames), sum(lengths)))
+    if aggregator.restarts or aggregator.collisions:
+        problems.append("%d restarts, %d collisions" % (aggregator.restarts, aggregator.collisions))
+    third = sum(lengths[:2])
+    first = aggregator.trailers[third] if len(aggregator.trailers) > third else None
+    if first is None or first.number != 0 or first.restart != 0:
+        problems.append("first frame of the third burst: %s" % (first,))
+    in_drain = sum(len(states) == 3 and states[1] == DRAIN for states in ends)
+    aligns = sum(1 for _, kind, _ in aggregator.log if kind == "align")
+    report("trailer, burst ended during a drain", not problems and in_drain == lanes,
+           "%d of %d lanes ended burst 2 in DRAIN, %d aligns, frame %d number %s flag %s, %s"
+           % (in_drain, lanes, aligns, third, first.number if first else "-", first.restart if first else "-",
+              first_problems(problems)))
+
+    # a lane disabled in the first burst and enabled again in the second, at five phases
+    # of the column reads. The reads decided in the 3 cycles before the new enables hold
+    # carry its 0x00 with mask bit 0.
+    changed = 12
+    lengths = [60, 60, 60]
+    failures = []
+    in_flight = 0
+    for offset in range(5):
+        off = character_cycle(lengths, 0, 30) + offset
+        on = character_cycle(lengths, 1, 30) + offset
+        aggregator, bursts = trailer_run(params, lengths, 30 + offset,
+                                         changes={off: (full & ~(1 << changed), False), on: (full, False)})
+        problems = trailer_problems(aggregator, bursts, [(0, 1, False), (1, 1, False), (2, 1, True)])
+        cleared = [index for index, (read, trailer) in enumerate(zip(aggregator.read_cycles, aggregator.trailers))
+                   if read < off and not trailer.mask >> changed & 1]
+        expected = [index for index, read in enumerate(aggregator.read_cycles) if off - 3 <= read < off]
+        if cleared != expected or any(aggregator.frames[index][changed] for index in cleared):
+            problems.append("mask bit cleared in frames %s, expected %s" % (cleared, expected))
+        between = [trailer.mask for read, trailer in zip(aggregator.read_cycles, aggregator.trailers) if off <= read < on]
+        if any(mask >> changed & 1 for mask in between):
+            problems.append("mask bit set while the lane was disabled")
+        in_flight += len(expected)
+        if problems:
+            failures.append((offset, problems[0]))
+    report("trailer, lane enable changes in a burst", not failures and in_flight >= 1,
+           "5 phases, %d columns in flight at the disable, %d failed%s"
+           % (in_flight, len(failures), ", first %s" % (failures[0],) if failures else ""))
+
+    # a forced lock loss in the first burst, at ten phases of the column reads. A read
+    # decided in the restart's decision cycle leaves with the old number and flag.
+    lengths = [60, 40]
+    failures = []
+    let_through = 0
+    for offset in range(10):
+        loss = character_cycle(lengths, 0, 30) + offset
+        aggregator, bursts = trailer_run(params, lengths, 40 + offset, lock_loss=(loss, 3))
+        problems = trailer_problems(aggregator, bursts, [(0, 1, False), (1, 1, True)])
+        restarts = [(cycle, reason) for cycle, kind, reason in aggregator.log if kind == "restart"]
+        if [reason for _, reason in restarts] != ["lock loss"]:
+            problems.append("restarts %s" % restarts)
+        else:
+            let_through += restarts[0][0] in aggregator.read_cycles
+        if problems:
+            failures.append((offset, problems[0]))
+    report("trailer, restart on lock loss", not failures and let_through >= 1,
+           "10 phases, %d with a read in the restart's decision cycle, %d failed%s"
+           % (let_through, len(failures), ", first %s" % (failures[0],) if failures else ""))
+
+    # overflow of a 400-column burst under a long up_ready low
+    lengths = [400, 40]
+    stall = character_cycle(lengths, 0, 400)
+    aggregator, bursts = trailer_run(params, lengths, 50, up_ready=lambda cycle: cycle >= stall)
+    problems = trailer_problems(aggregator, bursts, [(0, 1, False), (1, 1, True)])
+    restarts = [(cycle, reason) for cycle, kind, reason in aggregator.log if kind == "restart"]
+    sent = sum(1 for read in aggregator.read_cycles if restarts and read <= restarts[0][0])
+    report("trailer, restart on overflow", not problems and [reason for _, reason in restarts] == ["overflow"],
+           "restarts %s, %d of 400 columns read up to the restart, %s"
+           % ([reason for _, reason in restarts], sent, first_problems(problems)))
+
+    # REALIGN in the first burst
+    lengths = [60, 40]
+    realign = character_cycle(lengths, 0, 30)
+    aggregator, bursts = trailer_run(params, lengths, 60, changes={realign: (None, True)})
+    problems = trailer_problems(aggregator, bursts, [(0, 1, False), (1, 1, True)])
+    restarts = [reason for _, kind, reason in aggregator.log if kind == "restart"]
+    report("trailer, REALIGN in a burst", not problems and restarts == ["configuration"],
+           "restarts %s, %d frames, %s" % (restarts, len(aggregator.frames), first_problems(problems)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a cdr_pkg constant")
     parser.add_argument("--proposed", action="store_true", help="use the proposed lock and loss values")
-    parser.add_argument("--only", default="abcdefgh")
+    parser.add_argument("--only", default="abcdefghi")
     arguments = parser.parse_args()
 
     overrides = dict(PROPOSED) if arguments.proposed else {}
@@ -474,7 +679,8 @@ def main():
 
     began = time.time()
     checks = {"a": check_lock, "b": check_latency, "c": check_recovery, "d": check_bit_errors,
-              "e": check_deskew, "f": check_throughput, "g": check_faults, "h": check_edge_phases}
+              "e": check_deskew, "f": check_throughput, "g": check_faults, "h": check_edge_phases,
+              "i": check_trailer}
     for key in arguments.only:
         try:
             checks[key](params)
