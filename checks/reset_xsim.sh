@@ -25,7 +25,9 @@ done
 checks/icarus_cells.sh $work/sg13g2_stdcell.v || fail "could not prepare the cell models"
 
 # SOURCES
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "cannot read design.json"
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read $design"
 for replacement in "$@"; do
   [ -f "$replacement" ] || fail "no file $replacement"
   if [[ $replacement == *.odb ]]; then

@@ -1,10 +1,19 @@
 include = "signoff/cdr_top.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
+# Release 1.2: release 1.1's routed top with the frame trailer patched in. The synthesis of the
+# patched RTL is the reference of the equivalence check.
 [files]
-synth = "build/cdr_top/synth.v"
-odb = "build/cdr_top/final.odb"
-gds = "build/cdr_top/final.gds"
+synth = "build/cdr_top_eco/synth.v"
+odb = "build/cdr_top_eco/final.odb"
+gds = "build/cdr_top_eco/final.gds"
+
+# FUNCTIONAL ECO
+[frozen]
+start = "build/cdr_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER*"]
+reason = "fill is taken out around the new cells and placed again after routing"
 
 # MODES
 [[mode]]
@@ -85,8 +94,9 @@ from = ["read_data"]
 reason = "loaded once a read and held while the acknowledge is high, and taken into prdata only on the synchronized acknowledge"
 
 # DECKS
-# The extra rules run on one core and had not finished after 40 minutes on the partition. The
-# release bar leaves them out above 10,000 cells too, so every run prints that they were skipped.
+# The extra rules run on one core and take about 23 minutes on the top. The release bar leaves
+# them out above 10,000 cells, so they run on the top's GDS in a configuration of their own
+# (cdr_top_extra_rules.toml), and every run of this one prints that they were skipped.
 [decks]
 extra_rules = false
 

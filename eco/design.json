@@ -1,0 +1,100 @@
+{
+  "top": "cdr_top",
+  "files": [
+    "rtl/cdr_pkg.sv",
+    "build/cdr_top_eco/src/rtl/cdr_top_pkg.sv",
+    "rtl/tmr_register.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_256x16.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/cdr_phase_detector.sv",
+    "rtl/cdr_loop_filter.sv",
+    "rtl/cdr_phase_pick.sv",
+    "rtl/cdr_lock_detector.sv",
+    "rtl/cdr_comma_align.sv",
+    "rtl/cdr_decoder_8b10b.sv",
+    "rtl/cdr_elastic_buffer.sv",
+    "rtl/cdr_lane.sv",
+    "rtl/cdr_partition.sv",
+    "build/cdr_top_eco/src/rtl/cdr_deskew.sv",
+    "build/cdr_top_eco/src/rtl/cdr_frame_trailer.sv",
+    "build/cdr_top_eco/src/rtl/cdr_frame_builder.sv",
+    "build/cdr_top_eco/src/rtl/cdr_uplink_fifo.sv",
+    "rtl/cdr_apb_regs.sv",
+    "rtl/cdr_error_counters.sv",
+    "build/cdr_top_eco/src/rtl/cdr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cdr_top_tb",
+    "files": [
+      "build/cdr_top_eco/src/tb/cdr_tb_pkg.sv",
+      "build/cdr_top_eco/src/tb/cdr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=acquire",
+      "+test=align",
+      "+test=errors",
+      "+test=skew",
+      "+test=burst_end",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=resets",
+      "+test=faults",
+      "+test=lanes",
+      "+test=lock_seeds"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cdr_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "cdr_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "eco/config.mk",
+    "sdc": [
+      "constraints/cdr_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uplink_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,48 @@
+import pya
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+index = view.load_layout(gds, 0)
+layout = view.cellview(index).layout()
+top = layout.top_cell()
+
+# MARKERS
+# One cell a line: name and box in um, as the ECO stage lists them
+marker = layout.layer(pya.LayerInfo(1000, 0))
+count = 0
+with open(cells) as handle:
+    for line in handle:
+        words = line.split()
+        if len(words) != 5:
+            raise RuntimeError("unparsed line in %s: %s" % (cells, line.strip()))
+        x0, y0, x1, y1 = (float(word) for word in words[1:])
+        # a little larger than the cell, so that a single cell shows at this scale
+        top.shapes(marker).insert(pya.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))
+        count += 1
+if count == 0:
+    raise RuntimeError("no cell listed in %s" % cells)
+
+# LAYERS
+view.clear_layers()
+for info in layout.layer_infos():
+    properties = pya.LayerPropertiesNode()
+    properties.source = "%d/%d@1" % (info.layer, info.datatype)
+    if info.layer == 1000:
+        continue
+    properties.fill_color = 0xd0d0d0
+    properties.frame_color = 0xb0b0b0
+    properties.dither_pattern = 1
+    view.insert_layer(view.end_layers(), properties)
+properties = pya.LayerPropertiesNode()
+properties.source = "1000/0@1"
+properties.fill_color = 0xe00000
+properties.frame_color = 0xe00000
+properties.dither_pattern = 0
+view.insert_layer(view.end_layers(), properties)
+
+view.max_hier()
+view.zoom_fit()
+width = int(globals().get("width", 600))
+box = top.dbbox()
+view.save_image(out, width, int(width * box.height() / box.width()))
+print("picture: %d cells marked in %s" % (count, out))
