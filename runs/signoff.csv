@@ -1,5 +1,5 @@
 name,figure,value
-cdr_partition,bench_cycles,9637
+cdr_partition,bench_cycles,13637
 cdr_partition,bench_lock_seeds,6
 cdr_partition,bench_lock_seeds_failed,0
 cdr_partition,bench_uplink_beats_per_kcycle,600
@@ -12,7 +12,7 @@ cdr_partition,excepted_endpoints,0
 cdr_partition,exceptions,4
 cdr_partition,hold_slack_ns,0.058254
 cdr_partition,period_ns,7.14
-cdr_partition,power_mw,30.8585
+cdr_partition,power_mw,31.843
 cdr_partition,setup_slack_ns,0.897052
 cdr_partition,synth_cells,13252
 cdr_partition,timed_endpoints,13408
