@@ -99,7 +99,8 @@ $(call keyed,$(ECO)/1_synth.v,$(PLATFORM) $(ECO_SRC)/design.json,eco/config.mk f
   $(SDC_DIR)/$(TOP).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS))
 $(call keyed,$(ECO)/synth.v,$(ECO)/1_synth.v)
 $(call keyed,$(ECO)/patch.tcl,build/$(TOP)/1_synth.v $(ECO)/1_synth.v,eco/cones.py)
-$(call keyed,$(ECO)/final.odb,build/$(TOP)/final.gds $(ECO)/patch.tcl,eco/functional_eco.tcl eco/start.sha256 $(LOAD),\
+$(call keyed,$(ECO)/final.odb,build/$(TOP)/final.gds $(ECO)/patch.tcl,eco/functional_eco.tcl eco/functional_eco_finish.tcl \
+  eco/start.sha256 $(LOAD),\
   $(STAGE_SETTINGS),$(addprefix $(ECO)/,$(ECO_VIEWS)))
 $(call keyed,$(ECO)/final.gds,$(ECO)/final.odb $(gds_of_$(TOP)),$(SCRIPTS)/stream.tcl)
 
@@ -310,6 +311,8 @@ $(ECO)/final.odb:
 	sha256sum -c eco/start.sha256
 	BUILD_DIR=$(CURDIR)/$(ECO) START_DIR=$(CURDIR)/build/$(TOP) ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl \
 	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=11_functional_eco
+	BUILD_DIR=$(CURDIR)/$(ECO) ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl \
+	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco_finish.tcl RUN_LOG_NAME_STEM=11_functional_eco_finish
 	sha256sum $(addprefix $(ECO)/,final.odb final.v final.def final.spef) > $(ECO)/final.sha256
 	$(restamp)
 

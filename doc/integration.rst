@@ -123,6 +123,17 @@ APB inputs and outputs                    10 ns outside        10 ns outside
 The minimum input delay is 0 ns on every input, in both modes. In shift mode the tester drives
 ``scan_in`` and the resets, and both clocks run at 25 MHz.
 
+Frames
+------
+
+From release 1.2 each frame's last beat carries a trailer in bits 63:32: the lane mask in bits
+51:32, a restart flag in bit 52 and the frame number within its alignment in bits 63:53
+(``doc/interface.rst``, Uplink). A frame is still three beats, so the uplink rate and the port
+timing are those of release 1.1. The serializer's far end should take a lane's byte only where
+its mask bit is 1, start a new burst at each frame numbered 0, and treat a frame with the restart
+flag as the first after data was discarded. Frames are delimited by ``up_last``: a core reset can
+cut one, and the far end drops a frame whose length is not three beats.
+
 Resets
 ------
 

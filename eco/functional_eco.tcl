@@ -74,6 +74,16 @@ proc output_iterms {inst} {
   return $outputs
 }
 
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc antenna_cell {inst} {
   return [string match sg13g2_antenna* [[$inst getMaster] getName]]
 }
@@ -180,13 +190,48 @@ proc connect_load {iterm net} {
   }
 }
 
+# A start net already at the Liberty's fanout limit of eight gives its tap
+# the net ahead of its buffer instead, or else the net behind one of its
+# buffer loads, the same signal: in the trial, taps on reset and scan-enable
+# leaf nets left 57 pins at a fanout of nine. Where every net of the signal
+# is full, the tap also takes over the start load nearest to it.
+proc tap_source {net} {
+  set start $net
+  while {[load_count $net] >= 8} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set queue [list $start]
+  while {[load_count $net] >= 8 && [llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm X] getNet]
+      }
+    }
+  }
+  if {[load_count $net] >= 8} {
+    return $start
+  }
+  return $net
+}
+
 set taps {}
 proc make_taps {} {
-  set master [$::db findMaster sg13g2_buf_2]
   dict for {name loads} $::tap_loads {
     set tap [add_cell sg13g2_buf_2 eco_tap_[expr {[llength $::taps] + 1}]]
     lappend ::taps $tap
-    [$tap findITerm A] connect [$::block findNet $name]
+    set source [tap_source [$::block findNet $name]]
+    [$tap findITerm A] connect $source
     set output [new_net "[$tap getName]_net"]
     [$tap findITerm X] connect $output
     set sx 0
@@ -197,8 +242,34 @@ proc make_taps {} {
       incr sx $x
       incr sy $y
     }
-    $tap setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+    set middle [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+
+    # The tap stands beside the start pin nearest to its loads, so the
+    # start net, which repair may not touch, grows little and the long run
+    # is the tap's own net. The placement below does the same for the taps
+    # made before it.
+    set start_pins [lmap iterm [$source getITerms] {
+      if {[$iterm getInst] eq $tap} continue
+      $iterm getInst
+    }]
+    set anchor [lindex [nearest $start_pins $middle] 0]
+    if {$anchor eq "NULL"} {
+      $tap setLocation {*}$middle
+    } else {
+      $tap setLocation {*}[center $anchor]
+    }
     $tap setPlacementStatus PLACED
+    if {[load_count $source] > 8} {
+      set start_loads [lmap iterm [$source getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $tap || [antenna_cell [$iterm getInst]]} continue
+        set iterm
+      }]
+      set moved [lindex [nearest [lmap iterm $start_loads {$iterm getInst}] $middle] 0]
+      set iterm [lindex $start_loads [lsearch -exact [lmap iterm $start_loads {$iterm getInst}] $moved]]
+      $iterm disconnect
+      $iterm connect $output
+      say "[$tap getName] takes over [$moved getName]/[[$iterm getMTerm] getName] from the full net [$source getName]"
+    }
   }
   set ::tap_loads {}
 }
@@ -311,12 +382,18 @@ make_taps
 
 # DEAD LOGIC
 # The old cones of the changed registers lose their loads. Cells that had
-# no load in the start database are left as they were.
-set removed {}
+# no load in the start database are left as they were. Dead cells and the
+# antenna diodes on their nets are only cut loose here and stay in place
+# until the routing is done: destroyed inside the incremental route, one
+# of them crashed the antenna repair in a trial (a segmentation fault in
+# RepairAntennas::setDiodeLoc).
+set swept {}
+set swept_nets {}
 while {1} {
   set found {}
   foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] || [dict exists $dead_before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [dict exists $dead_before $name] || [dict exists $swept $name]} {
       continue
     }
     if {[dead $inst]} {
@@ -327,33 +404,34 @@ while {1} {
     break
   }
   foreach inst $found {
-    set nets {}
+    set cut [list $inst]
     foreach iterm [output_iterms $inst] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
       }
-    }
-    foreach net $nets {
       foreach other [$net getITerms] {
         if {[antenna_cell [$other getInst]]} {
-          lappend removed "[[$other getInst] getName] [[[$other getInst] getMaster] getName]"
-          odb::dbInst_destroy [$other getInst]
+          lappend cut [$other getInst]
         }
       }
     }
-    lappend removed "[$inst getName] [[$inst getMaster] getName]"
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
+    foreach cell $cut {
+      dict set swept [$cell getName] "[$cell getName] [[$cell getMaster] getName]"
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set swept_nets [$net getName] 1
+          $iterm disconnect
+          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
       }
     }
   }
 }
-say "Removed [llength $removed] cells of dead logic"
-foreach line $removed {
-  puts $report "  removed $line"
-}
+say "Cut loose [dict size $swept] cells of dead logic"
 
 # PLACEMENT
 # New cells are placed one by one in the order of a breadth-first walk from
@@ -408,15 +486,16 @@ foreach blockage [$block getBlockages] {
   take_room [$blockage getBBox] 10.0
 }
 
-proc place_in_room {inst x y} {
+proc place_in_room {inst x y {extra 0.0}} {
   set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set extra [expr {$extra * $::bin * $::bin}]
   set home_column [expr {min(max(($x - [$::core xMin]) / $::bin, 0), $::columns - 1)}]
   set home_row [expr {min(max(($y - [$::core yMin]) / $::bin, 0), $::rows - 1)}]
   for {set reach 0} {$reach < 60} {incr reach} {
     for {set dc -$reach} {$dc <= $reach} {incr dc} {
       foreach dr [lsort -unique [list [expr {$reach - abs($dc)}] [expr {abs($dc) - $reach}]]] {
         set key [expr {$home_column + $dc}],[expr {$home_row + $dr}]
-        if {[dict exists $::room $key] && [dict get $::room $key] >= $area} {
+        if {[dict exists $::room $key] && [dict get $::room $key] + $extra >= $area} {
           dict set ::room $key [expr {[dict get $::room $key] - $area}]
           lassign [split $key ,] column row
           $inst setLocation [expr {[$::core xMin] + $column * $::bin + $::bin / 4}] \
@@ -454,10 +533,21 @@ proc neighbours {inst} {
   return [list $new $start]
 }
 
+# The cells that drive a changed register's data input may fill its bin up
+# to the whole bin, since the trial placed some of them far from the
+# frame builder's crowded registers (an sg13g2_a221oi_1 drove beat_data[49]
+# over about a millimetre, 3.8 ns, and setup missed by 1.43 ns).
 set queue {}
+set roots {}
 foreach entry $eco_registers {
   if {[lindex $entry 2] eq "changed"} {
     set inst [$block findInst [odb_name [lindex $entry 0]]]
+    set driver [[[$inst findITerm D] getNet] getITerms]
+    foreach iterm $driver {
+      if {[$iterm isOutputSignal] && [new_cell [$iterm getInst]]} {
+        dict set roots [[$iterm getInst] getName] 1
+      }
+    }
     lappend queue {*}[lindex [neighbours $inst] 0]
   }
 }
@@ -506,7 +596,11 @@ while {[llength $order] < [llength $added]} {
   if {$count == 0} {
     error "[$inst getName] connects to no placed cell"
   }
-  place_in_room $inst [expr {$sx / $count}] [expr {$sy / $count}]
+  set target [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  if {[string match eco_tap_* [$inst getName]] && [llength $start] > 0} {
+    set target [center [lindex [nearest $start $target] 0]]
+  }
+  place_in_room $inst {*}$target [expr {[dict exists $roots [$inst getName]] ? 0.25 : 0.0}]
 }
 detailed_placement -max_displacement {400 400}
 say "Placed [llength $added] new cells"
@@ -517,15 +611,6 @@ say "Placed [llength $added] new cells"
 # groups of at most eight on new leaf buffers, each a copy of the nearest
 # leaf buffer whose input net has room, on that net, so that a new flop
 # sits as deep in the tree as its neighbours.
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 
 proc clock_port_of {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 60} {incr depth} {
@@ -777,8 +862,8 @@ close $file
 
 # REPAIR
 # Only nets that new cells drive may be buffered. Start nets are held with
-# dont_touch, so repair cannot reach past the taps. Hold is repaired with
-# the margin of the ECO stage.
+# dont_touch, so repair cannot reach past the taps. Setup keeps 0.2 ns on
+# placement parasitics for the long new nets, hold the ECO stage's margin.
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
@@ -808,6 +893,7 @@ say "Repair may change $touched nets that new cells drive"
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {400 400}
 foreach net $frozen_nets {
@@ -848,78 +934,78 @@ write_db $build_dir/11_eco_placed.odb
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/11_functional_eco_congestion.rpt
 detailed_route -output_drc $reports/11_functional_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-say "Patch and repair added $new_cells cells, removed [llength $removed] and rerouted $rerouted nets"
+
+# The trial's last 12 violations were two new nets that the global route had
+# led across partition 1, where the partition's obstructions leave no room.
+# Nets left with a violation lose their wires and are routed again, on
+# guides found with the rest of the routing in place.
+proc violating_nets {path} {
+  set nets {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violating_nets $reports/11_functional_eco_drc.rpt]
+  if {[llength $nets] == 0} {
+    break
+  }
+  say "Reroute round $round: [join [lmap net $nets {$net getName}] {, }]"
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations 50
+  detailed_route -output_drc $reports/11_functional_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+say "Patch and repair added $new_cells cells, cut loose [dict size $swept] and rerouted $rerouted nets"
 
 # ANTENNAS
+# The diodes' nets are routed again by the global router, whose guides in
+# the crowded column are marked congested unless congestion is allowed, and
+# the detailed router then refuses them (DRT-0352 in a trial).
 for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
   detailed_route -output_drc $reports/11_functional_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 say "Antenna nets after $round rounds of repair: [check_antennas -report_file $reports/11_antennas.rpt]"
 
-# FILL
-# The FIFO SRAMs' surround stays free of fill, as in the electrical ECO of
-# the start database.
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend sram_boxes [list [expr {[$box xMin] - [um 2.5]}] [expr {[$box yMin] - [um 2.5]}] \
-      [expr {[$box xMax] + [um 2.5]}] [expr {[$box yMax] + [um 2.5]}]]
-  }
+# HAND-OVER
+# The dead cells are taken out, and the fill placed, in a session of its own
+# (functional_eco_finish.tcl). Destroyed in this one, they left the
+# legalizer's grid stale: filler placement left their sites empty, which the
+# kit's deck read as NWell notches (NW.b), and one crashed the antenna
+# repair in a trial.
+set file [open $reports/11_functional_eco_swept.txt w]
+dict for {name line} $swept {
+  puts $file $line
 }
-filler_placement $::env(FILL_CELLS)
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach surround $sram_boxes {
-    lassign $surround x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
+close $file
+set file [open $reports/11_functional_eco_swept_nets.txt w]
+foreach name [dict keys $swept_nets] {
+  puts $file $name
 }
-global_connect
-check_placement -verbose
+close $file
 
 # New cells and their places, for the run record's picture
 set file [open $reports/11_functional_eco_cells.txt w]
 foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+  if {![dict exists $start_cells [$inst getName]]} {
     set box [$inst getBBox]
     puts $file [format "%s %.2f %.2f %.2f %.2f" [plain [$inst getName]] [microns [$box xMin]] [microns [$box yMin]] \
       [microns [$box xMax]] [microns [$box yMax]]]
   }
 }
 close $file
-
-# FINAL VIEWS
-write_db $build_dir/final.odb
-write_verilog $build_dir/final.v
-write_def $build_dir/final.def
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
 close $report
-
-# Paths into the new and changed registers
-set ends {}
-foreach entry $eco_registers {
-  lappend ends [get_pins "[odb_name [lindex $entry 0]]/D"]
-}
-set timing $reports/11_functional_eco_timing.rpt
-report_clock_skew > $timing
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -to $ends -group_path_count 5 -digits 3 >> $timing
-  report_checks -scenes $corner -path_delay min -to $ends -group_path_count 5 -digits 3 >> $timing
-}
-report_wns
-report_tns
-report_worst_slack -min
-report_tns -min
-report_design_area
+write_db $build_dir/11_eco_routed.odb
