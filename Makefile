@@ -321,11 +321,13 @@ $(ECO)/final.gds:
 	BUILD_DIR=$(CURDIR)/$(ECO) $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/stream.tcl RUN_LOG_NAME_STEM=12_stream
 	$(restamp)
 
-# Picture of the patched top with the ECO's new cells in red, for the run record
+# Pictures of the patched top for the run record: the ECO's new cells in red, and the layout
 .PHONY: eco-picture
 eco-picture: $(ECO)/final.gds
 	klayout -zz -rd gds=$(ECO)/final.gds -rd cells=$(ECO)/reports/11_functional_eco_cells.txt \
-	  -rd out=runs/cdr_top_eco.png -r eco/picture.py
+	  -rd out=runs/cdr_top_eco_cells.png -r eco/picture.py
+	klayout -zz -rd gds=$(ECO)/final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd out=runs/cdr_top_eco_final.png -r eco/picture.py
 
 clean:
 	rm -rf build/$(PARTITION) build/$(TOP) $(ECO) build/stamps/$(PARTITION) build/stamps/$(TOP) build/stamps/$(TOP)_eco

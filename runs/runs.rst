@@ -328,3 +328,47 @@ the lines and the reasons.
      - 0
      - 558,231 (top)
      - 011_top_tight_outline.rst
+   * - release 1.1 rebuilt as the ECO's start, clean clone
+     - 5e2c2ed
+     - both
+     - GDS; top and partition GDS, netlist and DEF equal to release 1.1's by hash
+     - +0.209 (top, sign-off of 1.1)
+     - 0.00
+     - +0.027 (top, sign-off of 1.1)
+     - 0
+     - 0
+     - 558,231 (top)
+     - 012_top_trailer_eco.rst
+   * - partition sign-off on the release 1.2 bench
+     - 996cb0b
+     - partition
+     - SIGNOFF PASS (29 checks)
+     - +0.897 (sign-off)
+     - 0.00
+     - +0.058 (sign-off)
+     - .
+     - 0
+     - 298,079
+     - 012_top_trailer_eco.rst
+   * - functional ECO, trials 1 to 5
+     - 52aa7f2 (working tree)
+     - top
+     - detailed route; 47,596 violations after the first pass at worst, 12 left in trial 5
+     - .
+     - .
+     - .
+     - allowed
+     - 12 (trial 5)
+     - .
+     - 012_top_trailer_eco.rst
+   * - functional ECO, trial 6, sign-off
+     - 52aa7f2 (working tree)
+     - top
+     - SIGNOFF FAIL (27 passed; setup, electrical, NW.b, frozen, record)
+     - -2.082 (sign-off)
+     - -17.24 (26 endpoints)
+     - +0.023 (sign-off)
+     - allowed
+     - 4 (NW.b)
+     - 582,060
+     - 012_top_trailer_eco.rst

@@ -1,0 +1,165 @@
+Frame trailer by a functional ECO on the routed top
+===================================================
+
+Release 1.2 puts a trailer in bits 63:32 of each frame's last beat (lane mask, restart flag and
+frame number, doc/spec.rst, Frame builder and uplink FIFO) and fixes the loss of an end of burst
+that arrives during a drain (Deskew). The change comes as it would once the layout is closed:
+release 1.1's RTL, bench and flow stay in ``rtl/``, ``tb/`` and ``flow/``, the change is a patch
+under ``eco/`` that make applies to a copy (``build/cdr_top_eco/src``), and release 1.1's routed
+top is patched by a scripted stage (``eco/functional_eco.tcl``) instead of being built again. The
+partition is not touched.
+
+Start database
+--------------
+
+A clean clone of 5e2c2ed with an empty ``build/`` ran ``make final THREADS=8`` in 65 minutes
+(02:56 to 04:02, with other work beside it). Its top came out equal to release 1.1's release run
+(run record 011) by the hashes that ``eco/start.sha256`` keeps, and its partition by the same
+three files::
+
+    820a91385eef54d1449c8014b1918df1186c73649ae3725f2e7c3db7de231ee8  build/cdr_top/final.gds
+    f8caa95d4b0872225914c5e00d0b0b8080155e821d456b9599cd0fda2f9c283f  build/cdr_top/final.v
+    4e2c40a294ba24135051f968c914a805f17e384c5b0c2faa1e780cbd6d042f94  build/cdr_top/final.def
+    66bdc443358f3af6d42d26ec505bb3df86a489ffd3e99e9a0284643a9e4a2a10  build/cdr_partition/final.gds
+    d2340bd903eea92d0db97568b27dcea69832c84f3aa3c4f78d77d5f5851d35a5  build/cdr_partition/final.v
+    83bd628a0f93fd42fbf09ed1a01972fe32983eba9927789ea5be470a374b52e2  build/cdr_partition/final.def
+
+The ECO stage checks the top's three hashes before it starts, so it never patches another
+database. The .odb itself differs between identical builds and is not compared.
+
+Patch
+-----
+
+The patched RTL is synthesized with the top's own settings (``eco/config.mk`` adds the two new
+files). Yosys maps the whole top afresh, so gate and net names move everywhere, but register
+names stay. ``eco/cones.py`` simulates both netlists on the same random register, port and macro
+values and compares every register input, port and macro input::
+
+    register _39010_ of the new netlist is _37614_ of the old
+    old: 4163 registers, 18930 logic cells; new: 4331 registers, 19574 logic cells
+    168 registers added, 52 changed
+    838 cone cells over 838 nets written to build/cdr_top_eco/patch.tcl
+
+The 168 new registers are the trailer's 148 (three slots of number, flag and mask, the number
+counter, the flag, the slot pointers and the delayed read strobe, and the 32 trailer bits of the
+frame builder's column register) and the 20 new end flags of ``cdr_deskew``. The 52 changed ones
+are ``u_frame_builder.beat_data[63:32]`` and ``u_deskew.ended``. ``_37614_`` is a register that
+synthesis names after a number (``read_target[1]``); it is matched by its output net. An equal
+simulation is not a proof: sign-off's ``equiv`` proves the patched netlist against the new
+synthesis.
+
+ECO stage
+---------
+
+The stage runs in two OpenROAD sessions on release 1.1's ``final.odb`` and its SPEF. Every start
+cell stays locked, start nets are held with ``dont_touch`` during repair, and release 1.1's
+electrical ECO is not run again. The first session adds the registers (as scan flops under their
+synthesized names) and their cones, with one ``sg13g2_buf_2`` tap on each start net that feeds
+them, cuts the dead logic loose, places and clocks the new cells, splices them into the scan
+chains, repairs the nets that new cells drive, routes and repairs antennas. The second takes the
+dead cells out, fills and writes the views.
+
+Trials
+~~~~~~
+
+Six trials on the working tree found the faults below before the stage ran through. Each line is
+the first run that showed a fault, with the fix that the committed stage carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - trial
+     - what failed
+     - fix
+   * - 1, new cells at the mean of their pins
+     - the incremental global route spent over 25 minutes in maze rounds around the error
+       counters and was stopped
+     - guides with congestion allowed; the detailed router resolves it
+   * - 3, the same placement
+     - 47,596 violations after the router's first pass; the trailer's slots had been drawn toward
+       the partitions' boundary registers, 330 mm of new nets
+     - breadth-first placement from the changed registers into 20 um bins filled to 75%
+   * - 4, with the reset pins of changed registers moved to taps
+     - still 47,860 violations, falling by about 12% a pass
+     - changed registers keep every pin but the changed one; with the drain fix in the patch,
+       trial 5 started at 22,218 violations and fell faster
+   * - 5
+     - routed to 12 violations in 70 minutes, two new nets led across partition 1; then a
+       segmentation fault in ``RepairAntennas::setDiodeLoc``
+     - nets left with a violation are routed again; dead cells are only cut loose in the first
+       session
+   * - 6
+     - antenna repair stopped with DRT-0352 (congested guides); continued from the routed
+       checkpoint, sign-off found setup -2.08 ns into ``beat_data[49]`` (an ``sg13g2_a221oi_1``
+       placed about 1 mm from its register), 57 reset and scan-enable pins at fanout nine
+       (taps on full leaf nets), four NW.b notches (sites of dead cells left unfilled) and
+       ``equiv`` passed
+     - cells driving a changed register placed beside it, setup repair on placement parasitics,
+       taps beside their start pins and off full nets, antenna repair with congestion allowed,
+       dead cells removed and fill placed in a second session
+
+Trial 6's sign-off, on the patched top that the stage wrote before those fixes, passed 27 checks,
+among them ``equiv`` (the patched netlist against the new synthesis, 6 items in 73 s), ``rtl``,
+``bench``, ``gatesim``, ``structure``, ``crossings``, ``clocks``, ``routing``, ``antenna``,
+``lvs`` and ``levels``, and failed ``frozen`` (except names that matched no change), ``drc``
+(NW.b), ``slack`` (setup), ``electrical`` (slew and fanout) and ``record``::
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -2.0818 ns (at least 0), u_frame_builder.beats_left[1]$_DFFE_PN0P_/Q to u_frame_builder.beat_data[49]$_DFFE_PN0P_/D; 26 of 8900 endpoints miss
+    FAIL  drc          3 of 4 items passed
+            fail rule/NW.b: 4 of '5.1.NW.b : Min. NWell space or notch (same net) ... is 0.62 um'
+    FAIL  frozen       5 of 6 items passed
+            fail listed: 4 frozen.except names that match no change: FILLER*, ANTENNA_236, ANTENNA_242, ANTENNA_321
+
+The ``frozen`` check counts neither the fill nor removed antenna diodes, so the configuration now
+lists the 219 removed logic cells alone.
+
+Trial 7
+~~~~~~~
+
+TRIAL7_PLACEHOLDER
+
+Bench, coverage and mutants
+---------------------------
+
+The bench checks every frame's trailer from its own prediction in the runs that check frames,
+and the twelve runs take about 7 s. The top's run of the sign-off command's function checks
+(``build/signoff/cdr_top``, trial 6) and the partition's whole run gave:
+
+=============  ==============================  ================================
+level          coverage, lines and branches    mutants, all and control logic
+=============  ==============================  ================================
+cdr_top        98.99% and 98.81%               28 of 30 (93.3%), 18 of 20 (90%)
+cdr_partition  98.1% and 97.8%                 26 of 30 (86.7%), 17 of 20 (85%)
+=============  ==============================  ================================
+
+The run ``backpressure`` found review row T15: the burst after a burst gap under back-pressure
+was read on in the same alignment, frame 100 where 0 was due. A mutant of the fix
+(``end_seen[17]`` inverted at the advance) survived the first draw, and a case in which the drain
+ends while the next burst is still written now catches it (97 frames missing with the mutant).
+The survivors that no test reaches:
+
+- top 20, a lane SRAM's ``B_CLK`` inverted: a read on the falling edge reads the same address,
+  and no read meets the address being written;
+- top 27, a run-length count bit stuck at 0: it delays the end of burst by a cycle at most, in a
+  cycle where the phase slips, and the extra idle characters are dropped;
+- top 94, a bit of a read pointer's reset value inverted: every counted read follows a
+  ``ctl_align``, which loads the pointer;
+- top 104, the lock detector's previous-window flag inverted as a whole: it differs only in the
+  first window after lock, which no port shows;
+- partition 5, 10, 12, 17, 92, 97 and 101: release 1.1's survivors, each with the reason that
+  a probe of the bench gave (the partition's ``align`` reloads at the first edge, a phase bit
+  acts as a frequency offset the loop absorbs, the second reset stage only delays the release by
+  an edge that takes held outputs, the K flag reaches no port, the clock gate's registers reset
+  asynchronously, the inverted drop condition acts one cycle later while still locked, and the
+  newest entry always holds an idle character at the end of a burst).
+
+Not run
+-------
+
+- The release run of 1.2 (one ``make -k signoff`` on a clean checkout with an empty ``build/``),
+  ``signoff run --release``, ``make handoff``, the kit's extra DRC rules on the patched top and
+  the own checks on the patched top.
+- A second independent reading of the RTL patch; the reading of rows T6 to T14 covered the
+  specification only.

@@ -11,26 +11,28 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.1, signed off at commit 70d0a2c.** The top now stands on a die of
-1,761.6 x 3,636.4 um (6,405,812 um2, 21% below release 1.0's 8,098,901 um2), with a 387 um
-column and the FIFO SRAMs upright at its east edge
-([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst)). One `make -k signoff` on a
-clean clone of 70d0a2c with an empty `build/` exited 0 after 1 h 20 min on 15 cores: SIGNOFF PASS
-for `cdr_partition` (29 checks, with the IHP extra DRC rules) and for `cdr_top` (30 checks), and
-every own check and its test passed. In the same clone `signoff run --release` passed on both
-levels (30 checks on the partition, 31 on the top), and `make handoff` wrote the hand-off set with a manifest naming
-70d0a2c and both verdicts PASS. The partition came out with release 1.0's netlist, DEF, LEF and
-Liberty views, and the GDS that a stream of release 1.0's database gives without timestamps. The kit's extra DRC rules passed on the top's GDS of this run, in a run of their own (23 min,
-the partitions judged by their own run, the SRAMs the kit's black boxes).
+**Status: release 1.1 is signed off at commit 70d0a2c; release 1.2 is built and in trial, not
+signed off.** Release 1.2 puts a trailer in bits 63:32 of each frame's last beat (lane mask,
+restart flag, frame number) and fixes the loss of an end of burst written during a drain, as a
+functional ECO on release 1.1's routed top ([runs/012_top_trailer_eco.rst](runs/012_top_trailer_eco.rst)).
+Its specification, RTL and bench patches, the ECO stage and the partition's sign-off on the new
+bench are done. The trial sign-offs of the patched top and the release run of 1.2 are the open
+work (below).
 
-Release 1.0 is commit a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds and
-signs it off from an empty `build/` in about 5 h 50 min.
+Release 1.1: one `make -k signoff` on a clean clone of 70d0a2c with an empty `build/` exited 0
+after 1 h 20 min, SIGNOFF PASS for `cdr_partition` (29 checks, with the IHP extra DRC rules) and
+`cdr_top` (30 checks), on a die of 1,761.6 x 3,636.4 um (6,405,812 um2)
+([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst)). `signoff run --release`
+passed on both levels, and the kit's extra DRC rules on the top's GDS in a run of their own.
+`git checkout 70d0a2c && make -k signoff` rebuilds and signs it off. Release 1.0 is commit
+a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds it in about 5 h 50 min.
 
 ## Targets and results
 
-Figures are from the release run at 70d0a2c (run record 011): the whole `make -k signoff` on a
-clean clone. They come from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the
-last column names one of the project's own checks.
+Figures are those of release 1.1, from its release run at 70d0a2c (run record 011): the whole
+`make -k signoff` on a clean clone. They come from the sign-off command's reports
+(`build/signoff/NAME/report.json`) unless the last column names one of the project's own checks.
+Release 1.2's trial figures are in run record 012; none of them is a release figure yet.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
@@ -70,50 +72,51 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 
 Closed:
 
-- specification, interface, design review (rows R1 to R29) and the reference model, whose 21
-  checks pass (`make model-check`);
+- specification, interface, design review (rows R1 to R29, and T1 to T15 for release 1.2) and
+  the reference model, whose 30 checks pass (`make model-check`), the trailer's among them;
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the lane false-lock fix of
-  review row R17;
-- the testbench: twelve runs in about 7 s, and the lane lock run over 200 seeds in
-  `make bench-long`. The lock run also holds every lane's samples on the bit edges, where a lock
-  detector that ignored straddles locks (the bench fails that mutant, which 200 random seeds
-  never showed);
+  review row R17. Release 1.2's change is `eco/trailer_rtl.patch`: the top-only package
+  `cdr_top_pkg`, the trailer (`cdr_frame_trailer`), the frame builder's trailer bits and the
+  deskew's end flag for a burst written during a drain (review row T15). Every file of the
+  partition is byte-identical;
+- the testbench of release 1.2 (`eco/trailer_bench.patch`): twelve runs in about 7 s, every
+  frame's trailer checked from the bench's own prediction, new cases for enable changes,
+  lock-loss, overflow and configuration restarts with frames in flight, a drain that ends inside
+  the next burst, and the number's wrap at 2,048 in the workload. Coverage 98.99% and 98.81% at
+  the top, mutants 93.3% and 90.0%; the partition 86.7% and 85.0%. The survivors are listed with
+  their reasons in run record 012;
 - `cdr_partition` at 51.4% and 1.49:1 ([runs/008_partition_reshape.rst](runs/008_partition_reshape.rst)),
-  SIGNOFF PASS with the IHP extra DRC rules, with its LEF, GDS and Liberty views, the Liberty
-  carrying the derates and a 0.5 ns input edge. Rebuilt in this release's runs, its netlist, DEF,
-  LEF and Liberty views came out equal to release 1.0's byte for byte;
-- the top's outline for release 1.1: planned in doc/spec.rst (Floorplan, Top) from the top's
-  cells, reviewed (rows R25 to R29) and built on a 387 um column with the FIFO SRAMs upright, on
-  6,405,812 um2 ([runs/011_top_tight_outline.rst](runs/011_top_tight_outline.rst)), signed off
-  in release 1.1;
-- the clock tree against its budgets: the top's free registers hang on one band tap per
-  partition instead of one tree over the whole column, whose branches detoured around both FIFO
-  SRAMs. The top's flops spread 0.31 ns (budget 0.4) and the flat skew is 0.50 ns (budget 0.6,
-  limit 0.7), against 0.65 ns in release 1.0;
-- the FIFO SRAM inputs: the top's ECO puts a buffer pair beside each driven input's pin and moves
-  each tie cell beside its pin, which cleared the SRAM input slews and the 46 strict antenna
-  markers of the first passes (they were on tie nets up to 160 um long);
-- the project's own checks, each with a test that shows it rejecting a bad input; the floorplan
-  check holds the upright SRAMs, their keep-outs by orientation and the die limit of 6,500,000 um2;
-- the build keyed on content, now with a GDS written without timestamps, so that a rebuild of an
-  unchanged database keeps the hash that sign-off judged. `THREADS` defaults to 8, the count
-  the release is built with;
-- the turnaround: `make signoff` runs independent work side by side, and took 1 h 20 min from an
-  empty `build/` in the release run (Use, below).
+  release 1.0's layout, SIGNOFF PASS with the IHP extra DRC rules on release 1.2's bench
+  (29 checks, commit 996cb0b's record), with its LEF, GDS and Liberty views;
+- release 1.1's routed top as the ECO's start database: a clean clone with an empty `build/`
+  rebuilt it with the GDS, netlist and DEF hashes of release 1.1's release run
+  (`eco/start.sha256`, checked by the ECO stage);
+- the ECO stage (`make functional-eco`) through routing, and `equiv` of the patched netlist
+  against the new synthesis in trial 6's sign-off;
+- the project's own checks, each with a test that shows it rejecting a bad input, now reading the
+  patched top;
+- the build keyed on content. The RTL and the bench are patched apart, so a change of the bench
+  alone leaves the patched database as it is. `RECORD=1` alone renews `runs/signoff.csv`, so a
+  release run leaves the tree clean.
 
 Open:
 
-- the hand-off manifest of the release run says `tree dirty`: the sign-off runs' `--record`
-  renewed `runs/signoff.csv` in the clone, which was committed afterwards, and no other file
-  differed from 70d0a2c;
+- the sign-off of the patched top: trial 6 failed setup (-2.08 ns), slew and fanout, NW.b and
+  the `frozen` except list, with the causes and fixes in run record 012; trial 7 with the fixes
+  is reported there;
+- release 1.2 itself: one `make -k signoff` on a clean checkout started early in a session, then
+  `RECORD=1` where the record moves, `signoff run --release` on both levels, `make handoff`, the
+  kit's extra DRC rules on the patched top, run record 012's before-and-after table, pictures and
+  turnaround from that run;
+- the reference model keeps the next burst's count apart from the RTL in one case: a third
+  burst's marker arriving while the burst before is still draining and the next one pending (the
+  model restarts that count at one, the RTL adds to it). Its checks avoid that case;
 - a script that both levels read (floorplan, power grid, tree, global route, stream) is part of
-  the partition's keys, so an edit for the top alone rebuilds the partition too (about 8 minutes
-  in the release run; each such rebuild gave the same netlist, DEF and views);
-- the partition's `final.odb` from the release run differs in bytes from release 1.0's, which
-  the earlier rebuilds in the working tree matched, while its netlist, DEF and views are equal
-  and its GDS is the timestamp-free stream of release 1.0's database; what in the database
-  differs was not looked into.
+  the partition's keys, so an edit for the top alone rebuilds the partition too;
+- the partition's `final.odb` from the release 1.1 run differs in bytes from release 1.0's,
+  while its netlist, DEF, views and GDS stream are equal; what in the database differs was not
+  looked into.
 
 ## Hand-off
 
@@ -126,20 +129,24 @@ files and gives the notes that the chip team needs to use them.
 ## Use
 
 The test command is `.ci/run`, which runs `make -k ci`: the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels, the partition's flow through placement with the floorplan
-check and `signoff run --early`, the top's synthesis with `signoff run --early`, the
-approved-cell check on both netlists and the project's check tests.
+coverage and mutant checks at both levels on release 1.2's RTL and bench, the partition's flow
+through placement with the floorplan check and `signoff run --early`, the synthesis of the patched
+top with `signoff run --early`, the approved-cell check on the three netlists and the project's
+check tests.
 
 | target | what it builds |
 |---|---|
 | `make setup` | the run-time platform copy with the approved cell list (`setup/make_platform.sh`) |
 | `make place` | both levels through placement; the top needs the partition finished and its views written first |
-| `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast) |
-| `make -k signoff` | `make final`, `signoff run --record` on the partition and then the top, the project's own checks and their tests, with independent work side by side (below) |
+| `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast), then the functional ECO of release 1.2 on the routed top |
+| `make functional-eco` | release 1.2's top from release 1.1's routed top: the patched RTL's synthesis, the cone patch, the ECO stage and its GDS (`build/cdr_top_eco/`) |
+| `make start-check` | release 1.1's routed top, built from the committed flow, against the GDS, netlist and DEF hashes of its release run (`eco/start.sha256`) |
+| `make -k signoff` | `make final`, `signoff run` on the partition and then the patched top, the project's own checks and their tests, with independent work side by side (below). `RECORD=1` renews `runs/signoff.csv` instead of comparing with it |
 | `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
 | `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
-| `tb/run_bench.sh` | the bench alone in Verilator, every run |
+| `make eco-source` | the copy of `rtl/`, `tb/` and `design.json` with release 1.2's patches (`build/cdr_top_eco/src/`) |
+| `build/cdr_top_eco/src/tb/run_bench.sh` | release 1.2's bench alone in Verilator, every run (`tb/run_bench.sh` runs release 1.1's) |
 | `make bench-long` | the bench's lane lock run over the long list of seeds |
 
 Each stage has its own target too, `STAGE-partition` and `STAGE-top` (synth, floorplan, scan, pdn,
@@ -192,6 +199,20 @@ The stream stage writes `final.gds` from the DEF and then writes it again withou
 that a stream of an unchanged database keeps its hash. The partition's views (`views.tcl`, one
 corner a session) are written from its `final.odb`, and the top is built on them.
 
+Release 1.2 changes the top by a functional ECO, as a change comes once the layout is closed. The
+RTL, bench and scripts above stay those of release 1.1, so that `make` rebuilds its routed top,
+and `eco/` holds the change. `eco-source` applies the patches to a copy, the patched RTL is
+synthesized with the top's settings, and `eco/cones.py` compares the two synthesized netlists
+by simulation and writes the new and changed registers with their fan-in cones
+(`build/cdr_top_eco/patch.tcl`). The ECO stage (`eco/functional_eco.tcl`) checks the start
+database's hashes, and in one session on release 1.1's `final.odb`: adds the registers and cones
+under their synthesized names, with one tap buffer on each start net that feeds them, cuts the
+dead logic loose, places the new cells beside their neighbours with every start cell locked,
+hangs the new flops on leaf nets with room or on copies of nearby leaf buffers, splices them into
+the three scan chains of the nearest counter group and writes the chain report again, repairs
+slew, fanout and hold on the nets that new cells drive, routes incrementally, repairs antennas,
+removes the dead cells and fills. Release 1.1's electrical ECO is not run again.
+
 A target is rebuilt when the content of its inputs changes, and dates are never compared. Each
 target has a stamp under `build/stamps/`, at the target's own path, which holds the key that the
 target was built with. The key is the SHA-256 of:
@@ -224,8 +245,9 @@ stages and GDS alone.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `cdr_pkg.sv` holds `LANES` and the loop constants |
-| `tb/` | the self-checking testbench of `cdr_top` |
+| `rtl/` | SystemVerilog, one module per file; `cdr_pkg.sv` holds `LANES` and the loop constants. Release 1.1's RTL, from which the start database of the ECO is built |
+| `tb/` | the self-checking testbench of `cdr_top`, as of release 1.1 |
+| `eco/` | release 1.2: the RTL and bench patches, the patched design's `design.json`, the synthesis settings, the cone patch generator, the ECO stage and the start database's hashes |
 | `model/` | the Python reference model and its checks |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `setup/` | the set-up script that derives the approved cell list from the kit |
