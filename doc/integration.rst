@@ -162,13 +162,15 @@ chains         contents                             flops
 =============  ===================================  ===========
 0 to 19        chain ``5p + l``: lane ``l`` of       417 to 437
                partition ``p``
-20 to 31       the top's core registers, three      327 to 328
-               chains per partition's counter
-               group
+20 to 31       the top's core registers, three      327 to 328, and
+               chains per partition's counter       384 in chains 20
+               group                                to 22 from release
+                                                    1.2
 32             the APB domain                       108
 =============  ===================================  ===========
 
-The longest chain sets a load of 437 shift cycles. Shift runs at 25 MHz with ``scan_en`` and
+The longest chain sets a load of 437 shift cycles. Release 1.2's ECO adds its 168 flops to the
+three chains of counter group 0 (run record 012), which stay below every lane chain. Shift runs at 25 MHz with ``scan_en`` and
 ``scan_mode`` at 1, both clocks from the tester. ``scan_en`` and ``scan_mode`` are not timed in
 either mode, since the constraints hold them constant. The tester must change them only while
 the clocks are stopped, and hold them for a full 40 ns period before the next edge. In

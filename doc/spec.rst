@@ -748,3 +748,5 @@ chain ends on a synchronizer's first stage.
 No top chain may be longer than a lane chain. A lane chain holds 417 to 437 flops and the top's
 core about 3,930, so four core chains held 984 flops and eight would still hold about 490. Twelve
 hold 328, and the core can grow by a quarter before a top chain passes the shortest lane chain.
+Release 1.2's ECO adds 168 flops, a third in each of the three chains of the counter group that
+lies nearest to them, which then hold 384 each.
