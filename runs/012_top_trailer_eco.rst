@@ -118,7 +118,43 @@ lists the 219 removed logic cells alone.
 Trial 7
 ~~~~~~~
 
-TRIAL7_PLACEHOLDER
+Trial 7 (``make functional-eco THREADS=8`` at b0f4f4e, the fixes above) was stopped by the end
+of its session in detailed routing (185 violations at iteration 16) and gave no figures.
+
+Trial 8 is the same stage at 0d38e1f on a new machine of the same kind, as part of
+``make final THREADS=8`` with an empty ``build/``. The start database was built again from the
+committed files in about 68 minutes, and the stage's ``sha256sum -c eco/start.sha256`` passed:
+the rebuilt top's GDS, netlist and DEF equal release 1.1's. The patch read 220 registers
+(168 added, 52 with a new data cone) and 838 cone cells; repair was allowed on the 1,425 nets
+that new cells drive.
+
+The detailed route did not converge, and the run was stopped by hand; it wrote no final
+database, and nothing was signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - iterations
+     - violations (first, last)
+     - time
+   * - first detailed route after the incremental global route
+     - 64
+     - 21,812 to 47 (all Short, Metal4 and Metal5)
+     - 2 h 09 min (11:13 to 13:22)
+   * - reroute round 1, the five nets of those shorts with their wires destroyed
+     - 60
+     - 666 to 113
+     - 52 min, stopped
+
+The 47 shorts lie in one area, about x 1,200 to 1,365 um and y 2,115 to 2,305 um, on the nets
+``u_frame_builder.column_q[189]``, ``u_frame_trailer.slots[31]``, two scan taps
+(``eco_tap_50_net``, ``eco_tap_208_net``) and ``net7414``. Rerouting those five nets on new guides
+did not clear them and disturbed about 600 other places, so the round loop of the stage is no
+cure. Not yet read: which obstruction lies under that area (a partition's or an SRAM's
+Metal4 and Metal5, as trial 5's last violations were), and the congestion map of the
+incremental global route there. The next trial is judged at global route on that area before a
+detailed route is started.
 
 Bench, coverage and mutants
 ---------------------------

@@ -104,7 +104,9 @@ Open:
 
 - the sign-off of the patched top: trial 6 failed setup (-2.08 ns), slew and fanout, NW.b and
   the `frozen` except list, with the causes and fixes in run record 012; trial 7 with the fixes
-  is reported there;
+  ended unfinished, and trial 8 (0d38e1f) did not converge in detailed route (47 shorts on
+  Metal4 and Metal5 in one area after 64 iterations, 113 after a reroute round), so the patched
+  top has no final database and no sign-off yet (run record 012);
 - release 1.2 itself: one `make -k signoff` on a clean checkout started early in a session, then
   `RECORD=1` where the record moves, `signoff run --release` on both levels, `make handoff`, the
   kit's extra DRC rules on the patched top, run record 012's before-and-after table, pictures and
