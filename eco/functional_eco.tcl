@@ -64,6 +64,33 @@ proc nearest {insts point} {
   return [list $best $best_gap]
 }
 
+# Where a pin lies: a cell's centre, or the pin's own shape on a macro or a
+# partition, whose centre can lie 400 um from its pins. In trial 9 the new
+# cells beside partition pins were drawn to the partitions' mid-height, and
+# the global route overflowed in a band there, as the shorts of trial 8 lay.
+proc pin_center {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [center $inst]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The point of a list nearest to a point
+proc nearest_point {points point} {
+  set best {}
+  set best_gap 0
+  foreach candidate $points {
+    set gap [distance $candidate $point]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 proc output_iterms {inst} {
   set outputs {}
   foreach iterm [$inst getITerms] {
@@ -116,20 +143,25 @@ proc dead {inst} {
   return 1
 }
 
-# Pins and places of each routed net, to find the nets that the patch touched
+# Pins and places of a net, and of each routed net, to find the nets that
+# the patch touched
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
+    dict set signatures [$net getName] [net_signature $net]
   }
   return $signatures
 }
@@ -250,13 +282,13 @@ proc make_taps {} {
     # made before it.
     set start_pins [lmap iterm [$source getITerms] {
       if {[$iterm getInst] eq $tap} continue
-      $iterm getInst
+      pin_center $iterm
     }]
-    set anchor [lindex [nearest $start_pins $middle] 0]
-    if {$anchor eq "NULL"} {
+    set anchor [nearest_point $start_pins $middle]
+    if {$anchor eq ""} {
       $tap setLocation {*}$middle
     } else {
-      $tap setLocation {*}[center $anchor]
+      $tap setLocation {*}$anchor
     }
     $tap setPlacementStatus PLACED
     if {[load_count $source] > 8} {
@@ -264,8 +296,9 @@ proc make_taps {} {
         if {![$iterm isInputSignal] || [$iterm getInst] eq $tap || [antenna_cell [$iterm getInst]]} continue
         set iterm
       }]
-      set moved [lindex [nearest [lmap iterm $start_loads {$iterm getInst}] $middle] 0]
-      set iterm [lindex $start_loads [lsearch -exact [lmap iterm $start_loads {$iterm getInst}] $moved]]
+      set anchor [nearest_point [lmap iterm $start_loads {pin_center $iterm}] $middle]
+      set iterm [lindex $start_loads [lsearch -exact [lmap iterm $start_loads {pin_center $iterm}] $anchor]]
+      set moved [$iterm getInst]
       $iterm disconnect
       $iterm connect $output
       say "[$tap getName] takes over [$moved getName]/[[$iterm getMTerm] getName] from the full net [$source getName]"
@@ -509,7 +542,8 @@ proc place_in_room {inst x y {extra 0.0}} {
   error "no bin with room within 1.2 mm of [$inst getName]"
 }
 
-# Neighbours of a cell across its signal nets, new and start cells apart
+# Neighbours of a cell across its signal nets: new cells, and the places of
+# start pins
 proc neighbours {inst} {
   set new {}
   set start {}
@@ -526,7 +560,7 @@ proc neighbours {inst} {
       if {[new_cell $cell]} {
         lappend new $cell
       } else {
-        lappend start $cell
+        lappend start [pin_center $other]
       }
     }
   }
@@ -586,8 +620,8 @@ while {[llength $order] < [llength $added]} {
     }
   }
   if {$count == 0} {
-    foreach cell $start {
-      lassign [center $cell] x y
+    foreach point $start {
+      lassign $point x y
       incr sx $x
       incr sy $y
       incr count
@@ -598,7 +632,7 @@ while {[llength $order] < [llength $added]} {
   }
   set target [list [expr {$sx / $count}] [expr {$sy / $count}]]
   if {[string match eco_tap_* [$inst getName]] && [llength $start] > 0} {
-    set target [center [lindex [nearest $start $target] 0]]
+    set target [nearest_point $start $target]
   }
   place_in_room $inst {*}$target [expr {[dict exists $roots [$inst getName]] ? 0.25 : 0.0}]
 }
@@ -906,17 +940,24 @@ foreach inst $locked {
 }
 
 # ROUTING
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted 0
-set after [net_signatures]
+# The incremental global route took every routed net's wires as used
+# tracks when it started, and frees a net's tracks only when it destroys the
+# wire of a net that it finds changed. Wires destroyed here before its end
+# stay counted: in trial 6 the old wires of about 3,900 rerouted nets were
+# counted beside their new routes, the column overflowed, and the guides
+# that congestion allowed led nets across partition 1, whose obstructions
+# cover Metal1 to TopMetal1; the detailed router was left with shorts on
+# Metal4 and Metal5 there. The router destroys the changed nets' wires
+# itself; the nets are counted here, and any that it left with a wire are
+# listed and stop the stage.
+set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  if {![dict exists $signatures $name] || [dict get $after $name] ne [dict get $signatures $name]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {![dict exists $signatures $name] || [net_signature $net] ne [dict get $signatures $name]} {
+    lappend rerouted $net
   }
 }
 set new_cells 0
@@ -927,47 +968,66 @@ foreach inst [$block getInsts] {
 }
 write_db $build_dir/11_eco_placed.odb
 
-# The column around the error counters is crowded in the global router's
-# model, and the incremental route spent over 25 minutes in maze rounds
-# there in a trial. Its guides only need to be close: the detailed router
-# resolves what overflow remains.
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-  -congestion_report_file $reports/11_functional_eco_congestion.rpt
-detailed_route -output_drc $reports/11_functional_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-
-# The trial's last 12 violations were two new nets that the global route had
-# led across partition 1, where the partition's obstructions leave no room.
-# Nets left with a violation lose their wires and are routed again, on
-# guides found with the rest of the routing in place.
-proc violating_nets {path} {
-  set nets {}
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$::block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets $name $net
+global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
+# The incremental route writes no congestion report file; it keeps its
+# congested places as markers in the database. A place where a guide runs
+# with no track at all (over a partition or an SRAM) is one that the
+# detailed router cannot mend, as in trials 5 and 8, and stops the stage.
+# Elsewhere the detailed router may move other wires to make room; its
+# count of violations shows whether it did.
+set overflow 0
+set blocked 0
+set found 0
+foreach category [$block getMarkerCategories] {
+  say "Marker category [$category getName]: [$category getMarkerCount] markers"
+  if {[$category getName] eq "Global route"} {
+    set found 1
+    $category writeTR $reports/11_functional_eco_congestion.rpt
+    foreach marker [$category getAllMarkers] {
+      incr overflow
+      if {![regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage]} {
+        error "unread congestion marker: [$marker getComment]"
+      }
+      if {$capacity == 0} {
+        incr blocked
       }
     }
   }
-  close $file
-  return [dict values $nets]
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set nets [violating_nets $reports/11_functional_eco_drc.rpt]
-  if {[llength $nets] == 0} {
-    break
-  }
-  say "Reroute round $round: [join [lmap net $nets {$net getName}] {, }]"
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_iterations 50
-  detailed_route -output_drc $reports/11_functional_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {!$found && [file exists $reports/11_functional_eco_congestion.rpt]} {
+  file delete $reports/11_functional_eco_congestion.rpt
 }
+say "Incremental global route: [llength $rerouted] nets with changed pins, $overflow congested places, $blocked of them without a track"
+set stale {}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    lappend stale [$net getName]
+  }
+}
+if {[llength $stale] > 0} {
+  error "the global router kept the old wires of [llength $stale] changed nets: [lrange $stale 0 9]"
+}
+set unguided {}
+foreach net $rerouted {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "the global router left [llength $unguided] changed nets without guides: [lrange $unguided 0 9]"
+}
+write_db $build_dir/11_eco_global_route.odb
+# ECO_STOP_AT_GLOBAL_ROUTE ends the stage here, to judge a change at global
+# route before a detailed route is started.
+if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
+  close $report
+  exit
+}
+if {$blocked > 0} {
+  error "incremental global route led $blocked guides where there is no track ($reports/11_functional_eco_congestion.rpt)"
+}
+detailed_route -output_drc $reports/11_functional_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+set rerouted [llength $rerouted]
 say "Patch and repair added $new_cells cells, cut loose [dict size $swept] and rerouted $rerouted nets"
 
 # ANTENNAS
