@@ -975,6 +975,13 @@ global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbo
 # detailed router cannot mend, as in trials 5 and 8, and stops the stage.
 # Elsewhere the detailed router may move other wires to make room; its
 # count of violations shows whether it did.
+proc markers_of {category} {
+  set markers [$category getMarkers]
+  foreach sub [$category getMarkerCategories] {
+    lappend markers {*}[markers_of $sub]
+  }
+  return $markers
+}
 set overflow 0
 set blocked 0
 set found 0
@@ -983,7 +990,7 @@ foreach category [$block getMarkerCategories] {
   if {[$category getName] eq "Global route"} {
     set found 1
     $category writeTR $reports/11_functional_eco_congestion.rpt
-    foreach marker [$category getAllMarkers] {
+    foreach marker [markers_of $category] {
       incr overflow
       if {![regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage]} {
         error "unread congestion marker: [$marker getComment]"
@@ -991,6 +998,9 @@ foreach category [$block getMarkerCategories] {
       if {$capacity == 0} {
         incr blocked
       }
+    }
+    if {$overflow != [$category getMarkerCount]} {
+      error "read $overflow of [$category getMarkerCount] congestion markers"
     }
   }
 }
