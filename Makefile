@@ -412,7 +412,7 @@ record = $(if $(filter 1,$(RECORD)),--record)
 signoff-partition: eco-partition gds-partition eco-source
 	signoff run signoff/$(PARTITION).toml $(record) -j $(SIGNOFF_JOBS)
 
-signoff-top: final eco-source
+signoff-top: final eco-synth eco-source
 	signoff run signoff/$(TOP).toml $(record) -j $(SIGNOFF_JOBS)
 
 # The job count and the thread counts below share the 15 cores. The top's OpenROAD stages and its

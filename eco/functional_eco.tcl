@@ -588,6 +588,33 @@ foreach entry $eco_registers {
 if {[llength $queue] == 0} {
   error "no new cell drives a changed register"
 }
+# A cell with loads already placed goes to the middle of its loads, since
+# the walk comes from the registers: in trial 12 each bit's multiplexer of
+# the frame builder went to the mean of all its placed neighbours, which
+# the shared decoding drew about 570 um from its register's root, and
+# setup missed by 1.98 ns there.
+proc load_points {inst} {
+  set points {}
+  foreach iterm [output_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {![$other isInputSignal] || $cell eq $inst || [antenna_cell $cell]} {
+        continue
+      }
+      if {![new_cell $cell]} {
+        lappend points [pin_center $other]
+      } elseif {[dict exists $::placed [$cell getName]]} {
+        lappend points [center $cell]
+      }
+    }
+  }
+  return $points
+}
+
 set placed {}
 set order {}
 while {[llength $order] < [llength $added]} {
@@ -631,6 +658,16 @@ while {[llength $order] < [llength $added]} {
     error "[$inst getName] connects to no placed cell"
   }
   set target [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  set loads [load_points $inst]
+  if {[llength $loads] > 0} {
+    set lx 0
+    set ly 0
+    foreach point $loads {
+      incr lx [lindex $point 0]
+      incr ly [lindex $point 1]
+    }
+    set target [list [expr {$lx / [llength $loads]}] [expr {$ly / [llength $loads]}]]
+  }
   if {[string match eco_tap_* [$inst getName]] && [llength $start] > 0} {
     set target [nearest_point $start $target]
   }
@@ -930,6 +967,16 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {400 400}
+# The legalizer moves repair's buffers to free sites, up to 400 um in the
+# crowded column; slew and timing are repaired again on the legal places
+# (trial 12's sign-off: 44 pins over the slew limit, up to 3.9 ns, behind
+# cells far from their loads).
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {400 400}
+say "After placement repair: worst setup slack [format %.3f [sta::worst_slack -max]] ns (placement parasitics, margin 0.2 ns)"
 foreach net $frozen_nets {
   $net setDoNotTouch 0
 }
