@@ -156,6 +156,91 @@ Metal4 and Metal5, as trial 5's last violations were), and the congestion map of
 incremental global route there. The next trial is judged at global route on that area before a
 detailed route is started.
 
+Trials 9 to 13
+~~~~~~~~~~~~~~
+
+These ran on a new machine of the same kind, on a start database rebuilt again with
+``make start-check THREADS=8`` (16:42 to 18:06, 84 minutes with the patch's synthesis beside
+it); ``sha256sum -c eco/start.sha256`` passed. Each trial ran the stage's first session at
+8 threads in a folder of its own; trials 9 to 11 stopped after the incremental global route
+(``ECO_STOP_AT_GLOBAL_ROUTE``), which takes about four minutes from the start database.
+
+The area of trial 8's shorts, x 1,200 to 1,365 um and y 2,115 to 2,305 um, lies wholly on
+``u_partition1`` (x 49 to 1,364 um), whose abstract obstructs Metal1 to TopMetal1 over all but
+3.15 um at its north and south edges. Two causes led guides there, both found in the stage:
+
+- The incremental global route, started on a routed database, takes every routed net's wires
+  as used tracks, and frees a net's tracks when it destroys that net's wire itself. The stage
+  destroyed the changed nets' wires before the route's end, so their old tracks stayed counted
+  beside their new routes.
+- A new cell beside a partition pin was placed toward the partition's centre, not toward the
+  pin: taps and cone cells on partition 1's nets gathered at its mid-height, y 2,277 um, in the
+  column east of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - trial
+     - change (commit of the stage)
+     - result
+   * - 9
+     - the global route destroys the changed nets' wires itself
+     - 2,259 nets rerouted by the global route, 72 congested places, each one track over;
+       7 of them with no track at all, on ``eco_net_772`` over partition 1's east edge
+   * - 10
+     - new cells beside a partition pin go to the pin (13d85b2)
+     - 71 congested places, none without a track; all in one band, y 2,200 to 2,280 um, across
+       the column and the FIFO SRAM east of it, where the start routing already uses 70 to 90%
+       of Metal4's tracks
+   * - 11
+     - 200 congestion rounds in place of 50
+     - the same 71 places: the rounds are not the lever
+   * - 12
+     - congested places read from the route's markers; a guide with no track stops the stage
+       (3f4bd2f)
+     - detailed route converged: 21,827 violations after the first pass, 904 after the fifth,
+       0 after about 35 (about 40 minutes); three rounds of antenna repair (81, 6 and 1
+       diodes), 0 antenna nets; the first session took 72 minutes (19:16 to 20:28)
+   * - 13
+     - a new cell goes to the middle of its placed loads; slew and timing repaired again after
+       legalization (1f26063)
+     - 125 congested places, none without a track; 17,969 violations after the first pass and
+       89 after the fifth (see below for the rest)
+
+Trial 12's patched top was finished (dead cells removed, fill, views, GDS) and signed off with
+``make signoff-top`` beside the partition's run (``make signoff-partition``, SIGNOFF PASS with
+30 checks, every figure within the record). The top's run passed 28 checks, among them
+``frozen``, ``equiv`` (the patched netlist against the new synthesis), ``rtl``, ``gatesim``,
+``drc``, ``lvs``, ``antenna``, ``routing`` (0 router violations), ``clocks``, ``ir``,
+``coverage`` and ``mutants``, and failed four::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 44 pins over; worst eco_cell_373/B 3.887 ns (at most 2.507), eco_cell_372/Y 3.884 ns (at most 2.507)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -2.6258 ns (at least 0), u_frame_builder.beats_left[1]$_DFFE_PN0P_/Q to u_frame_builder.beat_data[48]$_DFFE_PN0P_/D; 34 of 8900 endpoints miss, by 36.02 ns in all
+    FAIL  levels       0 of 1 items passed
+            fail cdr_partition: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       14 of 21 items passed
+            fail bench_cycles: 13637, recorded as 9637 (within 193)
+            fail cell_area_um2: 5.8226e+05, recorded as 5.5823e+05 (within 1.12e+04)
+            fail power_mw: 39.898, recorded as 159.26 (within 3.19)
+
+``levels`` failed because the top's run was started before the partition's had ended, which
+``make signoff`` does not do; ``signoff run signoff/cdr_top.toml --only levels`` passed once the
+partition's run was in. Whether the power figure leaves out the partitions because of that was
+not looked into. ``bench_cycles`` and the cell area move with release 1.2 and want a run with
+``RECORD=1``. The ECO's figures from ``frozen``: 1,576 cells added, 219 removed, 0 resized,
+0 moved, 4,361 nets rerouted.
+
+The setup miss is the frame builder's multiplexer for ``beat_data[48]``: ``eco_cell_379``
+(``sg13g2_a221oi_1``) stood at y 2,264 um and drove the root beside its register at y 1,697 um,
+2.74 ns through one net and a wire buffer. The stage placed each cell at the mean of its placed
+neighbours, and the decoding of ``beats_left`` that all 32 bits share drew it away from its
+load; the slew misses are the same kind of long net behind a small cell. Trial 13 places a cell
+in the middle of its loads, which the walk from the registers has placed before it, and repairs
+slew and timing again on the legal places.
+
 Bench, coverage and mutants
 ---------------------------
 

@@ -372,3 +372,25 @@ the lines and the reasons.
      - 4 (NW.b)
      - 582,060
      - 012_top_trailer_eco.rst
+   * - functional ECO, trials 9 to 11
+     - 13d85b2 (and its parent, working tree)
+     - top
+     - incremental global route, stopped there
+     - .
+     - .
+     - .
+     - 72, 71, 71 places of one track (7 with none in trial 9)
+     - .
+     - .
+     - 012_top_trailer_eco.rst
+   * - functional ECO, trial 12, sign-off
+     - 3f4bd2f
+     - top
+     - SIGNOFF FAIL (28 passed; setup, electrical, levels, record)
+     - -2.626 (sign-off)
+     - -36.02 (34 endpoints)
+     - +0.025 (sign-off)
+     - 71 places of one track, allowed
+     - 0
+     - 582,265
+     - 012_top_trailer_eco.rst

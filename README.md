@@ -92,8 +92,10 @@ Closed:
 - release 1.1's routed top as the ECO's start database: a clean clone with an empty `build/`
   rebuilt it with the GDS, netlist and DEF hashes of release 1.1's release run
   (`eco/start.sha256`, checked by the ECO stage);
-- the ECO stage (`make functional-eco`) through routing, and `equiv` of the patched netlist
-  against the new synthesis in trial 6's sign-off;
+- the ECO stage (`make functional-eco`) through routing: the incremental global route frees the
+  changed nets' tracks itself, no guide crosses a partition, and trial 12's detailed route
+  converged to 0 violations in about 40 minutes, with 0 antenna nets after three rounds of
+  repair (run record 012);
 - the project's own checks, each with a test that shows it rejecting a bad input, now reading the
   patched top;
 - the build keyed on content. The RTL and the bench are patched apart, so a change of the bench
@@ -102,11 +104,13 @@ Closed:
 
 Open:
 
-- the sign-off of the patched top: trial 6 failed setup (-2.08 ns), slew and fanout, NW.b and
-  the `frozen` except list, with the causes and fixes in run record 012; trial 7 with the fixes
-  ended unfinished, and trial 8 (0d38e1f) did not converge in detailed route (47 shorts on
-  Metal4 and Metal5 in one area after 64 iterations, 113 after a reroute round), so the patched
-  top has no final database and no sign-off yet (run record 012);
+- the sign-off of the patched top. Trial 12 (the stage at 3f4bd2f) routed to 0 violations and
+  its sign-off passed 28 checks, `frozen` and `equiv` among them, and failed setup (-2.63 ns
+  into `beat_data[48]`), slew (44 pins, up to 3.89 ns), `levels` (the top's run started before
+  the partition's had ended; it passed alone afterwards) and `record` (the longer bench and
+  4% more cell area want `RECORD=1`). Trial 13 (1f26063) places each new cell in the middle of
+  its loads and repairs slew and timing after legalization; causes, figures and the trials
+  before are in run record 012;
 - release 1.2 itself: one `make -k signoff` on a clean checkout started early in a session, then
   `RECORD=1` where the record moves, `signoff run --release` on both levels, `make handoff`, the
   kit's extra DRC rules on the patched top, run record 012's before-and-after table, pictures and
