@@ -208,6 +208,12 @@ The area of trial 8's shorts, x 1,200 to 1,365 um and y 2,115 to 2,305 um, lies 
      - 125 congested places, none without a track; 17,969 violations after the first pass and
        89 after the fifth (see below for the rest)
 
+The stage's check on guides without a track was seen to fail once: the stage of 3f4bd2f with
+``pin_center`` made to return the cell's centre for a partition too (trial 9's placement), in a
+copy outside the checkout, stopped with "incremental global route led 7 guides where there is
+no track". Its two other checks after the global route, on changed nets left with their old wire
+or without guides, have not been seen to fail.
+
 Trial 12's patched top was finished (dead cells removed, fill, views, GDS) and signed off with
 ``make signoff-top`` beside the partition's run (``make signoff-partition``, SIGNOFF PASS with
 30 checks, every figure within the record). The top's run passed 28 checks, among them

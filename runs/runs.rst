@@ -373,7 +373,7 @@ the lines and the reasons.
      - 582,060
      - 012_top_trailer_eco.rst
    * - functional ECO, trials 9 to 11
-     - 13d85b2 (and its parent, working tree)
+     - working tree before 13d85b2; 13d85b2
      - top
      - incremental global route, stopped there
      - .
