@@ -201,12 +201,15 @@ The area of trial 8's shorts, x 1,200 to 1,365 um and y 2,115 to 2,305 um, lies 
        (3f4bd2f)
      - detailed route converged: 21,827 violations after the first pass, 904 after the fifth,
        0 after about 35 (about 40 minutes); three rounds of antenna repair (81, 6 and 1
-       diodes), 0 antenna nets; the first session took 72 minutes (19:16 to 20:28)
+       diodes), 0 antenna nets; the first session took about 70 minutes (19:16 to 20:25, when it
+       wrote its routed database)
    * - 13
      - a new cell goes to the middle of its placed loads; slew and timing repaired again after
        legalization (1f26063)
-     - 125 congested places, none without a track; 17,969 violations after the first pass and
-       89 after the fifth (see below for the rest)
+     - 125 congested places, none without a track; detailed route 17,969 violations after the
+       first pass, 89 after the fifth, 0 after the ninth (about 25 minutes); two rounds of antenna
+       repair (73 and 5 diodes), 0 antenna nets; the first session took about 48 minutes (20:56 to
+       21:44, when it wrote its routed database)
 
 The stage's check on guides without a track was seen to fail once: the stage of 3f4bd2f with
 ``pin_center`` made to return the cell's centre for a partition too (trial 9's placement), in a
@@ -214,8 +217,10 @@ copy outside the checkout, stopped with "incremental global route led 7 guides w
 no track". Its two other checks after the global route, on changed nets left with their old wire
 or without guides, have not been seen to fail.
 
-Trial 12's patched top was finished (dead cells removed, fill, views, GDS) and signed off with
-``make signoff-top`` beside the partition's run (``make signoff-partition``, SIGNOFF PASS with
+Trial 12's patched top was finished (dead cells removed, fill, views) by the stage's second
+session, run by hand with the Makefile's command into ``build/cdr_top_eco`` on the trial's
+routed database, with the stamp of ``final.odb`` written from make's key; make then streamed
+the GDS, and the top was signed off with ``make signoff-top`` beside the partition's run (``make signoff-partition``, SIGNOFF PASS with
 30 checks, every figure within the record). The top's run passed 28 checks, among them
 ``frozen``, ``equiv`` (the patched netlist against the new synthesis), ``rtl``, ``gatesim``,
 ``drc``, ``lvs``, ``antenna``, ``routing`` (0 router violations), ``clocks``, ``ir``,
@@ -234,8 +239,8 @@ Trial 12's patched top was finished (dead cells removed, fill, views, GDS) and s
 
 ``levels`` failed because the top's run was started before the partition's had ended, which
 ``make signoff`` does not do; ``signoff run signoff/cdr_top.toml --only levels`` passed once the
-partition's run was in. Whether the power figure leaves out the partitions because of that was
-not looked into. ``bench_cycles`` and the cell area move with release 1.2 and want a run with
+partition's run was in. The power figure counts the partitions only where ``levels`` passes:
+trial 13's run, with ``levels`` passing, read 167.0 mW. ``bench_cycles`` and the cell area move with release 1.2 and want a run with
 ``RECORD=1``. The ECO's figures from ``frozen``: 1,576 cells added, 219 removed, 0 resized,
 0 moved, 4,361 nets rerouted.
 
@@ -281,6 +286,40 @@ The survivors that no test reaches:
   an edge that takes held outputs, the K flag reaches no port, the clock gate's registers reset
   asynchronously, the inverted drop condition acts one cycle later while still locked, and the
   newest entry always holds an idle character at the end of a burst).
+
+Trial 13's patched top was finished and signed off the same way, after the partition's run.
+It passed 29 checks, ``levels`` among them, and failed three::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 12 pins over; worst u_frame_trailer.slots[93]$_DFFE_PN0P_/D 2.829 ns (at most 2.507), u_frame_trailer.slots[61]$_DFFE_PN0P_/D 2.827 ns (at most 2.507)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -1.9615 ns (at least 0), column_valid[3]$_DFF_PN0_/Q to u_frame_builder.column_q[188]$_DFFE_PN0P_/D; 23 of 8900 endpoints miss, by 19.64 ns in all
+    FAIL  record       14 of 21 items passed
+            fail bench_cycles: 13637, recorded as 9637 (within 193)
+            fail cell_area_um2: 5.8237e+05, recorded as 5.5823e+05 (within 1.12e+04)
+            fail power_mw: 166.98, recorded as 159.26 (within 3.19)
+            fail setup_slack_ns: -1.9615, recorded as 0.20884 (within 0.143)
+            fail synth_cells: 23905, recorded as 23093 (within 462)
+
+Hold was +0.019 ns (release 1.1: +0.027), ``frozen`` gave 1,588 cells added, 219 removed,
+0 resized, 0 moved and 4,133 nets rerouted, and the router left 0 violations. The worst path
+(excerpt of ``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+     7  247.5482    0.7921    0.8196    3.7917 ^ column_valid[3]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     1  279.1222    0.8863    1.1022    4.8939 ^ eco_tap_114/X (sg13g2_buf_2)
+     7  252.6704    0.6424    0.3972    6.2386 v fanout10418/X (sg13g2_buf_2)
+     3  250.9794    0.9009    1.3391    7.5777 ^ eco_cell_230/Y (sg13g2_inv_2)
+     2  177.9828    2.4293    1.9244   10.9987 v eco_cell_462/Y (sg13g2_nand3_1)
+                                       -1.9615   slack (VIOLATED)
+
+The stage's own report read +0.240 ns at placement parasitics with its 0.2 ns margin, so the
+routed nets came out far longer than placement estimated: five nets of 180 to 280 fF on this
+path, where the column's global route had 125 places one track over its capacity and the
+routes detoured. Repair on placement parasitics cannot see that. The next change is a repair
+round on the routed database with extracted parasitics, as an ECO round on a routed block is
+done: read the extracted SPEF, start an incremental global route, ``repair_design`` and
+``repair_timing`` on the new nets, legalize, end the incremental route and route again in
+detail. It has not been run.
 
 Not run
 -------

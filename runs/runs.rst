@@ -394,3 +394,14 @@ the lines and the reasons.
      - 0
      - 582,265
      - 012_top_trailer_eco.rst
+   * - functional ECO, trial 13, sign-off
+     - 1f26063
+     - top
+     - SIGNOFF FAIL (29 passed; setup, electrical, record)
+     - -1.962 (sign-off)
+     - -19.64 (23 endpoints)
+     - +0.019 (sign-off)
+     - 125 places of one track, allowed
+     - 0
+     - 582,370
+     - 012_top_trailer_eco.rst

@@ -94,8 +94,8 @@ Closed:
   (`eco/start.sha256`, checked by the ECO stage);
 - the ECO stage (`make functional-eco`) through routing: the incremental global route frees the
   changed nets' tracks itself, no guide crosses a partition, and trial 12's detailed route
-  converged to 0 violations in about 40 minutes, with 0 antenna nets after three rounds of
-  repair (run record 012);
+  converged to 0 violations in about 40 minutes in trial 12 and 25 in trial 13, with 0 antenna
+  nets after antenna repair (run record 012);
 - the project's own checks, each with a test that shows it rejecting a bad input, now reading the
   patched top;
 - the build keyed on content. The RTL and the bench are patched apart, so a change of the bench
@@ -104,13 +104,14 @@ Closed:
 
 Open:
 
-- the sign-off of the patched top. Trial 12 (the stage at 3f4bd2f) routed to 0 violations and
-  its sign-off passed 28 checks, `frozen` and `equiv` among them, and failed setup (-2.63 ns
-  into `beat_data[48]`), slew (44 pins, up to 3.89 ns), `levels` (the top's run started before
-  the partition's had ended; it passed alone afterwards) and `record` (the longer bench and
-  4% more cell area want `RECORD=1`). Trial 13 (1f26063) places each new cell in the middle of
-  its loads and repairs slew and timing after legalization; causes, figures and the trials
-  before are in run record 012;
+- the sign-off of the patched top. Trial 13 (the stage at 1f26063) routed to 0 violations, and
+  its sign-off passed 29 checks, `frozen`, `equiv`, `levels`, `drc` and `lvs` among them, and
+  failed setup (-1.96 ns, 23 endpoints, into the frame builder's new column bits), slew (12 pins,
+  up to 2.83 ns against 2.51) and `record` (the longer bench, 4% more cells and the setup miss).
+  The routed nets on those paths are far longer than placement estimated, in a column whose
+  global route is one track over its capacity in 125 places; the next change is a repair round
+  on the routed database with extracted parasitics, not yet run. Causes, figures and trials 1 to
+  13 are in run record 012;
 - release 1.2 itself: one `make -k signoff` on a clean checkout started early in a session, then
   `RECORD=1` where the record moves, `signoff run --release` on both levels, `make handoff`, the
   kit's extra DRC rules on the patched top, run record 012's before-and-after table, pictures and
