@@ -13,8 +13,8 @@ LOAD      = $(SCRIPTS)/load.tcl
 PLATFORM  = build/platform/ihp-sg13g2/config.mk
 VIEWS     = build/$(PARTITION)/views
 RTL       = $(wildcard $(RTL_DIR)/*.sv)
-TOP_RTL   = $(addprefix $(RTL_DIR)/, cdr_deskew.sv cdr_frame_builder.sv cdr_uplink_fifo.sv \
-              cdr_apb_regs.sv cdr_error_counters.sv cdr_top.sv)
+TOP_RTL   = $(addprefix $(RTL_DIR)/, cdr_top_pkg.sv cdr_deskew.sv cdr_frame_trailer.sv cdr_frame_builder.sv \
+              cdr_uplink_fifo.sv cdr_apb_regs.sv cdr_error_counters.sv cdr_top.sv)
 
 rtl_$(PARTITION) = $(filter-out $(TOP_RTL),$(RTL))
 rtl_$(TOP)       = $(RTL)
@@ -83,27 +83,6 @@ $(call level_keys,$(PARTITION))
 $(call view_keys)
 $(call level_keys,$(TOP))
 
-# FUNCTIONAL ECO KEYS
-# Release 1.2 is release 1.1's routed top with the trailer patched in. The patches under eco/ are
-# applied to a copy of rtl/, tb/ and design.json, which stay release 1.1's so that the start
-# database is rebuilt from them.
-# The RTL and the bench are patched apart, so that a change of the bench alone leaves the patched
-# database as it is.
-ECO         = build/$(TOP)_eco
-ECO_SRC     = $(ECO)/src
-ECO_VIEWS   = final.v final.def final.spef final.sha256 reports/6_scan_chains.tsv
-
-$(call keyed,$(ECO_SRC)/design.json,,$(RTL) design.json eco/trailer_rtl.patch)
-$(call keyed,$(ECO_SRC)/tb/cdr_top_tb.sv,,$(wildcard tb/*) eco/trailer_bench.patch)
-$(call keyed,$(ECO)/1_synth.v,$(PLATFORM) $(ECO_SRC)/design.json,eco/config.mk flow/$(TOP)/config.mk \
-  $(SDC_DIR)/$(TOP).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS))
-$(call keyed,$(ECO)/synth.v,$(ECO)/1_synth.v)
-$(call keyed,$(ECO)/patch.tcl,build/$(TOP)/1_synth.v $(ECO)/1_synth.v,eco/cones.py)
-$(call keyed,$(ECO)/final.odb,build/$(TOP)/final.gds $(ECO)/patch.tcl,eco/functional_eco.tcl eco/functional_eco_finish.tcl \
-  eco/start.sha256 $(LOAD),\
-  $(STAGE_SETTINGS),$(addprefix $(ECO)/,$(ECO_VIEWS)))
-$(call keyed,$(ECO)/final.gds,$(ECO)/final.odb $(gds_of_$(TOP)),$(SCRIPTS)/stream.tcl)
-
 FORCE:
 
 .PHONY: all setup place final clean \
@@ -138,7 +117,7 @@ gds-partition:       build/$(PARTITION)/final.gds
 views-partition:     $(VIEW_FILES) $(VIEWS)/$(PARTITION).gds
 
 # TOP
-synth-top:     build/$(TOP)/1_synth.v $(ECO)/1_synth.v
+synth-top:     build/$(TOP)/1_synth.v
 floorplan-top: build/$(TOP)/2_floorplan.odb
 scan-top:      build/$(TOP)/3_scan.odb
 pdn-top:       build/$(TOP)/4_pdn.odb
@@ -152,13 +131,7 @@ eco-top:       build/$(TOP)/final.odb build/$(TOP)/synth.v
 gds-top:       build/$(TOP)/final.gds
 
 place: place-partition views-partition place-top
-final: eco-partition gds-partition views-partition eco-top gds-top functional-eco
-
-# FUNCTIONAL ECO
-.PHONY: eco-source eco-synth functional-eco start-check
-eco-source:     $(ECO_SRC)/design.json $(ECO_SRC)/tb/cdr_top_tb.sv
-eco-synth:      $(ECO)/1_synth.v $(ECO)/synth.v
-functional-eco: $(ECO)/final.odb $(ECO)/final.gds
+final: eco-partition gds-partition views-partition eco-top gds-top
 
 # SYNTHESIS
 build/%/1_synth.v:
@@ -254,83 +227,8 @@ $(VIEWS)/$(PARTITION).gds:
 	cp build/$(PARTITION)/final.gds $@
 	$(restamp)
 
-# FUNCTIONAL ECO
-eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
-  WORK_HOME=$(CURDIR)/$(ECO)/orfs \
-  PLATFORM_DIR=$(PLATFORM_DIR) \
-  RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
-  SDC_FILE=$(abspath $(SDC_DIR))/$(TOP).func.sdc \
-  NUM_CORES=$(THREADS)
-
-$(ECO_SRC)/design.json:
-	$(unstamp)
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/design.json
-	mkdir -p $(ECO_SRC)
-	cp -r rtl design.json $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/trailer_rtl.patch
-	$(restamp)
-
-$(ECO_SRC)/tb/cdr_top_tb.sv:
-	$(unstamp)
-	rm -rf $(ECO_SRC)/tb
-	mkdir -p $(ECO_SRC)
-	cp -r tb $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/trailer_bench.patch
-	$(restamp)
-
-$(ECO)/1_synth.v:
-	$(unstamp)
-	rm -rf $(ECO)/orfs
-	$(eco_orfs) $(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v
-	NETLIST=$(CURDIR)/$(ECO)/orfs/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v $(eco_orfs) run-yosys \
-	  RUN_YOSYS_ARGS="-q -c $(CURDIR)/$(SCRIPTS)/synth_check.tcl"
-	cp $(ECO)/orfs/reports/ihp-sg13g2/$(TOP)/base/synth_stat.txt $(ECO)/1_synth_stat.txt
-	cp $(ECO)/orfs/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v $@
-	$(restamp)
-
-$(ECO)/synth.v:
-	$(unstamp)
-	cp $(ECO)/1_synth.v $@
-	$(restamp)
-
-# Registers whose next state differs, or that only the new netlist has, with their cones
-$(ECO)/patch.tcl:
-	$(unstamp)
-	python3 eco/cones.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --old build/$(TOP)/1_synth.v --new $(ECO)/1_synth.v --out $@ | tee $(ECO)/patch.log
-	$(restamp)
-
-# Release 1.1's routed top, rebuilt from the committed flow, is the one that was signed off. The
-# database itself differs between identical builds, so its GDS, netlist and DEF are compared.
-start-check: build/$(TOP)/final.gds
-	sha256sum -c eco/start.sha256
-
-$(ECO)/final.odb:
-	$(unstamp)
-	sha256sum -c eco/start.sha256
-	BUILD_DIR=$(CURDIR)/$(ECO) START_DIR=$(CURDIR)/build/$(TOP) ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl \
-	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=11_functional_eco
-	BUILD_DIR=$(CURDIR)/$(ECO) ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl \
-	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco_finish.tcl RUN_LOG_NAME_STEM=11_functional_eco_finish
-	sha256sum $(addprefix $(ECO)/,final.odb final.v final.def final.spef) > $(ECO)/final.sha256
-	$(restamp)
-
-$(ECO)/final.gds:
-	$(unstamp)
-	BUILD_DIR=$(CURDIR)/$(ECO) $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/stream.tcl RUN_LOG_NAME_STEM=12_stream
-	$(restamp)
-
-# Pictures of the patched top for the run record: the ECO's new cells in red, and the layout
-.PHONY: eco-picture
-eco-picture: $(ECO)/final.gds
-	klayout -zz -rd gds=$(ECO)/final.gds -rd cells=$(ECO)/reports/11_functional_eco_cells.txt \
-	  -rd out=runs/cdr_top_eco_cells.png -r eco/picture.py
-	klayout -zz -rd gds=$(ECO)/final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp \
-	  -rd out=runs/cdr_top_eco_final.png -r eco/picture.py
-
 clean:
-	rm -rf build/$(PARTITION) build/$(TOP) $(ECO) build/stamps/$(PARTITION) build/stamps/$(TOP) build/stamps/$(TOP)_eco
+	rm -rf build/$(PARTITION) build/$(TOP) build/stamps/$(PARTITION) build/stamps/$(TOP)
 
 # OWN CHECKS
 .PHONY: test-checks test-cells test-floorplan model-check bench-partition bench-top bench-long \
@@ -347,9 +245,8 @@ test-floorplan: build/$(PARTITION)/5_place.odb
 model-check:
 	python3 model/check_model.py
 
-cells-check: build/$(PARTITION)/1_synth.v build/$(TOP)/1_synth.v $(ECO)/1_synth.v | setup
-	python3 checks/approved_cells.py --list $(PLATFORM_DIR)/../approved_cells.txt build/$(PARTITION)/1_synth.v \
-	  build/$(TOP)/1_synth.v $(ECO)/1_synth.v
+cells-check: build/$(PARTITION)/1_synth.v build/$(TOP)/1_synth.v | setup
+	python3 checks/approved_cells.py --list $(PLATFORM_DIR)/../approved_cells.txt build/$(PARTITION)/1_synth.v build/$(TOP)/1_synth.v
 
 floorplan-check: build/$(PARTITION)/5_place.odb
 	ODB=build/$(PARTITION)/5_place.odb LEVEL=$(PARTITION) CONFIG=flow/$(PARTITION)/config.mk \
@@ -372,28 +269,27 @@ test-floorplan-top: build/$(PARTITION)/5_place.odb build/$(TOP)/5_place.odb
 	checks/test_floorplan_targets.sh build/$(PARTITION)/5_place.odb build/$(TOP)/5_place.odb
 
 # The lane lock over the long list of seeds, too slow for the sign-off command's bench
-# The bench and CI run six seeds of lock_seeds, and this runs all 200. The bench is release 1.2's,
-# in the patched copy.
-bench-long: eco-source
-	LOCK_SEEDS=full TESTS=lock_seeds $(ECO_SRC)/tb/run_bench.sh
+# The bench and CI run six seeds of lock_seeds, and this runs all 200.
+bench-long:
+	LOCK_SEEDS=full TESTS=lock_seeds tb/run_bench.sh
 
 # SIGN-OFF, PARTIAL
 # Each partial run gets its own folder, since a run empties it, and the own checks and the
 # hand-off read the folder of the whole run.
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench-partition: eco-source
+bench-partition:
 	signoff run signoff/$(PARTITION).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(PARTITION).ci
 
-bench-top: eco-source
+bench-top:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(TOP).ci
 
 early-partition: build/$(PARTITION)/5_place.odb
 	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/5_place.odb -j $(THREADS) \
 	  --out build/signoff/$(PARTITION).early
 
-early-top: $(ECO)/1_synth.v
-	signoff run signoff/$(TOP).toml --early $(ECO)/1_synth.v -j $(THREADS) --out build/signoff/$(TOP).early
+early-top: build/$(TOP)/1_synth.v
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v -j $(THREADS) --out build/signoff/$(TOP).early
 
 # WHOLE SIGN-OFF
 # Both levels from the committed files to GDS, the sign-off command on each level, and the own
@@ -409,10 +305,10 @@ SPARE_THREADS ?= 5
 RECORD ?= 0
 record = $(if $(filter 1,$(RECORD)),--record)
 
-signoff-partition: eco-partition gds-partition eco-source
+signoff-partition: eco-partition gds-partition
 	signoff run signoff/$(PARTITION).toml $(record) -j $(SIGNOFF_JOBS)
 
-signoff-top: final eco-synth eco-source
+signoff-top: final
 	signoff run signoff/$(TOP).toml $(record) -j $(SIGNOFF_JOBS)
 
 # The job count and the thread counts below share the 15 cores. The top's OpenROAD stages and its
@@ -445,7 +341,6 @@ judged = grep -qF "\"$(2)\": \"$$(sha256sum < $(2) | cut -c1-64)\"" build/signof
 
 # HAND-OFF
 # From the databases that the last whole sign-off runs judged, as the hashes in each report show.
-# The top is release 1.2's, the patched database.
 # Nothing is built here, and a target that is out of date with the tree stops it. The folder is
 # written aside and moved into place only when every file is in it.
 HANDOFF = build/handoff
@@ -462,9 +357,9 @@ handoff:
 # judged databases, and the files written with them
 	$(call judged,$(PARTITION),build/$(PARTITION)/final.odb)
 	$(call judged,$(PARTITION),build/$(PARTITION)/final.gds)
-	$(call judged,$(TOP),$(ECO)/final.odb)
-	$(call judged,$(TOP),$(ECO)/final.gds)
-	sha256sum --quiet -c build/$(PARTITION)/final.sha256 $(ECO)/final.sha256
+	$(call judged,$(TOP),build/$(TOP)/final.odb)
+	$(call judged,$(TOP),build/$(TOP)/final.gds)
+	sha256sum --quiet -c build/$(PARTITION)/final.sha256 build/$(TOP)/final.sha256
 	sha256sum --quiet -c $(patsubst %.lib,%.source.sha256,$(VIEW_FILES))
 	$(call judged,$(TOP),$(VIEWS)/$(PARTITION).lef)
 	$(call judged,$(TOP),$(VIEWS)/$(PARTITION)_slow.lib)
@@ -482,16 +377,16 @@ handoff:
 	cp build/signoff/$(PARTITION)/report.json $(PARTIAL)/$(PARTITION)/signoff_report.json
 
 # top, its abstract written here from the judged database
-	cp $(ECO)/final.gds $(PARTIAL)/$(TOP)/$(TOP).gds
-	echo "read_db $(ECO)/final.odb; write_abstract_lef -bloat_occupied_layers $(PARTIAL)/$(TOP)/$(TOP).lef" \
+	cp build/$(TOP)/final.gds $(PARTIAL)/$(TOP)/$(TOP).gds
+	echo "read_db build/$(TOP)/final.odb; write_abstract_lef -bloat_occupied_layers $(PARTIAL)/$(TOP)/$(TOP).lef" \
 	  > $(PARTIAL)/abstract.tcl
 	openroad -exit -no_init -no_splash -threads $(THREADS) $(PARTIAL)/abstract.tcl > $(PARTIAL)/abstract.log 2>&1 \
 	  || { tail -20 $(PARTIAL)/abstract.log; exit 1; }
 	grep -q "^END LIBRARY" $(PARTIAL)/$(TOP)/$(TOP).lef
 	rm $(PARTIAL)/abstract.tcl $(PARTIAL)/abstract.log
-	$(call judged,$(TOP),$(ECO)/final.odb)
-	cp $(ECO)/final.v $(PARTIAL)/$(TOP)/$(TOP).v
-	cp $(ECO)/final.spef $(PARTIAL)/$(TOP)/$(TOP).spef
+	$(call judged,$(TOP),build/$(TOP)/final.odb)
+	cp build/$(TOP)/final.v $(PARTIAL)/$(TOP)/$(TOP).v
+	cp build/$(TOP)/final.spef $(PARTIAL)/$(TOP)/$(TOP).spef
 	cp $(SDC_DIR)/$(TOP).func.sdc $(SDC_DIR)/$(TOP).shift.sdc $(PARTIAL)/$(TOP)/
 	cp build/signoff/$(TOP)/report.json $(PARTIAL)/$(TOP)/signoff_report.json
 
@@ -511,7 +406,7 @@ handoff:
 	cat $(HANDOFF)/manifest.txt
 
 # The flat timing and channel tests need the placed top, which CI does not build.
-ci: bench-top bench-partition place-partition floorplan-check early-partition eco-synth early-top cells-check \
+ci: bench-top bench-partition place-partition floorplan-check early-partition synth-top early-top cells-check \
     test-cells test-floorplan test-voted test-reset test-scan test-hold test-clock test-ir test-antenna
 
 include checks/checks.mk

@@ -2,6 +2,7 @@
   "top": "cdr_top",
   "files": [
     "rtl/cdr_pkg.sv",
+    "rtl/cdr_top_pkg.sv",
     "rtl/tmr_register.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
@@ -18,6 +19,7 @@
     "rtl/cdr_lane.sv",
     "rtl/cdr_partition.sv",
     "rtl/cdr_deskew.sv",
+    "rtl/cdr_frame_trailer.sv",
     "rtl/cdr_frame_builder.sv",
     "rtl/cdr_uplink_fifo.sv",
     "rtl/cdr_apb_regs.sv",

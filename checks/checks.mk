@@ -6,18 +6,16 @@ CHECK_THREADS ?= $(THREADS)
 # checks read the netlists and parasitics that signoff exported from those databases, and the IR
 # check its drop figures, so each level's whole run must have judged the current final.odb.
 CHECK_PARTITION_ODB     ?= build/cdr_partition/final.odb
-CHECK_TOP_ODB           ?= build/cdr_top_eco/final.odb
+CHECK_TOP_ODB           ?= build/cdr_top/final.odb
 CHECK_PARTITION_NETLIST ?= build/cdr_partition/final.v
-CHECK_TOP_NETLIST       ?= build/cdr_top_eco/final.v
+CHECK_TOP_NETLIST       ?= build/cdr_top/final.v
 CHECK_PARTITION_SPEF    ?= build/cdr_partition/final.spef
 CHECK_PARTITION_CHAINS  ?= build/cdr_partition/reports/6_scan_chains.tsv
-CHECK_TOP_CHAINS        ?= build/cdr_top_eco/reports/6_scan_chains.tsv
+CHECK_TOP_CHAINS        ?= build/cdr_top/reports/6_scan_chains.tsv
 CHECK_APPROVED          ?= build/platform/approved_cells.txt
-CHECK_TOP_DESIGN        ?= eco/design.json
 
-# The stages that repair hold, and the top's functional ECO
+# The stages that repair hold
 hold_logs = $(addprefix build/$(1)/orfs/logs/ihp-sg13g2/$(1)/base/,7_cts.log 8_grt.log)
-CHECK_TOP_ECO_LOG ?= build/cdr_top_eco/orfs/logs/ihp-sg13g2/cdr_top/base/11_functional_eco.log
 
 CHECK_FINAL_TOP_NETLIST       ?= build/signoff/cdr_top/layout/final.v
 CHECK_FINAL_PARTITION_NETLIST ?= build/signoff/cdr_partition/layout/final.v
@@ -44,7 +42,7 @@ own-checks: check-flat check-clock check-ir check-hold check-util check-cells ch
 check-voted:
 	@status=0; \
 	checks/voted_registers.py $(CHECK_PARTITION_NETLIST) || status=1; \
-	DESIGN_JSON=$(CHECK_TOP_DESIGN) checks/voted_registers.py $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) || status=1; \
+	checks/voted_registers.py $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) || status=1; \
 	exit $$status
 
 check-cells:
@@ -56,8 +54,8 @@ check-cells:
 # The RTL, then the RTL top around the partition's netlist.
 check-reset:
 	@status=0; \
-	DESIGN_JSON=$(CHECK_TOP_DESIGN) checks/reset_xsim.sh || status=1; \
-	DESIGN_JSON=$(CHECK_TOP_DESIGN) checks/reset_xsim.sh $(CHECK_PARTITION_NETLIST) || status=1; \
+	checks/reset_xsim.sh || status=1; \
+	checks/reset_xsim.sh $(CHECK_PARTITION_NETLIST) || status=1; \
 	exit $$status
 
 check-scan:
@@ -70,8 +68,7 @@ check-scan:
 check-hold:
 	@status=0; \
 	ODB=$(CHECK_PARTITION_ODB) HOLD_LOGS="$(call hold_logs,cdr_partition)" $(check_openroad) checks/hold_buffers.tcl || status=1; \
-	ODB=$(CHECK_TOP_ODB) HOLD_LOGS="$(call hold_logs,cdr_top) $(CHECK_TOP_ECO_LOG)" $(check_openroad) checks/hold_buffers.tcl \
-	  || status=1; \
+	ODB=$(CHECK_TOP_ODB) HOLD_LOGS="$(call hold_logs,cdr_top)" $(check_openroad) checks/hold_buffers.tcl || status=1; \
 	exit $$status
 
 # The partition alone from its database and SPEF, then flat. The top alone is not judged, since
@@ -97,7 +94,7 @@ check-flat:
 # joins. Each level has a folder of its own, since the check writes its deck beside the report. The
 # top takes about 38 minutes.
 CHECK_PARTITION_GDS ?= build/cdr_partition/final.gds
-CHECK_TOP_GDS       ?= build/cdr_top_eco/final.gds
+CHECK_TOP_GDS       ?= build/cdr_top/final.gds
 .PHONY: check-antenna check-antenna-partition check-antenna-top test-antenna
 own-checks: check-antenna
 test-checks: test-antenna

@@ -25,9 +25,7 @@ done
 checks/icarus_cells.sh $work/sg13g2_stdcell.v || fail "could not prepare the cell models"
 
 # SOURCES
-design=${DESIGN_JSON:-design.json}
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
-  || fail "cannot read $design"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "cannot read design.json"
 for replacement in "$@"; do
   [ -f "$replacement" ] || fail "no file $replacement"
   if [[ $replacement == *.odb ]]; then

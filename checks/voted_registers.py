@@ -85,7 +85,7 @@ def netlist_from_database(odb):
 # RTL
 def voted_bits(top, blackboxes):
     """Return {(path, copy, bit)} for every copy bit of every voted register under top."""
-    with open(os.path.join(ROOT, os.environ.get("DESIGN_JSON", "design.json"))) as handle:
+    with open(os.path.join(ROOT, "design.json")) as handle:
         files = json.load(handle)["files"]
     for library in KIT_LIBS:
         if not os.path.exists(library):

@@ -32,18 +32,18 @@
   "bench": {
     "top": "cdr_top_tb",
     "files": [
-      "build/cdr_top_eco/src/rtl/cdr_top_pkg.sv",
+      "rtl/cdr_top_pkg.sv",
       "rtl/sync_2ff.sv",
       "rtl/sram_2p_256x32.sv",
-      "build/cdr_top_eco/src/rtl/cdr_deskew.sv",
-      "build/cdr_top_eco/src/rtl/cdr_frame_trailer.sv",
-      "build/cdr_top_eco/src/rtl/cdr_frame_builder.sv",
-      "build/cdr_top_eco/src/rtl/cdr_uplink_fifo.sv",
+      "rtl/cdr_deskew.sv",
+      "rtl/cdr_frame_trailer.sv",
+      "rtl/cdr_frame_builder.sv",
+      "rtl/cdr_uplink_fifo.sv",
       "rtl/cdr_apb_regs.sv",
       "rtl/cdr_error_counters.sv",
-      "build/cdr_top_eco/src/rtl/cdr_top.sv",
-      "build/cdr_top_eco/src/tb/cdr_tb_pkg.sv",
-      "build/cdr_top_eco/src/tb/cdr_top_tb.sv"
+      "rtl/cdr_top.sv",
+      "tb/cdr_tb_pkg.sv",
+      "tb/cdr_top_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1,6 +1,6 @@
 // Lane deskew and column read scheduling.
 module cdr_deskew
-  import cdr_pkg::*;
+  import cdr_pkg::*, cdr_top_pkg::BEATS_PER_FRAME;
 (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -54,6 +54,7 @@ module cdr_deskew
   logic [TOTAL_LANES-1:0]   marked;
   logic [TOTAL_LANES-1:0]   pending;
   logic [TOTAL_LANES-1:0]   ended;
+  logic [TOTAL_LANES-1:0]   following_ended;   // the following burst ended during the drain
   logic [TOTAL_LANES-1:0]   over_level;
 
   // MASKED EVENTS
@@ -231,25 +232,32 @@ module cdr_deskew
 
     assign has_data_next[lane] = advance ? following_count[lane] != 0 : current_count[lane] != 0;
 
+    // Under back-pressure the following burst can be written to its end
+    // before the drain finishes. Its end is kept apart and becomes the lane's
+    // end at the advance, or that burst would run on into the next one.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        marked[lane]  <= 1'b0;
-        pending[lane] <= 1'b0;
-        ended[lane]   <= 1'b0;
+        marked[lane]          <= 1'b0;
+        pending[lane]         <= 1'b0;
+        ended[lane]           <= 1'b0;
+        following_ended[lane] <= 1'b0;
       end else if (clear) begin
-        marked[lane]  <= 1'b0;
-        pending[lane] <= 1'b0;
-        ended[lane]   <= 1'b0;
+        marked[lane]          <= 1'b0;
+        pending[lane]         <= 1'b0;
+        ended[lane]           <= 1'b0;
+        following_ended[lane] <= 1'b0;
       end else if (advance) begin
-        marked[lane]  <= pending[lane] || marker_seen[lane];
-        pending[lane] <= 1'b0;
-        ended[lane]   <= 1'b0;
+        marked[lane]          <= pending[lane] || marker_seen[lane];
+        pending[lane]         <= 1'b0;
+        ended[lane]           <= following_ended[lane] || (pending[lane] && end_seen[lane]);
+        following_ended[lane] <= 1'b0;
       end else if (state == WAIT) begin
         marked[lane] <= marked[lane] || marker_seen[lane];
         ended[lane]  <= ended[lane] || (marked[lane] && end_seen[lane]);
       end else begin
-        pending[lane] <= pending[lane] || (ended[lane] && marker_seen[lane]);
-        ended[lane]   <= ended[lane] || end_seen[lane];
+        pending[lane]         <= pending[lane] || (ended[lane] && marker_seen[lane]);
+        ended[lane]           <= ended[lane] || end_seen[lane];
+        following_ended[lane] <= following_ended[lane] || (pending[lane] && end_seen[lane]);
       end
     end
 

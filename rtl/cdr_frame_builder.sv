@@ -1,17 +1,18 @@
 // Splits one column of lane bytes into uplink beats for the FIFO.
 module cdr_frame_builder
-  import cdr_pkg::*;
+  import cdr_pkg::TOTAL_LANES, cdr_top_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       column_valid,
   input  logic [8*TOTAL_LANES-1:0]   column_data,
+  input  logic [TRAILER_BITS-1:0]    column_trailer,
   output logic                       beat_valid,
   output logic [63:0]                beat_data,
   output logic                       beat_last
 );
 
-  localparam int COLUMN_BITS = 64 * BEATS_PER_FRAME;
+  localparam int COLUMN_BITS = FRAME_BITS;
   localparam int BEAT_INDEX_WIDTH = $clog2(BEATS_PER_FRAME + 1);
 
   logic [COLUMN_BITS-1:0]      column_q;
@@ -25,7 +26,8 @@ module cdr_frame_builder
     if (!rst_n) begin
       column_q <= '0;
     end else if (column_valid) begin
-      column_q <= COLUMN_BITS'(column_data);
+      column_q                                <= COLUMN_BITS'(column_data);
+      column_q[COLUMN_BITS-1 -: TRAILER_BITS] <= column_trailer;
     end
   end
 

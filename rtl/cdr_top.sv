@@ -1,6 +1,6 @@
 // Top of the CDR aggregator: partitions, deskew, uplink and registers.
 module cdr_top
-  import cdr_pkg::*;
+  import cdr_pkg::*, cdr_top_pkg::TRAILER_BITS;
 (
   input  logic                     clk_core,
   input  logic                     rst_core_n,
@@ -436,18 +436,31 @@ module cdr_top
   );
 
   // FRAMES AND UPLINK
-  logic        beat_valid;
-  logic [63:0] beat_data;
-  logic        beat_last;
+  logic [TRAILER_BITS-1:0] column_trailer;
+  logic                    beat_valid;
+  logic [63:0]             beat_data;
+  logic                    beat_last;
+
+  cdr_frame_trailer u_frame_trailer (
+    .clk                  (clk_core),
+    .rst_n                (rst_core_sync_n),
+    .lane_enable_previous (partition_lane_enable),
+    .ctl_restart          (ctl_restart),
+    .ctl_align            (ctl_align),
+    .ctl_read             (ctl_read),
+    .column_valid         (|column_valid),
+    .column_trailer       (column_trailer)
+  );
 
   cdr_frame_builder u_frame_builder (
-    .clk          (clk_core),
-    .rst_n        (rst_core_sync_n),
-    .column_valid (|column_valid),
-    .column_data  (column_data),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_last    (beat_last)
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .column_valid   (|column_valid),
+    .column_data    (column_data),
+    .column_trailer (column_trailer),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last)
   );
 
   cdr_uplink_fifo u_uplink_fifo (

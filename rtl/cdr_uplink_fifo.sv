@@ -1,6 +1,6 @@
 // Uplink beat FIFO in two 256x32 SRAMs with a flop prefetch queue.
 module cdr_uplink_fifo
-  import cdr_pkg::*;
+  import cdr_pkg::*, cdr_top_pkg::BEATS_PER_FRAME;
 (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,44 +1,10 @@
 include = "signoff/cdr_top.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
-# Release 1.2: release 1.1's routed top with the frame trailer patched in. The synthesis of the
-# patched RTL is the reference of the equivalence check.
 [files]
-synth = "build/cdr_top_eco/synth.v"
-odb = "build/cdr_top_eco/final.odb"
-gds = "build/cdr_top_eco/final.gds"
-
-# FUNCTIONAL ECO
-[frozen]
-start = "build/cdr_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_30635_", "_30636_", "_30638_", "_30649_", "_30650_", "_30651_", "_30657_", "_30658_",
-  "_30659_", "_30660_", "_30661_", "_30662_", "_30665_", "_30666_", "_30667_", "_30668_", "_30669_",
-  "_30670_", "_30677_", "_30678_", "_30679_", "_30683_", "_30684_", "_30685_", "_30686_", "_30687_",
-  "_30688_", "_30695_", "_30696_", "_30697_", "_30700_", "_30702_", "_30710_", "_30711_", "_30712_",
-  "_30718_", "_30719_", "_30720_", "_30725_", "_30726_", "_30727_", "_30728_", "_30729_", "_30730_",
-  "_30738_", "_30739_", "_30740_", "_30747_", "_30748_", "_30749_", "_30752_", "_30753_", "_30754_",
-  "_30755_", "_30756_", "_30757_", "_31009_", "_31010_", "_31011_", "_33624_", "_33628_", "_33632_",
-  "_33633_", "_36657_", "_36658_", "_36659_", "_36660_", "_36661_", "_36662_", "_36663_", "_36664_",
-  "_36665_", "_36666_", "_36668_", "_36669_", "_36670_", "_36672_", "_36673_", "_36674_", "_36675_",
-  "_36677_", "_36678_", "_36679_", "_36680_", "_36681_", "_36682_", "_36683_", "_36684_", "_36685_",
-  "_36686_", "_36687_", "_36688_", "_36689_", "_36691_", "_36692_", "_36694_", "_36695_", "_36696_",
-  "_36697_", "_36699_", "_36700_", "_36701_", "_36702_", "_36703_", "_36704_", "_36705_", "_36706_",
-  "_36707_", "_36708_", "_36709_", "_36710_", "_36711_", "_36712_", "_36714_", "_36715_", "_36716_",
-  "_36718_", "_36719_", "_36720_", "_36721_", "_36723_", "_36724_", "_36725_", "_36726_", "_36727_",
-  "_36728_", "_36729_", "_36730_", "_36731_", "_36732_", "_36733_", "_36734_", "_36735_", "_36737_",
-  "_36738_", "_36740_", "_36741_", "_36742_", "_36743_", "_36745_", "_36746_", "_36747_", "_36748_",
-  "_36749_", "_36750_", "_36751_", "_36752_", "_36753_", "_36754_", "_36755_", "_36756_", "_36757_",
-  "_36758_", "_36760_", "_36761_", "_36762_", "_36764_", "_36765_", "_36766_", "_36767_", "_36768_",
-  "_36769_", "_36770_", "_36771_", "_36772_", "_36773_", "_36774_", "_36775_", "_36776_", "_36777_",
-  "_36778_", "_36779_", "_36780_", "_36781_", "_36782_", "_36784_", "_36785_", "_36786_", "_36787_",
-  "_36789_", "_36790_", "_36791_", "_36792_", "_36793_", "_36794_", "_36795_", "_36796_",
-  "place5896", "place5906", "place5907", "place6032", "place6033", "place6034", "place6035",
-  "place6833", "place6834", "place6835", "place6836", "place6837", "place6838", "place6839",
-  "place6840", "place6841", "place6842", "place6843", "place7206", "place7242", "place7243",
-  "place7244", "place7407", "place7408", "place7410", "place7411", "place7421", "place7876",
-  "place7877", "place7878", "place7879", "place7880"]
-reason = "the dead logic of the replaced cones of beat_data[63:32] and ended, which the ECO stage removes and its report lists"
+synth = "build/cdr_top/synth.v"
+odb = "build/cdr_top/final.odb"
+gds = "build/cdr_top/final.gds"
 
 # MODES
 [[mode]]

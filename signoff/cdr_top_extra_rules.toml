@@ -1,12 +1,12 @@
 # The top's GDS against the kit's extra DRC rules as well, which a release leaves out above 10,000
 # cells and cdr_top.toml therefore leaves out too. Run with --only drc and an --out of its own.
 include = "signoff/cdr_top.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/cdr_top_eco/synth.v"
-odb = "build/cdr_top_eco/final.odb"
-gds = "build/cdr_top_eco/final.gds"
+synth = "build/cdr_top/synth.v"
+odb = "build/cdr_top/final.odb"
+gds = "build/cdr_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -9,6 +9,8 @@ package cdr_tb_pkg;
   localparam int CHAR_FLIP      = 5;                   // one random bit flipped
   localparam int CHAR_VALUE     = 6;                   // data character of a given value
   localparam int CHAR_SEVEN     = 7;                   // D7.y in the wrong form, detail is the disparity it needs
+  localparam int CHAR_NOISE     = 8;                   // NOISE_CHARS characters of runs of 6 to 9 equal bits
+  localparam int NOISE_CHARS    = 8;
 
   // COUNTER KINDS
   localparam int COUNT_CODE      = 0;

@@ -9,11 +9,11 @@ export DESIGN_NICKNAME  = cdr_top
 # The partition is a black box here and comes in as its placed views.
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
-  cdr_pkg.sv tmr_register.sv clock_gate.sv sync_2ff.sv reset_sync.sv \
+  cdr_pkg.sv cdr_top_pkg.sv tmr_register.sv clock_gate.sv sync_2ff.sv reset_sync.sv \
   sram_2p_256x16.sv sram_2p_256x32.sv \
   cdr_phase_detector.sv cdr_loop_filter.sv cdr_phase_pick.sv cdr_lock_detector.sv \
   cdr_comma_align.sv cdr_decoder_8b10b.sv cdr_elastic_buffer.sv cdr_lane.sv cdr_partition.sv \
-  cdr_deskew.sv cdr_frame_builder.sv cdr_uplink_fifo.sv cdr_apb_regs.sv cdr_error_counters.sv cdr_top.sv)
+  cdr_deskew.sv cdr_frame_trailer.sv cdr_frame_builder.sv cdr_uplink_fifo.sv cdr_apb_regs.sv cdr_error_counters.sv cdr_top.sv)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/cdr_top.func.sdc
 export SYNTH_BLACKBOXES = cdr_partition
 
