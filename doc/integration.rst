@@ -142,7 +142,7 @@ in their own domain. The partitions release the top's synchronized core reset th
 stage, two cycles after the top.
 
 - ``rst_core_n`` alone clears the lanes, deskew, FIFO and counters, and ``up_valid`` is 0 while
-  it is asserted. An APB read of a core register during the reset, or before the core has taken
+  it is asserted. It must be held low for at least four clk_apb cycles (80 ns). An APB read of a core register during the reset, or before the core has taken
   its configuration after the release, ends with ``apb_pslverr``. The first access after the
   release that the core answers normally is the one after ``CONFIG_STATUS`` bit 0 reads 0.
 - ``rst_apb_n`` alone returns the register file to its defaults, which are then sent to the

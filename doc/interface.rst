@@ -53,7 +53,8 @@ bits     content
 63:53    frame number within its alignment, 0 to 2,047
 =======  ===================================================================
 
-Frames leave in the order of their columns. ``up_ready`` may stay low for any time; the lanes'
+Frames leave in the order of their columns. With ``up_ready`` high, a burst's last frame leaves
+within 100 clk_core cycles after the last bit of its latest lane. ``up_ready`` may stay low for any time; the lanes'
 buffers then fill and the top starts a new alignment when one reaches its overflow level.
 ``up_valid`` is 0 while ``rst_core_n`` is asserted.
 
@@ -125,8 +126,10 @@ Registers
 ---------
 
 APB transfers take at least two cycles. Registers in the APB domain answer with no wait state.
-Core registers answer after the read handshake, which takes up to 12 ``clk_apb`` cycles.
-Unmapped addresses answer at once with ``apb_pslverr`` (read data 0, writes ignored).
+Core registers answer after the read handshake, and the access phase of a core register read has
+at most 11 wait states. Unmapped addresses answer at once with ``apb_pslverr`` (read data 0,
+writes ignored). In the two clk_apb cycles after ``rst_apb_n`` is released the slave is still in
+reset, so an access there ends with wait states.
 
 ===========  =====================  ========  ==========  ================================================
 address      name                   access    reset       content
@@ -142,7 +145,8 @@ address      name                   access    reset       content
 0x400+       counters               RO core   0           16-bit count in bits 15:0, see below
 ===========  =====================  ========  ==========  ================================================
 
-Write-only registers read as 0. Writes to read-only registers are ignored without error.
+Write-only registers read as 0. Writes to read-only registers are ignored without error. Bits at
+and above 4 x ``LANES`` read 0 and ignore writes. ``LANE_ENABLE`` resets to one bit per lane.
 
 The counter of kind ``k`` of lane ``i`` is at ``0x400 + 0x20 * i + 4 * k``:
 
@@ -158,8 +162,8 @@ k    counts
 ===  ==================================================
 
 Counters saturate at 0xFFFF and clear only through ``CLEAR_COUNTERS`` or ``rst_core_n``. The
-parity counter of a lane can count one extra error when the lane is enabled while reads are in
-flight (Requests that meet).
+parity counter of a lane can count one extra error for each stale read when the lane is enabled
+while reads are in flight (Requests that meet).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +173,8 @@ register and starts a transfer of the whole configuration (both enables, the fau
 strobes) to the core. The core applies a transfer in one cycle, so every lane sees the same
 configuration from the same cycle on.
 
-Cycles below are ``clk_core`` cycles. The core applies a transfer in cycle *a*. A column is read
+Cycles below are ``clk_core`` cycles. The core applies a transfer in cycle *a*, which begins at
+the second or third clk_core edge after the clk_apb edge that ends the write. A column is read
 in cycle *d* when the top decides its read there, which puts ``ctl_read`` at the partitions'
 ports in *d+2* and the column at the frame builder in *d+7* (``spec.rst``, Column reads).
 
@@ -190,9 +195,10 @@ configuration write while a transfer is in flight      the write waits (``apb_pr
 lane disabled by a ``LANE_ENABLE`` transfer            its mask bit is 0 and its byte 0x00 in columns read in *a-2* to
                                                        *a*, and earlier columns carry its character with mask bit 1
 lane enabled by a ``LANE_ENABLE`` transfer             its mask bit is 0 in every column read up to *a*, and its byte
-                                                       is 0x00 there, except in the column read in *a-2* to *a* (one
-                                                       at most). That byte is a stale word of the lane, and its parity
-                                                       can add one to the lane's parity counter
+                                                       is 0x00 there, except in the columns read in *a-2* to *a* (one
+                                                       at most at three beats a frame, two at two beats). Such a byte
+                                                       is a stale word of the lane, and its parity can add one extra
+                                                       error to the lane's parity counter for each such read
 ``REALIGN`` during traffic                             as for ``LANE_ENABLE``: the restart is decided in *a+1*, where
                                                        no column is read, and columns read up to *a* are sent with the
                                                        old alignment's numbers and flag
@@ -205,10 +211,14 @@ lock loss or overflow restart in the cycle of a read   the column is sent. Its `
 counter increment and ``CLEAR_COUNTERS`` in one cycle  the clear wins and that increment is lost
 counter read while the counter counts                  the value is the count in the cycle in which the core captured
                                                        it. Increments after that cycle are not in it
+``LOCK`` or ``ALIGN`` read while lanes change          the lane bits are as they were two clk_core cycles before the
+                                                       core captured them, and ``ALIGN`` bit 31 as in that cycle
 two increments of one counter in one cycle             cannot happen: each counter has one event source per cycle
 read of a core register while ``rst_core_n`` is low    ``apb_pslverr`` with read data 0, no wait state beyond the
                                                        access phase
-core reset asserted during a core register read        the read ends with ``apb_pslverr``
+core reset asserted during a core register read        the read ends with ``apb_pslverr``, except a read that ends
+                                                       within three clk_apb cycles of the assertion, which may end
+                                                       normally with the value captured before the reset
 first access after ``rst_core_n`` is released          answers ``apb_pslverr`` until the core has taken its
                                                        configuration (``CONFIG_STATUS`` bit 0 is 1 until then), then
                                                        normally. Writes to APB registers are accepted at any time
@@ -216,7 +226,12 @@ configuration write while ``rst_core_n`` is low        the APB register is updat
                                                        (``FAULT_INTEGRAL``, ``CONTROL``) are dropped. The levels
                                                        reach the core with the transfer that follows its release
 ``rst_apb_n`` asserted during traffic                  frames and counters continue. The core keeps its last
-                                                       configuration until the defaults arrive after the release
+                                                       configuration until the defaults arrive after the release. A
+                                                       transfer in flight at the assertion may be applied, lost, or
+                                                       applied with some bits at their defaults, until the default
+                                                       transfer after the release. A configuration write that starts
+                                                       before the default transfer replaces it, and its transfer
+                                                       carries the defaults of the other registers
 first access after ``rst_apb_n`` is released           APB registers read their defaults. A core register read may
                                                        wait for the default transfer to finish first
 read strobe and write of one lane buffer address       cannot happen: the top reads only counted characters and

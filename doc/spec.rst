@@ -40,10 +40,12 @@ A burst on every lane has four parts:
 - comma run of 24 K28.5 characters, for byte alignment;
 - one K27.7 character, the delimiter;
 - data. The first character after the delimiter is the lane's alignment marker. It occurs once per burst.
+  Data must not contain K28.5, K28.7 or K27.7.
 
 Between bursts the line is idle and static (all samples at the same level) for at least 40 bits,
 twice the end-of-burst run. A burst ends on a character boundary. Lanes may be skewed against each other by up to 8 characters (40 cycles),
-and all lanes share one frequency offset of up to 200 ppm against ``clk_core``.
+and all lanes share one frequency offset of up to 200 ppm against ``clk_core``. The offset may
+change from one burst to the next.
 
 The delimiter exists because a single bit error in the last K28.5 can turn it into a valid data
 character (K28.5 ``0011111010`` becomes D28.5 ``0011101010``). Without the delimiter the lane would
@@ -155,7 +157,7 @@ and the cycles spent acquiring. All of its state is held in three copies and vot
 
 - A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 1 in at most
   ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12`` or ``|B| > 48``.
-- Unlocked, two good windows in a row declare lock.
+- Unlocked, two good windows in a row declare lock. A lock loss starts the streak again.
 - Locked, lock is lost when ``quiet`` reaches 16 cycles (32 bits, over six times the 8b/10b
   run-length bound of 5 bits) or after two bad windows in a row.
 - Unlocked for ``ACQUIRE_TIMEOUT`` = 1,024 cycles, the detector restarts acquisition: ``I`` is
@@ -175,7 +177,7 @@ the 4,096 starts at +-200 ppm without jitter, and lost lock inside 7 of 18 long 
 ``T >= 12`` (*Design and Implementation of an FPGA-based LVDS Data Transmission Scheme without a
 Forwarded Clock*, section 1.2). On D21.5 ``T`` is 64 per window. Lock is declared within
 150 cycles (30 characters) of the start of the preamble from any initial phase and at any offset
-up to 200 ppm. The reference model shows this for every initial phase in steps of 1/16 sample
+up to 200 ppm. The lock figures hold for random jitter of up to 0.05 UI RMS. The reference model shows this for every initial phase in steps of 1/16 sample
 and 32 start cycles: the worst lock time was 99 cycles without jitter and 128 cycles with jitter
 of 0.05 UI RMS (``python3 model/check_model.py``). A lane enabled inside a burst locks on the
 data alone, in the model within 97 cycles from any phase.
@@ -212,7 +214,8 @@ Decoder
 ``cdr_decoder_8b10b`` decodes with the standard 5b/6b and 3b/4b tables and a running disparity
 that is set negative by the aligning comma. It flags a code error for a 6-bit or 4-bit sub-block
 that is not in the tables, and a disparity error for a sub-block whose disparity contradicts the
-running disparity. The two flags are independent. A character with a code error decodes to byte
+running disparity. For this rule 000111 and 0011 count as positive, 111000 and 1100 as negative,
+and an invalid sub-block by its number of ones. The two flags are independent. A character with a code error decodes to byte
 0x00 and K flag 0. K.x.7 is recognized for x = 23, 27, 29 and 30 with the alternate 4-bit code.
 
 Burst control
@@ -405,13 +408,12 @@ the trailer. Bits between the last lane and the trailer are 0 (bits 31:0 of the 
 ``LANES`` = 4). The last beat carries ``up_last``. A disabled lane's byte is 0x00, and parity
 errors are counted per lane, with one exception.
 
-When a lane is enabled in cycle *a* while reads are in flight, the read decided in *a-2* to *a*
-(one at most, because reads are at least three cycles apart at the built size) is loaded in the
-first three cycles of the lane's restarted clock. The lane's read port still holds a word from
-before the lane was disabled, so the byte is that stale word and its parity may be wrong. The
-lane's parity counter can then rise by one. The frame's mask bit for the lane is 0. This is
-release 1.1's behaviour, and it is kept because gating the count would change 160 more registers
-in the top's ECO.
+When a lane is enabled in cycle *a* while reads are in flight, the reads decided in *a-2* to *a*
+(one at most at three beats a frame, two at two beats) are loaded in the first three cycles of the
+lane's restarted clock. The lane's read port still holds a word from before the lane was
+disabled, so the byte is that stale word and its parity may be wrong. The lane's parity counter
+can then count one extra error for each such read. The frame's mask bit for the lane is 0. The
+count is not gated, so that the counters keep release 1.1's behaviour.
 
 The frame length is
 
@@ -482,10 +484,10 @@ lane ``i`` disabled           reads decided in *a-2* to *a* carry 0x00 with bit 
                               *a+3* and its clock gated. Earlier reads carry its character
                               with bit ``i`` at 1. The restart is as for ``REALIGN``
 lane ``i`` enabled            reads decided up to *a* have bit ``i`` at 0. Their byte of    number 0, flag 1,
-                              lane ``i`` is 0x00, except for the read decided in *a-2* to   bit ``i`` 1
-                              *a*, which carries a stale word and can add one to the
-                              lane's parity counter (above). The restart is as for
-                              ``REALIGN``
+                              lane ``i`` is 0x00, except for the reads decided in *a-2* to  bit ``i`` 1
+                              *a*, which carry a stale word and can each add one extra
+                              error to the lane's parity counter (above). The restart
+                              is as for ``REALIGN``
 ============================  ============================================================  =================
 
 A burst aligned from WAIT after a drain also starts at number 0, and its flag follows the rule
