@@ -136,24 +136,20 @@ files and gives the notes that the chip team needs to use them.
 ## Use
 
 The test command is `.ci/run`, which runs `make -k ci`: the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels on release 1.2's RTL and bench, the partition's flow
-through placement with the floorplan check and `signoff run --early`, the synthesis of the patched
-top with `signoff run --early`, the approved-cell check on the three netlists and the project's
-check tests.
+coverage and mutant checks at both levels, the partition's flow through placement with the
+floorplan check and `signoff run --early`, the top's synthesis with `signoff run --early`, the
+approved-cell check on both synthesized netlists and the project's check tests.
 
 | target | what it builds |
 |---|---|
 | `make setup` | the run-time platform copy with the approved cell list (`setup/make_platform.sh`) |
 | `make place` | both levels through placement; the top needs the partition finished and its views written first |
-| `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast), then the functional ECO of release 1.2 on the routed top |
-| `make functional-eco` | release 1.2's top from release 1.1's routed top: the patched RTL's synthesis, the cone patch, the ECO stage and its GDS (`build/cdr_top_eco/`) |
-| `make start-check` | release 1.1's routed top, built from the committed flow, against the GDS, netlist and DEF hashes of its release run (`eco/start.sha256`) |
-| `make -k signoff` | `make final`, `signoff run` on the partition and then the patched top, the project's own checks and their tests, with independent work side by side (below). `RECORD=1` renews `runs/signoff.csv` instead of comparing with it |
+| `make final` | both levels to GDS, with the partition's LEF, GDS and Liberty (slow, typical, fast) |
+| `make -k signoff` | `make final`, `signoff run` on the partition and then the top, the project's own checks and their tests, with independent work side by side (below). `RECORD=1` renews `runs/signoff.csv` instead of comparing with it |
 | `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
 | `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
-| `make eco-source` | the copy of `rtl/`, `tb/` and `design.json` with release 1.2's patches (`build/cdr_top_eco/src/`) |
-| `build/cdr_top_eco/src/tb/run_bench.sh` | release 1.2's bench alone in Verilator, every run (`tb/run_bench.sh` runs release 1.1's) |
+| `tb/run_bench.sh` | the bench alone in Verilator, every run |
 | `make bench-long` | the bench's lane lock run over the long list of seeds |
 
 Each stage has its own target too, `STAGE-partition` and `STAGE-top` (synth, floorplan, scan, pdn,
@@ -206,19 +202,11 @@ The stream stage writes `final.gds` from the DEF and then writes it again withou
 that a stream of an unchanged database keeps its hash. The partition's views (`views.tcl`, one
 corner a session) are written from its `final.odb`, and the top is built on them.
 
-Release 1.2 changes the top by a functional ECO, as a change comes once the layout is closed. The
-RTL, bench and scripts above stay those of release 1.1, so that `make` rebuilds its routed top,
-and `eco/` holds the change. `eco-source` applies the patches to a copy, the patched RTL is
-synthesized with the top's settings, and `eco/cones.py` compares the two synthesized netlists
-by simulation and writes the new and changed registers with their fan-in cones
-(`build/cdr_top_eco/patch.tcl`). The ECO stage (`eco/functional_eco.tcl`) checks the start
-database's hashes, and in one session on release 1.1's `final.odb`: adds the registers and cones
-under their synthesized names, with one tap buffer on each start net that feeds them, cuts the
-dead logic loose, places the new cells beside their neighbours with every start cell locked,
-hangs the new flops on leaf nets with room or on copies of nearby leaf buffers, splices them into
-the three scan chains of the nearest counter group and writes the chain report again, repairs
-slew, fanout and hold on the nets that new cells drive, routes incrementally, repairs antennas,
-removes the dead cells and fills. Release 1.1's electrical ECO is not run again.
+`eco/` holds the functional ECO with which release 1.2 was first tried on release 1.1's routed
+top (run record 012): the RTL and bench patches, the cone patch generator and the ECO stage. The
+trailer is now part of `rtl/` and `tb/`, and both levels are built from the RTL, so these files
+are outside the build and CI. They run at commit 1d470e2 (`git checkout 1d470e2 && make
+functional-eco`).
 
 A target is rebuilt when the content of its inputs changes, and dates are never compared. Each
 target has a stamp under `build/stamps/`, at the target's own path, which holds the key that the
@@ -252,9 +240,9 @@ stages and GDS alone.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `cdr_pkg.sv` holds `LANES` and the loop constants. Release 1.1's RTL, from which the start database of the ECO is built |
-| `tb/` | the self-checking testbench of `cdr_top`, as of release 1.1 |
-| `eco/` | release 1.2: the RTL and bench patches, the patched design's `design.json`, the synthesis settings, the cone patch generator, the ECO stage and the start database's hashes |
+| `rtl/` | SystemVerilog, one module per file; `cdr_pkg.sv` holds `LANES` and the loop constants, `cdr_top_pkg.sv` the trailer's |
+| `tb/` | the self-checking testbench of `cdr_top` |
+| `eco/` | the functional ECO of the trailer on release 1.1's routed top, outside the build; it runs at 1d470e2 |
 | `model/` | the Python reference model and its checks |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `setup/` | the set-up script that derives the approved cell list from the kit |
