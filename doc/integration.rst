@@ -146,8 +146,11 @@ stage, two cycles after the top.
   its configuration after the release, ends with ``apb_pslverr``. The first access after the
   release that the core answers normally is the one after ``CONFIG_STATUS`` bit 0 reads 0.
 - ``rst_apb_n`` alone returns the register file to its defaults, which are then sent to the
-  core. Frames and counters continue. The first access after the release is accepted, and a read
-  of a core register may wait until the defaults have reached the core.
+  core. Frames and counters continue. The first access after the release is accepted. An access
+  that depends on the core's status (a core register read, a ``CONFIG_STATUS`` read or a
+  configuration write) waits two ``clk_apb`` cycles more, while the APB side takes that status
+  through its synchronizer, and a read of a core register may wait until the defaults have
+  reached the core.
 
 ``doc/interface.rst`` gives the register map and the outcome of every access that meets a reset.
 

@@ -124,7 +124,8 @@ port                       dir    width  function
 Registers
 ---------
 
-APB transfers take at least two cycles. Registers in the APB domain answer with no wait state.
+APB transfers take at least two cycles. Registers in the APB domain answer with no wait state,
+except right after ``rst_apb_n`` (Requests that meet).
 Core registers answer after the read handshake, which takes up to 12 ``clk_apb`` cycles.
 Unmapped addresses answer at once with ``apb_pslverr`` (read data 0, writes ignored).
 
@@ -217,8 +218,14 @@ configuration write while ``rst_core_n`` is low        the APB register is updat
                                                        reach the core with the transfer that follows its release
 ``rst_apb_n`` asserted during traffic                  frames and counters continue. The core keeps its last
                                                        configuration until the defaults arrive after the release
-first access after ``rst_apb_n`` is released           APB registers read their defaults. A core register read may
-                                                       wait for the default transfer to finish first
+first access after ``rst_apb_n`` is released           APB registers read their defaults. Core register reads,
+                                                       ``CONFIG_STATUS`` reads and configuration writes wait
+                                                       (``apb_pready`` low) until the APB side has taken the
+                                                       core's status through its synchronizer, two ``clk_apb``
+                                                       cycles after its own reset ends, and then complete as
+                                                       usual: ``CONFIG_STATUS`` bit 0 reads 0 for a configured
+                                                       core, and a strobe written then reaches the core. A core
+                                                       register read may also wait for the default transfer
 read strobe and write of one lane buffer address       cannot happen: the top reads only counted characters and
                                                        starts a new alignment at the overflow level
 ``ctl_align`` and ``ctl_read`` in one cycle            not issued by the top

@@ -505,7 +505,8 @@ The APB slave, its register file and the configuration it sends to the core are 
 ``clk_apb`` domain. Configuration reaches the core through a four-phase request and acknowledge
 handshake with the data held. Counters and status are read through the same kind of handshake:
 the APB side sends the address, the core captures the value into a holding register and
-acknowledges. Each lane has six 16-bit saturating counters: code errors, disparity errors, parity
+acknowledges. The holding register has no reset: a core reset that clears the acknowledge while
+the APB side still sees it through its synchronizer leaves the captured value in place. Each lane has six 16-bit saturating counters: code errors, disparity errors, parity
 errors, lock losses inside a burst, overflows and voter disagreements. The parity counter of a
 lane that is enabled while reads are in flight can count one extra error (Frame builder and
 uplink FIFO, above). ``interface.rst`` gives the register map and the outcome
@@ -539,7 +540,9 @@ A reset of one domain alone behaves as follows:
   out of reset and has its configuration. After every release the core asks for the whole
   configuration and keeps every lane disabled and the deskew logic in WAIT until it has arrived.
 - ``rst_apb_n`` returns the register file to its defaults. After its release the APB side sends
-  the defaults to the core. The counters keep counting.
+  the defaults to the core. The counters keep counting. The synchronizer of the core's status is
+  cleared with the APB side, so core register reads, ``CONFIG_STATUS`` reads and configuration
+  writes wait two ``clk_apb`` cycles after the release, until it shows the core again.
 
 Floorplan
 ---------

@@ -64,6 +64,22 @@ module cdr_apb_regs
     .q     ({config_acknowledge_sync, read_acknowledge_sync, core_alive_sync, core_wants_config_sync})
   );
 
+  // The synchronizer is cleared with the APB side and shows the core's levels
+  // two cycles after the release. Until then every transfer that depends on
+  // them waits, so a reset of the APB side alone never reports the core as
+  // absent.
+  logic [1:0] sync_filled;
+  logic       core_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_filled <= '0;
+    end else begin
+      sync_filled <= {sync_filled[0], 1'b1};
+    end
+  end
+
+  assign core_known  = sync_filled[1];
   assign core_ready  = core_alive_sync && !core_wants_config_sync;
   assign config_busy = config_request || config_acknowledge_sync;
 
@@ -91,6 +107,7 @@ module cdr_apb_regs
   logic core_read;
   logic config_write;
   logic write_done;
+  logic status_read;
   logic default_transfer;
   logic send_defaults;
   logic bank_enable;
@@ -102,6 +119,7 @@ module cdr_apb_regs
   assign core_read    = !pwrite && is_core;
   assign config_write = pwrite && is_config;
   assign write_done   = complete && config_write;
+  assign status_read  = !pwrite && word == WORD_CONFIG_STATUS;
 
   // A configuration write that is under way carries the whole
   // configuration, so the default transfer waits behind it.
@@ -127,6 +145,9 @@ module cdr_apb_regs
       pslverr <= 1'b0;
       prdata  <= '0;
     end else if (!evaluate) begin
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+    end else if (is_mapped && !core_known && (core_read || config_write || status_read)) begin
       pready  <= 1'b0;
       pslverr <= 1'b0;
     end else if (!is_mapped || (core_read && !core_ready)) begin

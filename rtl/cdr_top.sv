@@ -496,12 +496,13 @@ module cdr_top
   );
 
   // READ HOLDING REGISTER
-  // Loaded once per read and held while the acknowledge is high, which is
-  // what lets the APB side take it without a synchronizer.
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
-      read_data <= '0;
-    end else if (read_step[2]) begin
+  // Loaded once per read, in the cycle before the acknowledge rises, and held
+  // until the next read starts, which waits for the APB side to drop its
+  // request. That is what lets the APB side take it without a synchronizer.
+  // It has no reset: a core reset that clears the acknowledge while the APB
+  // side still sees it through its synchronizer leaves the value in place.
+  always_ff @(posedge clk_core) begin
+    if (read_step[2]) begin
       case (read_target)
         TARGET_COUNTER: read_data <= {16'd0, read_count};
         TARGET_ALIGN:   read_data <= {deskew_running, (31 - TOTAL_LANES)'(0), lane_aligned};

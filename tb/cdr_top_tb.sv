@@ -1804,6 +1804,7 @@ module cdr_top_tb;
   // RESETS OF ONE DOMAIN
   task automatic run_resets();
     logic [TOTAL_LANES-1:0] without_five = ~(TOTAL_LANES'(1) << 5);
+    int                     cut_reads;
     int                     burst;
     longint                 received;
 
@@ -2016,6 +2017,87 @@ module cdr_top_tb;
     end
     check_counters('1, "lanes off after short core reset pulses");
     scan_mode = 1'b0;
+
+    // An APB reset alone, with the core configured and running: accesses whose setup phase comes
+    // 0, 1 or 2 clk_apb cycles after the release wait until the APB side sees the core again. Core
+    // reads return their value, CONFIG_STATUS shows the core configured, and a strobe written
+    // there reaches the core.
+    fault_integral(TOTAL_LANES'(1) << 1);
+    wait_config("strobe before the APB resets");
+    apb_strict = 1'b0;
+    for (int delay = 0; delay < 3; delay++)
+      for (int access = 0; access < 4; access++) begin
+        logic [11:0] address;
+        logic [31:0] expected_value;
+        @(posedge clk_apb);
+        #3;
+        rst_apb_n = 1'b0;
+        wait_cycles(5 + 11 * access + 3 * delay);
+        @(posedge clk_apb);
+        #1;
+        rst_apb_n = 1'b1;
+        repeat (delay) @(posedge clk_apb);
+        case (access)
+          0: begin address = ADDR_LOCK;                                 expected_value = '0; end
+          1: begin address = counter_address(1, COUNT_UPSET);           expected_value = 32'(count_low[1][COUNT_UPSET]); end
+          2: begin address = ADDR_CONFIG_STATUS;                        expected_value = '0; end
+          default: begin address = ADDR_FAULT_INTEGRAL;                 expected_value = '0; end
+        endcase
+        apb_transfer(access == 3, address, access == 3 ? 32'(TOTAL_LANES'(1) << 1) : '0, 1'b1);
+        if (apb_error)
+          fail($sformatf("%s 0x%03h %0d clk_apb cycles after an APB reset answered pslverr",
+                         access == 3 ? "write to" : "read of", address, delay));
+        else if (access == 2 && apb_rdata[0] != 1'b0)
+          fail($sformatf("CONFIG_STATUS reads 0x%08h %0d clk_apb cycles after an APB reset", apb_rdata, delay));
+        else if (access < 2 && apb_rdata != expected_value)
+          fail($sformatf("0x%03h reads 0x%08h %0d clk_apb cycles after an APB reset, expected 0x%08h", address,
+                         apb_rdata, delay, expected_value));
+        if (access == 3) expect_add(TOTAL_LANES'(1) << 1, COUNT_UPSET, 1, 1);
+        wait_config("APB reset with the core running");
+      end
+    apb_strict = 1'b1;
+    check_counters(TOTAL_LANES'('h3), "strobes written right after APB resets", 6'b100000);
+
+    // A core reset asserted late in a core register read, swept over three core cycles around the
+    // acknowledge. The read ends with pslverr, or within three clk_apb cycles of the assertion with
+    // the value that the core captured before the reset.
+    cut_reads = 0;
+    for (int step = 0; step < 28; step++) begin
+      realtime     asserted;
+      realtime     ended;
+      logic [31:0] expected_value;
+      fault_integral(TOTAL_LANES'(1));
+      fault_integral(TOTAL_LANES'(1));
+      wait_config("two strobes before a core reset");
+      wait_cycles(20);
+      expected_value = 32'(count_low[0][COUNT_UPSET]);
+      asserted = 0;
+      ended    = 0;
+      fork
+        begin
+          apb_transfer(1'b0, counter_address(0, COUNT_UPSET), '0);
+          ended = $realtime - 1.0;
+        end
+        begin
+          @(posedge clk_apb);
+          #(1.0 + 9 * core_period + step * 3 * core_period / 28.0);
+          rst_core_n = 1'b0;
+          asserted   = $realtime;
+          #100;
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!apb_error && apb_rdata != expected_value)
+        fail($sformatf("core reset in step %0d: the read ended without pslverr and read %0d instead of %0d", step,
+                       apb_rdata, expected_value));
+      else if (!apb_error && ended > asserted + 60.0)
+        fail($sformatf("core reset: the read ended normally %0.2f ns after the assertion", ended - asserted));
+      cut_reads += apb_error;
+      expect_clear();
+      wait_config("core reset late in a read");
+      expect_core_restart();
+    end
+    $display("- core reset late in a read: %0d of 28 reads ended with pslverr, the others with the value", cut_reads);
 
     random_phases();
     reset_burst_setup();
