@@ -139,7 +139,7 @@ address      name                   access    reset       content
 0x010        ``CONTROL``            WO        .           bit 0 ``REALIGN``, bit 1 ``CLEAR_COUNTERS``
 0x014        ``CONFIG_STATUS``      RO        .           bit 0 core in reset or not yet configured, bit 1 handshake busy
 0x020        ``LOCK``               RO core   0           bit ``i``: lane ``i`` locked
-0x024        ``ALIGN``              RO core   0           bits 19:0 lanes byte aligned, bit 31 deskew in RUN or DRAIN
+0x024        ``ALIGN``              RO core   0           bits 19:0 lanes byte aligned, bit 31 deskew in RUN
 0x400+       counters               RO core   0           16-bit count in bits 15:0, see below
 ===========  =====================  ========  ==========  ================================================
 

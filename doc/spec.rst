@@ -316,47 +316,52 @@ deskew logic issues a column read (1 top stage, 4 in the partition, 1 top stage)
 Deskew
 ~~~~~~
 
-``cdr_deskew`` keeps, for each enabled lane, the count ``current`` of unread characters of the
-burst being read, the count ``next`` of characters of the following burst, and flags for a
-recorded marker and for end of burst. It has three states:
+``cdr_deskew`` numbers the characters that the lanes write inside bursts by column. A lane writes
+its buffer contiguously, one burst after another, so its next write lands in the column of the next
+read plus the lane's count ``unread`` of characters written and not yet read. With the same burst
+length on every lane, which the burst format gives, a burst starts in the same column on every lane,
+and once the columns of one burst have been read, each lane's read pointer stands on its marker of
+the next. The top keeps, for each enabled lane, ``unread``, the column of its last marker and flags
+for a burst being written and a marker in the open window, and for all lanes one column counter of
+the reads and a map of ``BUFFER_DEPTH`` = 256 bits in which the first enabled lane, the reference,
+marks the start column of every burst written behind the one being read. The map holds every
+burst that fits in the buffers, however many are stacked. Columns are numbered modulo 256, which
+the overflow level keeps unambiguous. The deskew logic has two states:
 
 =======  ========================================================================================
 state    behaviour
 =======  ========================================================================================
-WAIT     writes after a lane's marker count into ``current``. The first marker starts a timer.
-         When every enabled lane has a marker, ``ctl_align`` is sent and the state is RUN. If
-         the timer reaches ``DESKEW_TIMEOUT`` = 48 cycles (8 characters of skew plus the status
-         latency) first, the burst is discarded by ``ctl_restart`` and the counts are cleared
-RUN      columns are read (below). A lane's end of burst freezes its ``current``. A marker of the
-         next burst sets that lane's pending flag, and its writes count into ``next``. A second
-         timer, started at the first pending marker, checks the next burst's skew. When every
-         enabled lane has reported end of burst the state is DRAIN
-DRAIN    columns are read while every enabled lane's ``current`` is at least 1. Then ``next``
-         becomes ``current``, pending markers become recorded markers, and the top sends
-         ``ctl_align`` and returns to RUN if every enabled lane has a marker and the next burst
-         met its skew timer. It returns to WAIT, and sends ``ctl_restart`` if the timer expired
+WAIT     writes after a lane's marker count into ``unread``. The first marker opens a window and
+         starts a timer. When every enabled lane has a marker, ``ctl_align`` is sent and the
+         state is RUN. If the timer reaches ``DESKEW_TIMEOUT`` = 48 cycles (8 characters of skew
+         plus the status latency) first, the burst is discarded by ``ctl_restart`` and the
+         counts are cleared
+RUN      columns are read (below), and every write inside a burst counts into ``unread``. The
+         first marker of a later burst opens a window and starts the timer again, and the
+         reference's marker records its column in the map. Reads stop at a column where a lane
+         of the open window has its marker, and at a recorded start. Once every enabled lane has
+         marked the burst, the window closes, and its markers must all lie in the reference's
+         column. When the reads reach a recorded start, no window is open and the read spacing
+         has run out, that burst starts: the frame number returns to 0 and the start is taken off
+         the map, without ``ctl_align``, because every read pointer already stands on its marker.
+         When no read can follow, no start is recorded, no lane is inside a burst and no window
+         is open, the burst has been read to its end: the counts and the map are cleared (a
+         lane's characters beyond the shortest lane's are dropped) and the state is WAIT
 =======  ========================================================================================
 
-If the drain ends before every enabled lane has a marker of the next burst, and its timer has not
-expired, the deskew logic returns to WAIT and keeps those markers and the timer running. A marker
-in RUN from a lane that has not reported end of burst is ignored.
+A burst is therefore read to its end before the next one starts, and every burst is aligned on its
+own markers and numbered from 0, however many bursts are written behind it under back-pressure. No
+frame is repeated or lost across a burst gap. A window that closes with markers in different
+columns, which only bursts of different lengths on different lanes cause, starts a new alignment.
+So does a timer that expires in RUN, once no read can follow in the burst being read.
 
-Under back-pressure the next burst can be written to its end before the drain finishes. A lane's
-end of burst that arrives in RUN or DRAIN after its pending marker belongs to that next burst. It
-is kept in a flag of its own and becomes the lane's end of burst when ``next`` becomes
-``current``, so the next burst drains in its turn and the burst after it is aligned on its own
-markers. Release 1.1 lost that end of burst and read the burst after it on in the same
-alignment, which the trailer's frame number showed (run ``backpressure``).
+A new alignment (``ctl_restart``, all counts, flags and the map cleared, state WAIT) is started by:
 
-The tail of a burst is therefore read out completely even when the next burst has already been
-written behind it under back-pressure, and no frame is repeated or lost across a burst gap.
-
-A new alignment (``ctl_restart``, all counts and flags cleared, state WAIT) is started by:
-
-- an overflow: a lane's ``current + next`` reaches ``OVERFLOW_LEVEL`` = 248;
+- an overflow: a lane's ``unread`` reaches ``OVERFLOW_LEVEL`` = 248;
 - a lock loss of any enabled lane, reported inside a burst;
 - the ``REALIGN`` bit of the APB ``CONTROL`` register;
-- any change of the lane enables.
+- any change of the lane enables;
+- a skew timeout or markers in different columns (above).
 
 After ``ctl_restart`` the top ignores lane events for 4 cycles, the round trip to the lanes, so
 no marker or write that the lane has already discarded is counted. Columns issued before the
@@ -375,17 +380,20 @@ a write can never reach an address whose read has been issued but not performed.
 Column reads
 ~~~~~~~~~~~~
 
-A column read is issued in RUN or DRAIN when all of these hold:
+A column read is issued in RUN when all of these hold:
 
-- every enabled lane's ``current`` is at least 1;
-- at least ``BEATS_PER_FRAME`` cycles have passed since the previous column read;
+- every enabled lane's ``unread`` is at least 1;
+- the column is no recorded start, and no lane of the open window has its marker there;
+- at least ``BEATS_PER_FRAME`` cycles have passed since the previous column read, and a cycle
+  since a burst start in RUN;
 - the FIFO credit is at least ``BEATS_PER_FRAME``;
 - ``ctl_align`` is not sent in the same cycle;
 - the configuration requests no restart in the same cycle (``restart_request``, below).
 
-Issuing a read decrements every enabled lane's ``current`` and takes ``BEATS_PER_FRAME`` from
-the credit. The count of a lane only under-counts its buffer, because writes are seen late and
-reads are counted early, so a read never reaches the address being written. At least one
+Issuing a read decrements every enabled lane's ``unread``, advances the column and takes
+``BEATS_PER_FRAME`` from the credit. The count of a lane only under-counts its buffer, because
+writes are seen late and reads are counted early, so a read never reaches the address being
+written. At least one
 enabled lane is required for any read.
 
 A read decided in cycle *d* (the combinational ``read`` of ``cdr_deskew``) leaves as ``ctl_read``
@@ -439,13 +447,14 @@ bits of the last beat   content
 ======================  ==========================================================================
 
 ``cdr_frame_trailer`` keeps each column's trailer beside the column, because columns issued
-before a ``ctl_restart`` or a ``ctl_align`` are still written and reach the frame builder 6 cycles
-after ``ctl_read``. The number and the flag are taken when ``ctl_read`` leaves, in *d+1*. The mask
+before a ``ctl_restart`` or a burst start are still written and reach the frame builder 6 cycles
+after ``ctl_read``. A burst start is ``ctl_frame_start`` of ``cdr_deskew``, which leaves with every
+``ctl_align`` and with every start of a burst in RUN. The number and the flag are taken when ``ctl_read`` leaves, in *d+1*. The mask
 is taken in the same cycle from the enables of *d* and ANDed in *d+4* with the enables of *d+3*.
 Its registers reset to 0.
 
-- The number is a counter that ``ctl_align`` clears and ``ctl_read`` advances. A read takes the
-  count before it advances, so the first read after each ``ctl_align`` is numbered 0.
+- The number is a counter that ``ctl_frame_start`` clears and ``ctl_read`` advances. A read takes
+  the count before it advances, so the first read of each burst is numbered 0.
 - The flag is set by ``ctl_restart`` and cleared by ``ctl_read``, and the set wins over the clear
   when both are high in one cycle. A read takes the flag before it changes. A read that leaves
   with ``ctl_restart`` therefore takes the old flag and belongs to the old alignment, while the
@@ -471,12 +480,12 @@ lock loss, overflow, timeout  restart decided in cycle *r*. Every read decided u
                               with ``ctl_restart`` and keeps the old flag
 ``REALIGN``                   restart decided in *a+1*, where no read is decided. Reads     number 0, flag 1
                               decided up to *a* are sent with their numbers and flag
-next burst                    ``ctl_align`` decided in cycle *g* at the end of DRAIN. A     number 0, flag 0
-                              drain ends only once the read spacing has run out, so the     unless no read
-                              old burst's last read was decided at least                    has left since
-                              ``BEATS_PER_FRAME`` cycles before *g* and has taken its       the last
-                              number. Its column may reach the frame builder after          ``ctl_restart``
-                              ``ctl_align``
+next burst                    ``ctl_frame_start`` decided in cycle *g*, in RUN when the     number 0, flag 0
+                              reads reach its start. A burst starts only once the read      unless no read
+                              spacing has run out, so the old burst's last read was         has left since
+                              decided at least ``BEATS_PER_FRAME`` cycles before *g* and    the last
+                              has taken its number. Its column may reach the frame          ``ctl_restart``
+                              builder after the start
 lane ``i`` disabled           reads decided in *a-2* to *a* carry 0x00 with bit ``i`` at    number 0, flag 1,
                               0, because the lane's read register is cleared at the end of  bit ``i`` 0
                               *a+3* and its clock gated. Earlier reads carry its character
@@ -488,9 +497,9 @@ lane ``i`` enabled            reads decided up to *a* have bit ``i`` at 0. Their
                               ``REALIGN``
 ============================  ============================================================  =================
 
-A burst aligned from WAIT after a drain also starts at number 0, and its flag follows the rule
-above. Columns of the old burst can still be in flight at its ``ctl_align``, because the top can
-align in the cycle after the drain ends.
+A burst aligned from WAIT after the last burst was read to its end also starts at number 0, and
+its flag follows the rule above. Columns of the old burst can still be in flight at its
+``ctl_align``, because the top can align in the cycle after it returns to WAIT.
 
 ``cdr_uplink_fifo`` stores 65-bit beats (data and last) in two 256x32 SRAMs used as one 256x64
 memory, with the last flags in flops. A plain register beside the SRAM output pins captures each

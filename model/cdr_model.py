@@ -481,8 +481,8 @@ def _near(code, targets):
 
 
 # TOP
-WAIT, RUN, DRAIN = range(3)
-DESKEW_NAMES = ("WAIT", "RUN", "DRAIN")
+WAIT, RUN = range(2)
+DESKEW_NAMES = ("WAIT", "RUN")
 
 COMMAND_DELAY = 2          # deskew decision to the lane logic
 READ_RETURN = 3            # SRAM read to the frame builder
@@ -543,12 +543,15 @@ class Aggregator:
         self.changes = dict(changes or {})
 
         self.state = WAIT
-        self.current = [0] * self.lanes_total
-        self.next = [0] * self.lanes_total
-        self.marker = [False] * self.lanes_total
-        self.pending = [False] * self.lanes_total
-        self.ended = [False] * self.lanes_total
-        self.following_ended = [False] * self.lanes_total     # end of the pending burst, seen in RUN or DRAIN
+        self.unread = [0] * self.lanes_total                  # unread characters written inside bursts
+        self.column = 0                                       # column of the next read
+        self.starts = set()                                   # start columns of the bursts behind the one read
+        self.marker_column = [0] * self.lanes_total
+        self.marked = [False] * self.lanes_total              # marker written in the open window
+        self.writing = [False] * self.lanes_total             # inside a burst
+        self.last_start = -100
+        self.unread_peak = [0] * self.lanes_total
+        self.stacked_peak = 0
         self.timer = None
         self.timer_expired = False
         self.last_read = -100
@@ -590,7 +593,7 @@ class Aggregator:
     def step(self):
         cycle = self.cycle
         restart_request = self._configure(cycle)
-        restart, align, read = self.commands.pop(cycle, (False, False, False))
+        restart, align, read, _ = self.commands.pop(cycle, (False, False, False, False))
 
         # LANES
         # The lanes load a read's data from the enables that the top held 3 cycles after
@@ -686,10 +689,10 @@ class Aggregator:
         # Registers of cdr_frame_trailer, updated by this cycle's decisions as by
         # ctl_align, ctl_read and ctl_restart a cycle later. A read let through in a
         # restart's decision cycle keeps the old flag.
-        restart, align, read = self.commands.get(cycle + COMMAND_DELAY, (False, False, False))
+        restart, _, read, start = self.commands.get(cycle + COMMAND_DELAY, (False, False, False, False))
         if read:
             self.issued[cycle + COMMAND_DELAY + 1] = (self.enable, self.restart_flag, self.number)
-        if align:
+        if start:
             self.number = 0
         elif read:
             self.number = (self.number + 1) % (1 << NUMBER_WIDTH)
@@ -698,76 +701,100 @@ class Aggregator:
         elif read:
             self.restart_flag = False
 
-    def _send(self, cycle, restart=False, align=False, read=False):
+    def _send(self, cycle, restart=False, align=False, read=False, start=False):
         key = cycle + COMMAND_DELAY
-        old = self.commands.get(key, (False, False, False))
-        self.commands[key] = (old[0] or restart, old[1] or align, old[2] or read)
+        old = self.commands.get(key, (False, False, False, False))
+        self.commands[key] = (old[0] or restart, old[1] or align, old[2] or read, old[3] or start)
 
     def _restart(self, cycle, reason):
         self._send(cycle, restart=True)
         self.log.append((cycle, "restart", reason))
         self.restarts += 1
         self.state = WAIT
-        for lane_index in range(self.lanes_total):
-            self.current[lane_index] = 0
-            self.next[lane_index] = 0
-            self.marker[lane_index] = False
-            self.pending[lane_index] = False
-            self.ended[lane_index] = False
-            self.following_ended[lane_index] = False
+        self._clear_counts()
+        self.marker_column = [0] * self.lanes_total
+        self.marked = [False] * self.lanes_total
+        self.writing = [False] * self.lanes_total
         self.timer = None
         self.timer_expired = False
         self.blind_until = cycle + RESTART_BLIND
         self.last_restart = cycle
 
+    def _clear_counts(self):
+        self.unread = [0] * self.lanes_total
+        self.column = 0
+        self.starts = set()
+
     def _deskew(self, cycle, events, restart_request=False):
+        """Deskew of cdr_deskew: each character written inside a burst has a column, the
+        column of the next read plus the lane's unread count. The first enabled lane records
+        the start column of each burst behind the one read, reads stop there, and the next
+        burst starts there without ctl_align, however many bursts are stacked."""
         par = self.params
         enabled = self.enabled
         bpf = self.beats_per_frame
+        depth = par.BUFFER_DEPTH
+        reference = enabled[0] if enabled else None
+
+        # decisions on the state at the start of the cycle
+        running = self.state == RUN
+        ready = bool(enabled) and all(self.unread[lane] >= 1 for lane in enabled)
+        at_start = self.column in self.starts
+        at_marker = any(self.marked[lane] and self.marker_column[lane] == self.column for lane in enabled)
+        any_marked = any(self.marked[lane] for lane in enabled)
+        spaced = cycle - self.last_read >= bpf and cycle != self.last_start + 1
+        stalled = running and spaced and (not ready or at_start or at_marker)
+        drained = (stalled and not ready and not at_start and not at_marker and not any_marked
+                   and not any(self.writing[lane] for lane in enabled))
 
         # column read
-        issued = False
-        if (self.state in (RUN, DRAIN) and enabled
-                and all(self.current[lane] >= 1 for lane in enabled)
-                and cycle - self.last_read >= bpf and self.credit >= bpf and not restart_request):
+        if (running and ready and not at_start and not at_marker and spaced
+                and self.credit >= bpf and not restart_request):
             self._send(cycle, read=True)
-            issued = True
             self.last_read = cycle
             self.read_cycles.append(cycle)
             self.credit -= bpf
             self.reads += 1
+            self.column = (self.column + 1) % depth
             for lane in enabled:
-                self.current[lane] -= 1
+                self.unread[lane] -= 1
 
         # lane events
         if cycle > self.blind_until:
             for lane, write, end_of_burst, lock_loss in events:
-                pending = self.pending[lane]
                 if write is not None:
                     symbol = write[1]
                     if symbol.code_error:
                         self.counters["code_error"][lane] += 1
                     if symbol.disparity_error:
                         self.counters["disparity_error"][lane] += 1
-                    self._count_write(cycle, lane, symbol.marker)
-                # Under back-pressure the pending burst can be written to its end before the
-                # drain finishes. Its end is kept apart for the advance, or that burst would
-                # be read on into the one after it.
-                if end_of_burst and (self.state != WAIT or self.marker[lane]):
-                    self.ended[lane] = True
-                    if self.state != WAIT and pending:
-                        self.following_ended[lane] = True
+                    if symbol.marker:
+                        self.marker_column[lane] = (self.column + self.unread[lane]) % depth
+                        self.marked[lane] = True
+                        self.writing[lane] = True
+                        if self.timer is None:
+                            self.timer = 0
+                        if running and lane == reference:
+                            self.starts.add(self.marker_column[lane])
+                    if self.writing[lane]:
+                        self.unread[lane] += 1
+                if end_of_burst:
+                    self.writing[lane] = False
                 if lock_loss:
                     self.counters["lock_loss"][lane] += 1
             if any(lock_loss for _, _, _, lock_loss in events):
                 self._restart(cycle, "lock loss")
                 return
-            full = [lane for lane in enabled if self.current[lane] + self.next[lane] >= par.OVERFLOW_LEVEL]
+            full = [lane for lane in enabled if self.unread[lane] >= par.OVERFLOW_LEVEL]
             if full:
                 for lane in full:
                     self.counters["overflow"][lane] += 1
                 self._restart(cycle, "overflow")
                 return
+
+        for lane in enabled:
+            self.unread_peak[lane] = max(self.unread_peak[lane], self.unread[lane])
+        self.stacked_peak = max(self.stacked_peak, len(self.starts))
 
         # configuration
         # A restart is carried out in the cycle after its decision, in which the RTL takes
@@ -776,66 +803,45 @@ class Aggregator:
             self._restart(cycle, "configuration")
             return
 
-        # skew timer
-        # It stops once every enabled lane has a marker of the following burst, however
-        # long the drain of the burst before it takes.
-        settled = self.state != WAIT and enabled and all(self.pending[lane] for lane in enabled)
-        if self.timer is not None and not settled:
+        # skew window: opened by the first marker of a burst, closed when every enabled lane
+        # has marked it. In RUN the markers must all lie in the reference's column.
+        all_marked = bool(enabled) and all(self.marked[lane] for lane in enabled)
+        if self.timer is not None and not all_marked:
             self.timer += 1
             if self.timer >= par.DESKEW_TIMEOUT:
                 self.timer_expired = True
+        if running and all_marked:
+            if any(self.marker_column[lane] != self.marker_column[reference] for lane in enabled):
+                self._restart(cycle, "marker columns")
+                return
+            self.marked = [False] * self.lanes_total
+            self.timer = None
 
         # state
         if self.state == WAIT:
-            if enabled and all(self.marker[lane] for lane in enabled):
+            if all_marked:
                 self._align(cycle)
             elif self.timer_expired:
                 self._restart(cycle, "skew timeout")
-        elif self.state == RUN:
-            if enabled and all(self.ended[lane] for lane in enabled):
-                self.state = DRAIN
-        elif self.state == DRAIN and not issued:
-            if not all(self.current[lane] >= 1 for lane in enabled):
-                for lane in range(self.lanes_total):
-                    self.current[lane] = self.next[lane]
-                    self.next[lane] = 0
-                    self.marker[lane] = self.pending[lane]
-                    self.pending[lane] = False
-                    self.ended[lane] = self.following_ended[lane]
-                    self.following_ended[lane] = False
-                if self.timer_expired:
-                    self._restart(cycle, "skew timeout")
-                elif all(self.marker[lane] for lane in enabled):
-                    self._align(cycle)
-                else:
-                    self.state = WAIT
+        elif stalled and self.timer_expired:
+            self._restart(cycle, "skew timeout")
+        elif stalled and at_start and not any_marked:
+            self._send(cycle, start=True)
+            self.log.append((cycle, "start", None))
+            self.starts.discard(self.column)
+            self.last_start = cycle
+        elif drained:
+            self.state = WAIT
+            self._clear_counts()
 
     def _align(self, cycle):
-        self._send(cycle, align=True)
+        self._send(cycle, align=True, start=True)
         self.log.append((cycle, "align", None))
         self.aligns += 1
         self.state = RUN
+        self.marked = [False] * self.lanes_total
         self.timer = None
         self.timer_expired = False
-
-    def _count_write(self, cycle, lane, marker):
-        if self.state == WAIT:
-            if marker:
-                self.marker[lane] = True
-                self.current[lane] = 1
-                if self.timer is None:
-                    self.timer = 0
-            elif self.marker[lane]:
-                self.current[lane] += 1
-        elif marker and self.ended[lane]:
-            self.pending[lane] = True
-            self.next[lane] = 1
-            if self.timer is None:
-                self.timer = 0
-        elif self.pending[lane]:
-            self.next[lane] += 1
-        elif not self.ended[lane]:
-            self.current[lane] += 1
 
 
 def expected_frames(streams, cycles=None, **options):

@@ -8,7 +8,7 @@ import time
 
 import numpy as np
 
-from cdr_model import Aggregator, Lane, Params, DECODE, COLUMN_DELAY, DRAIN, NUMBER_WIDTH, beats_per_frame
+from cdr_model import Aggregator, Lane, Params, DECODE, COLUMN_DELAY, NUMBER_WIDTH, beats_per_frame
 from source import LaneSource, burst_characters, character_bits, PREAMBLE_CHARS, COMMA_CHARS
 
 LOCK_LIMIT = 150
@@ -556,12 +556,12 @@ def check_trailer(params):
            % (len(aggregator.frames), " ".join("%05x" % mask for mask in sorted(masks)), disabled, silent,
               first_problems(problems)))
 
-    aligns = [cycle for cycle, kind, _ in aggregator.log if kind == "align"]
+    aligns = [cycle for cycle, kind, _ in aggregator.log if kind in ("align", "start")]
     in_flight = 0
     if len(aligns) == 2:
         in_flight = sum(read < aligns[1] < read + COLUMN_DELAY for read in aggregator.read_cycles[:lengths[0]])
-    report("trailer, columns in flight at an alignment", not problems and len(aligns) == 2 and in_flight >= 1,
-           "%d aligns, %d columns of the first burst reached the frame builder after the second align, %s"
+    report("trailer, columns in flight at a burst start", not problems and len(aligns) == 2 and in_flight >= 1,
+           "%d burst starts, %d columns of the first burst reached the frame builder after the second start, %s"
            % (len(aligns), in_flight, first_problems(problems)))
 
     # three bursts, up_ready low until the second is written to its end while the first
@@ -573,7 +573,7 @@ def check_trailer(params):
     def record_ends(aggregator):
         for lane_index, lane in enumerate(aggregator.lanes):
             if lane.end_of_burst:
-                ends[lane_index].append(aggregator.state)
+                ends[lane_index].append(aggregator.reads)
 
     aggregator, bursts = trailer_run(params, lengths, 70, observe=record_ends, up_ready=lambda cycle: cycle >= stall)
     problems = trailer_problems(aggregator, bursts, [(0, 1, True), (1, 0, True), (2, 0, True)])
@@ -585,12 +585,33 @@ def check_trailer(params):
     first = aggregator.trailers[third] if len(aggregator.trailers) > third else None
     if first is None or first.number != 0 or first.restart != 0:
         problems.append("first frame of the third burst: %s" % (first,))
-    in_drain = sum(len(states) == 3 and states[1] == DRAIN for states in ends)
-    aligns = sum(1 for _, kind, _ in aggregator.log if kind == "align")
+    in_drain = sum(len(reads) == 3 and reads[1] < lengths[0] for reads in ends)
+    aligns = sum(1 for _, kind, _ in aggregator.log if kind in ("align", "start"))
     report("trailer, burst ended during a drain", not problems and in_drain == lanes,
-           "%d of %d lanes ended burst 2 in DRAIN, %d aligns, frame %d number %s flag %s, %s"
+           "%d of %d lanes ended burst 2 before burst 1 was read, %d burst starts, frame %d number %s flag %s, %s"
            % (in_drain, lanes, aligns, third, first.number if first else "-", first.restart if first else "-",
               first_problems(problems)))
+
+    # bursts stacked behind a stalled drain: the first fills the FIFO and leaves its tail in
+    # the lanes, and the others are written while up_ready stays low. Each burst is aligned on
+    # its own marker and numbered from 0, with no restart, however many are stacked.
+    first = params.FIFO_DEPTH // beats_per_frame(lanes) + 5
+    for name, lengths, seed in (("four of 8 to 40 characters", [first, 23, 8, 40, 17], 80),
+                                ("eight of 1 to 3 characters", [first, 1, 3, 2, 1, 3, 2, 1, 2], 81)):
+        release = character_cycle(lengths, len(lengths) - 1, lengths[-1]) + 50
+        stall = character_cycle(lengths, 0, 0)
+        aggregator, bursts = trailer_run(params, lengths, seed,
+                                         up_ready=lambda cycle: not stall <= cycle < release)
+        problems = trailer_problems(aggregator, bursts, [(0, 1, True)] + [(burst, 0, True) for burst in range(1, len(lengths))])
+        if aggregator.frames != column_frames(bursts):
+            problems.append("%d frames, expected %d in burst order" % (len(aggregator.frames), sum(lengths)))
+        if aggregator.restarts or aggregator.collisions:
+            problems.append("%d restarts, %d collisions" % (aggregator.restarts, aggregator.collisions))
+        peak = max(aggregator.unread_peak) if aggregator.unread_peak else 0
+        stacked = aggregator.stacked_peak
+        report("trailer, %s stacked" % name, not problems and stacked >= len(lengths) - 2,
+               "%d frames, up to %d bursts behind the one read, lane peak %d characters, %s"
+               % (len(aggregator.frames), stacked, peak, first_problems(problems)))
 
     # a lane disabled in the first burst and enabled again in the second, at five phases
     # of the column reads. The reads decided in the 3 cycles before the new enables hold

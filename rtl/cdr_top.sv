@@ -222,6 +222,7 @@ module cdr_top
 
   logic ctl_restart;
   logic ctl_align;
+  logic ctl_frame_start;
   logic ctl_read;
   logic deskew_running;
 
@@ -430,6 +431,7 @@ module cdr_top
     .credit_ok         (credit_ok),
     .ctl_restart       (ctl_restart),
     .ctl_align         (ctl_align),
+    .ctl_frame_start   (ctl_frame_start),
     .ctl_read          (ctl_read),
     .lane_overflow     (lane_overflow),
     .running           (deskew_running)
@@ -446,7 +448,7 @@ module cdr_top
     .rst_n                (rst_core_sync_n),
     .lane_enable_previous (partition_lane_enable),
     .ctl_restart          (ctl_restart),
-    .ctl_align            (ctl_align),
+    .ctl_align            (ctl_frame_start),
     .ctl_read             (ctl_read),
     .column_valid         (|column_valid),
     .column_trailer       (column_trailer)

@@ -82,7 +82,7 @@ reason = "held by the APB side from the request until the acknowledge returns, a
 [[crossing]]
 scheme = "qualified"
 from = ["read_data"]
-reason = "loaded once a read, as the acknowledge rises, and held until the next read starts; it has no reset, so a core reset that clears the acknowledge leaves the value that the APB side may still take on the acknowledge in its synchronizer, and the next load comes at least seven clk_core cycles after that reset ends; taken into prdata only on the synchronized acknowledge"
+reason = "loaded once a read as the acknowledge rises, held until the next read starts and taken into prdata only on the synchronized acknowledge. It has no reset, so a core reset that clears the acknowledge keeps the value that the APB side may still take, and the next load comes at least seven clk_core cycles after that reset ends"
 
 # DECKS
 # The extra rules run on one core and take about 23 minutes on the top. The release bar leaves

@@ -1585,6 +1585,35 @@ module cdr_top_tb;
     finish_burst("drain ends inside the next burst");
     check_status('0, '0, 1'b0, "after the drain inside the next burst");
 
+    // Bursts stacked in the lane buffers behind a stalled drain. The first fills the FIFO and leaves
+    // its tail in the lanes, and the others follow 40 bits apart while up_ready stays low: four of
+    // 8 to 40 characters, then eight of one to three, then five of 24 to 30 behind a first burst of
+    // 176, whose starts pass column 255, with the lanes of partition 0 off so that lane 5 records
+    // the starts. Every burst is aligned on its own marker and numbered from 0, with no restart.
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) set_lane_enable(~TOTAL_LANES'(LANES'('1)));
+      set_offset_ppm(0.0);
+      clean_phases();
+      reset_burst_setup();
+      burst_length = round == 2 ? 176 : 90;
+      send_burst();
+      wait_until(column_time(0));
+      ready_permille = 0;
+      for (int burst = 0; burst < (round == 0 ? 4 : round == 1 ? 8 : 5); burst++) begin
+        for (int lane = 0; lane < lane_total; lane++) repeat (40) line_push(lane, 1'b0);
+        reset_burst_setup();
+        burst_length = round == 0 ? 8 + $urandom_range(32) : round == 1 ? 1 + $urandom_range(2) : 24 + $urandom_range(6);
+        send_burst();
+      end
+      wait_lines_idle();
+      wait_cycles(50);
+      ready_permille = 1000;
+      finish_burst($sformatf("%s bursts stacked behind a stalled drain",
+                             round == 0 ? "four" : round == 1 ? "eight short" : "five wrapping"));
+      check_status('0, '0, 1'b0, "after the stacked bursts");
+    end
+    set_lane_enable('1);
+
     // random up_ready with two long low periods
     random_phases();
     reset_burst_setup();

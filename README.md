@@ -73,7 +73,7 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 Closed:
 
 - specification, interface, design review (rows R1 to R29, and T1 to T15 for release 1.2) and
-  the reference model, whose 30 checks pass (`make model-check`), the trailer's among them;
+  the reference model, whose 32 checks pass (`make model-check`), the trailer's among them;
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the lane false-lock fix of
   review row R17. Release 1.2's change is `eco/trailer_rtl.patch`: the top-only package
@@ -116,9 +116,6 @@ Open:
   `RECORD=1` where the record moves, `signoff run --release` on both levels, `make handoff`, the
   kit's extra DRC rules on the patched top, run record 012's before-and-after table, pictures and
   turnaround from that run;
-- the reference model keeps the next burst's count apart from the RTL in one case: a third
-  burst's marker arriving while the burst before is still draining and the next one pending (the
-  model restarts that count at one, the RTL adds to it). Its checks avoid that case;
 - a script that both levels read (floorplan, power grid, tree, global route, stream) is part of
   the partition's keys, so an edit for the top alone rebuilds the partition too;
 - the partition's `final.odb` from the release 1.1 run differs in bytes from release 1.0's,
