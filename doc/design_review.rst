@@ -504,6 +504,8 @@ covers it in release 1.2.
      - high
      - ``cdr_deskew`` keeps a lane's end of burst that arrives after its pending marker in a flag
        of its own, which becomes the lane's end flag when ``next`` becomes ``current``. The fix
-       is part of the release 1.2 patch.
+       is part of the release 1.2 patch. It held two bursts apart but not a third, and is
+       replaced by the start map of ``cdr_deskew`` (``spec.rst``, Deskew), which keeps every
+       stacked burst apart.
      - bench run ``backpressure`` (burst gap under back-pressure): ``ALIGN`` status and the
        frame number of the next burst's first frame
