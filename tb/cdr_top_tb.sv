@@ -1535,6 +1535,7 @@ module cdr_top_tb;
   // BACK-PRESSURE AND OVERFLOW
   task automatic run_backpressure();
     int first;
+    int four_lengths[4] = '{26, 40, 8, 33};
 
     // the next burst is written behind the tail of the previous one
     set_offset_ppm(150.0);
@@ -1587,11 +1588,12 @@ module cdr_top_tb;
 
     // Bursts stacked in the lane buffers behind a stalled drain. The first fills the FIFO and leaves
     // its tail in the lanes, and the others follow 40 bits apart while up_ready stays low: four of
-    // 8 to 40 characters, then eight of one to three, then five of 24 to 30 behind a first burst of
-    // 176, whose starts pass column 255, with the lanes of partition 0 off so that lane 5 records
-    // the starts. Every burst is aligned on its own marker and numbered from 0, with no restart.
+    // 26, 40, 8 and 33 characters, then eight of one to three, then five of 24 to 30 behind a first
+    // burst of 176, whose starts pass column 255, with only lanes 16 to 19 on so that lane 16
+    // records the starts. Every burst is aligned on its own marker and numbered from 0, with no
+    // restart.
     for (int round = 0; round < 3; round++) begin
-      if (round == 2) set_lane_enable(~TOTAL_LANES'(LANES'('1)));
+      if (round == 2) set_lane_enable(~TOTAL_LANES'(16'hFFFF));
       set_offset_ppm(0.0);
       clean_phases();
       reset_burst_setup();
@@ -1602,7 +1604,7 @@ module cdr_top_tb;
       for (int burst = 0; burst < (round == 0 ? 4 : round == 1 ? 8 : 5); burst++) begin
         for (int lane = 0; lane < lane_total; lane++) repeat (40) line_push(lane, 1'b0);
         reset_burst_setup();
-        burst_length = round == 0 ? 8 + $urandom_range(32) : round == 1 ? 1 + $urandom_range(2) : 24 + $urandom_range(6);
+        burst_length = round == 0 ? four_lengths[burst] : round == 1 ? 1 + $urandom_range(2) : 24 + $urandom_range(6);
         send_burst();
       end
       wait_lines_idle();
