@@ -2068,12 +2068,14 @@ module cdr_top_tb;
         #1;
         rst_apb_n = 1'b1;
         repeat (delay) @(posedge clk_apb);
+        expected_value = '0;
         case (access)
-          0: begin address = ADDR_LOCK;                                 expected_value = '0; end
-          1: begin address = counter_address(1, COUNT_UPSET);           expected_value = 32'(count_low[1][COUNT_UPSET]); end
-          2: begin address = ADDR_CONFIG_STATUS;                        expected_value = '0; end
-          default: begin address = ADDR_FAULT_INTEGRAL;                 expected_value = '0; end
+          0:       address = ADDR_LOCK;
+          1:       address = counter_address(1, COUNT_UPSET);
+          2:       address = ADDR_CONFIG_STATUS;
+          default: address = ADDR_FAULT_INTEGRAL;
         endcase
+        if (access == 1) expected_value = 32'(count_low[1][COUNT_UPSET]);
         apb_transfer(access == 3, address, access == 3 ? 32'(TOTAL_LANES'(1) << 1) : '0, 1'b1);
         if (apb_error)
           fail($sformatf("%s 0x%03h %0d clk_apb cycles after an APB reset answered pslverr",
