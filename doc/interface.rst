@@ -127,9 +127,10 @@ Registers
 
 APB transfers take at least two cycles. Registers in the APB domain answer with no wait state.
 Core registers answer after the read handshake, and the access phase of a core register read has
-at most 11 wait states. Unmapped addresses answer at once with ``apb_pslverr`` (read data 0,
-writes ignored). In the two clk_apb cycles after ``rst_apb_n`` is released the slave is still in
-reset, so an access there ends with wait states.
+at most 11 wait states, except right after ``rst_apb_n`` (Requests that meet). Unmapped
+addresses answer at once with ``apb_pslverr`` (read data 0, writes ignored). In the two clk_apb
+cycles after ``rst_apb_n`` is released the slave is still in reset, so an access there ends with
+wait states.
 
 ===========  =====================  ========  ==========  ================================================
 address      name                   access    reset       content
@@ -141,7 +142,7 @@ address      name                   access    reset       content
 0x010        ``CONTROL``            WO        .           bit 0 ``REALIGN``, bit 1 ``CLEAR_COUNTERS``
 0x014        ``CONFIG_STATUS``      RO        .           bit 0 core in reset or not yet configured, bit 1 handshake busy
 0x020        ``LOCK``               RO core   0           bit ``i``: lane ``i`` locked
-0x024        ``ALIGN``              RO core   0           bits 19:0 lanes byte aligned, bit 31 deskew in RUN or DRAIN
+0x024        ``ALIGN``              RO core   0           bits 19:0 lanes byte aligned, bit 31 deskew in RUN
 0x400+       counters               RO core   0           16-bit count in bits 15:0, see below
 ===========  =====================  ========  ==========  ================================================
 
@@ -232,8 +233,15 @@ configuration write while ``rst_core_n`` is low        the APB register is updat
                                                        transfer after the release. A configuration write that starts
                                                        before the default transfer replaces it, and its transfer
                                                        carries the defaults of the other registers
-first access after ``rst_apb_n`` is released           APB registers read their defaults. A core register read may
-                                                       wait for the default transfer to finish first
+first access after ``rst_apb_n`` is released           APB registers read their defaults. Core register reads,
+                                                       ``CONFIG_STATUS`` reads and configuration writes wait
+                                                       (``apb_pready`` low) until the APB side has taken the
+                                                       core's status through its synchronizer, two ``clk_apb``
+                                                       cycles after its own reset ends, and then complete as
+                                                       usual: ``CONFIG_STATUS`` bit 0 reads 0 for a configured
+                                                       core, and a strobe written then reaches the core. A core
+                                                       register read may also wait for the default transfer
+                                                       to finish
 read strobe and write of one lane buffer address       cannot happen: the top reads only counted characters and
                                                        starts a new alignment at the overflow level
 ``ctl_align`` and ``ctl_read`` in one cycle            not issued by the top

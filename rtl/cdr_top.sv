@@ -222,6 +222,7 @@ module cdr_top
 
   logic ctl_restart;
   logic ctl_align;
+  logic ctl_frame_start;
   logic ctl_read;
   logic deskew_running;
 
@@ -430,6 +431,7 @@ module cdr_top
     .credit_ok         (credit_ok),
     .ctl_restart       (ctl_restart),
     .ctl_align         (ctl_align),
+    .ctl_frame_start   (ctl_frame_start),
     .ctl_read          (ctl_read),
     .lane_overflow     (lane_overflow),
     .running           (deskew_running)
@@ -446,7 +448,7 @@ module cdr_top
     .rst_n                (rst_core_sync_n),
     .lane_enable_previous (partition_lane_enable),
     .ctl_restart          (ctl_restart),
-    .ctl_align            (ctl_align),
+    .ctl_align            (ctl_frame_start),
     .ctl_read             (ctl_read),
     .column_valid         (|column_valid),
     .column_trailer       (column_trailer)
@@ -496,12 +498,13 @@ module cdr_top
   );
 
   // READ HOLDING REGISTER
-  // Loaded once per read and held while the acknowledge is high, which is
-  // what lets the APB side take it without a synchronizer.
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
-      read_data <= '0;
-    end else if (read_step[2]) begin
+  // Loaded once per read, in the cycle before the acknowledge rises, and held
+  // until the next read starts, which waits for the APB side to drop its
+  // request. That is what lets the APB side take it without a synchronizer.
+  // It has no reset: a core reset that clears the acknowledge while the APB
+  // side still sees it through its synchronizer leaves the value in place.
+  always_ff @(posedge clk_core) begin
+    if (read_step[2]) begin
       case (read_target)
         TARGET_COUNTER: read_data <= {16'd0, read_count};
         TARGET_ALIGN:   read_data <= {deskew_running, (31 - TOTAL_LANES)'(0), lane_aligned};

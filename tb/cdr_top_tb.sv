@@ -1535,6 +1535,7 @@ module cdr_top_tb;
   // BACK-PRESSURE AND OVERFLOW
   task automatic run_backpressure();
     int first;
+    int four_lengths[4] = '{26, 40, 8, 33};
 
     // the next burst is written behind the tail of the previous one
     set_offset_ppm(150.0);
@@ -1584,6 +1585,36 @@ module cdr_top_tb;
     check_status(lane_enable, lane_enable, 1'b1, "next burst read after the drain");
     finish_burst("drain ends inside the next burst");
     check_status('0, '0, 1'b0, "after the drain inside the next burst");
+
+    // Bursts stacked in the lane buffers behind a stalled drain. The first fills the FIFO and leaves
+    // its tail in the lanes, and the others follow 40 bits apart while up_ready stays low: four of
+    // 26, 40, 8 and 33 characters, then eight of one to three, then five of 24 to 30 behind a first
+    // burst of 176, whose starts pass column 255, with only lanes 16 to 19 on so that lane 16
+    // records the starts. Every burst is aligned on its own marker and numbered from 0, with no
+    // restart.
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) set_lane_enable(~TOTAL_LANES'(16'hFFFF));
+      set_offset_ppm(0.0);
+      clean_phases();
+      reset_burst_setup();
+      burst_length = round == 2 ? 176 : 90;
+      send_burst();
+      wait_until(column_time(0));
+      ready_permille = 0;
+      for (int burst = 0; burst < (round == 0 ? 4 : round == 1 ? 8 : 5); burst++) begin
+        for (int lane = 0; lane < lane_total; lane++) repeat (40) line_push(lane, 1'b0);
+        reset_burst_setup();
+        burst_length = round == 0 ? four_lengths[burst] : round == 1 ? 1 + $urandom_range(2) : 24 + $urandom_range(6);
+        send_burst();
+      end
+      wait_lines_idle();
+      wait_cycles(50);
+      ready_permille = 1000;
+      finish_burst($sformatf("%s bursts stacked behind a stalled drain",
+                             round == 0 ? "four" : round == 1 ? "eight short" : "five wrapping"));
+      check_status('0, '0, 1'b0, "after the stacked bursts");
+    end
+    set_lane_enable('1);
 
     // random up_ready with two long low periods
     random_phases();
@@ -1804,6 +1835,7 @@ module cdr_top_tb;
   // RESETS OF ONE DOMAIN
   task automatic run_resets();
     logic [TOTAL_LANES-1:0] without_five = ~(TOTAL_LANES'(1) << 5);
+    int                     cut_reads;
     int                     burst;
     longint                 received;
 
@@ -2016,6 +2048,89 @@ module cdr_top_tb;
     end
     check_counters('1, "lanes off after short core reset pulses");
     scan_mode = 1'b0;
+
+    // An APB reset alone, with the core configured and running: accesses whose setup phase comes
+    // 0, 1 or 2 clk_apb cycles after the release wait until the APB side sees the core again. Core
+    // reads return their value, CONFIG_STATUS shows the core configured, and a strobe written
+    // there reaches the core.
+    fault_integral(TOTAL_LANES'(1) << 1);
+    wait_config("strobe before the APB resets");
+    apb_strict = 1'b0;
+    for (int delay = 0; delay < 3; delay++)
+      for (int access = 0; access < 4; access++) begin
+        logic [11:0] address;
+        logic [31:0] expected_value;
+        @(posedge clk_apb);
+        #3;
+        rst_apb_n = 1'b0;
+        wait_cycles(5 + 11 * access + 3 * delay);
+        @(posedge clk_apb);
+        #1;
+        rst_apb_n = 1'b1;
+        repeat (delay) @(posedge clk_apb);
+        expected_value = '0;
+        case (access)
+          0:       address = ADDR_LOCK;
+          1:       address = counter_address(1, COUNT_UPSET);
+          2:       address = ADDR_CONFIG_STATUS;
+          default: address = ADDR_FAULT_INTEGRAL;
+        endcase
+        if (access == 1) expected_value = 32'(count_low[1][COUNT_UPSET]);
+        apb_transfer(access == 3, address, access == 3 ? 32'(TOTAL_LANES'(1) << 1) : '0, 1'b1);
+        if (apb_error)
+          fail($sformatf("%s 0x%03h %0d clk_apb cycles after an APB reset answered pslverr",
+                         access == 3 ? "write to" : "read of", address, delay));
+        else if (access == 2 && apb_rdata[0] != 1'b0)
+          fail($sformatf("CONFIG_STATUS reads 0x%08h %0d clk_apb cycles after an APB reset", apb_rdata, delay));
+        else if (access < 2 && apb_rdata != expected_value)
+          fail($sformatf("0x%03h reads 0x%08h %0d clk_apb cycles after an APB reset, expected 0x%08h", address,
+                         apb_rdata, delay, expected_value));
+        if (access == 3) expect_add(TOTAL_LANES'(1) << 1, COUNT_UPSET, 1, 1);
+        wait_config("APB reset with the core running");
+      end
+    apb_strict = 1'b1;
+    check_counters(TOTAL_LANES'('h3), "strobes written right after APB resets", 6'b100000);
+
+    // A core reset asserted late in a core register read, swept over three core cycles around the
+    // acknowledge. The read ends with pslverr, or within three clk_apb cycles of the assertion with
+    // the value that the core captured before the reset.
+    cut_reads = 0;
+    for (int step = 0; step < 28; step++) begin
+      realtime     asserted;
+      realtime     ended;
+      logic [31:0] expected_value;
+      fault_integral(TOTAL_LANES'(1));
+      fault_integral(TOTAL_LANES'(1));
+      wait_config("two strobes before a core reset");
+      wait_cycles(20);
+      expected_value = 32'(count_low[0][COUNT_UPSET]);
+      asserted = 0;
+      ended    = 0;
+      fork
+        begin
+          apb_transfer(1'b0, counter_address(0, COUNT_UPSET), '0);
+          ended = $realtime - 1.0;
+        end
+        begin
+          @(posedge clk_apb);
+          #(1.0 + 9 * core_period + step * 3 * core_period / 28.0);
+          rst_core_n = 1'b0;
+          asserted   = $realtime;
+          #100;
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!apb_error && apb_rdata != expected_value)
+        fail($sformatf("core reset in step %0d: the read ended without pslverr and read %0d instead of %0d", step,
+                       apb_rdata, expected_value));
+      else if (!apb_error && ended > asserted + 60.0)
+        fail($sformatf("core reset: the read ended normally %0.2f ns after the assertion", ended - asserted));
+      cut_reads += apb_error;
+      expect_clear();
+      wait_config("core reset late in a read");
+      expect_core_restart();
+    end
+    $display("- core reset late in a read: %0d of 28 reads ended with pslverr, the others with the value", cut_reads);
 
     random_phases();
     reset_burst_setup();
