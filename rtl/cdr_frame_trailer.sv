@@ -19,17 +19,13 @@ module cdr_frame_trailer
   localparam int SLOTS      = 3;
   localparam int SLOT_WIDTH = $clog2(SLOTS);
 
-  typedef struct packed {
-    logic [NUMBER_WIDTH-1:0] number;
-    logic                    restart;
-    logic [TOTAL_LANES-1:0]  mask;
-  } slot_t;
-
   logic [NUMBER_WIDTH-1:0] number;
   logic                    restart_pending;
   logic [2:0]              read_delay;        // ctl_read in d+2, d+3 and d+4
   logic                    load_check;        // the lanes load this read's data from the enables of d+3
-  slot_t                   slots [SLOTS];
+  logic [NUMBER_WIDTH-1:0] slot_number  [SLOTS];
+  logic [SLOTS-1:0]        slot_restart;
+  logic [TOTAL_LANES-1:0]  slot_mask    [SLOTS];
   logic [SLOT_WIDTH-1:0]   issue_slot;
   logic [SLOT_WIDTH-1:0]   check_slot;
   logic [SLOT_WIDTH-1:0]   arrive_slot;
@@ -97,16 +93,18 @@ module cdr_frame_trailer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        slots[slot] <= '0;
+        slot_number[slot]  <= '0;
+        slot_restart[slot] <= 1'b0;
+        slot_mask[slot]    <= '0;
       end
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (ctl_read && issue_slot == SLOT_WIDTH'(slot)) begin
-          slots[slot].number  <= number;
-          slots[slot].restart <= restart_pending;
-          slots[slot].mask    <= lane_enable_previous;
+          slot_number[slot]  <= number;
+          slot_restart[slot] <= restart_pending;
+          slot_mask[slot]    <= lane_enable_previous;
         end else if (load_check && check_slot == SLOT_WIDTH'(slot)) begin
-          slots[slot].mask <= slots[slot].mask & lane_enable_previous;
+          slot_mask[slot] <= slot_mask[slot] & lane_enable_previous;
         end
       end
     end
@@ -115,9 +113,9 @@ module cdr_frame_trailer
   // TRAILER
   always_comb begin
     column_trailer                             = '0;
-    column_trailer[TOTAL_LANES-1:0]            = slots[arrive_slot].mask;
-    column_trailer[RESTART_BIT]                = slots[arrive_slot].restart;
-    column_trailer[NUMBER_LSB +: NUMBER_WIDTH] = slots[arrive_slot].number;
+    column_trailer[TOTAL_LANES-1:0]            = slot_mask[arrive_slot];
+    column_trailer[RESTART_BIT]                = slot_restart[arrive_slot];
+    column_trailer[NUMBER_LSB +: NUMBER_WIDTH] = slot_number[arrive_slot];
   end
 
 endmodule
