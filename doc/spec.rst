@@ -238,8 +238,10 @@ FLUSH      end of burst: the characters left in the delay line are written or dr
 Lock loss returns the lane to HUNT from COMMA, MARKER and DATA. FLUSH always runs to its end,
 so that a lock loss that follows the idle line can never cut a burst's last writes. Twenty quiet
 bits in COMMA or MARKER also return the lane to HUNT, without any report. ``ctl_restart``
-returns an aligned lane to COMMA and discards the delay line. It is ignored during FLUSH. The lane then records the marker
-of the next burst.
+returns an aligned lane to COMMA and discards the delay line. It is ignored during FLUSH, which
+writes its characters and returns to HUNT as usual, so a restart that meets the end of a burst
+cannot leave the lane in COMMA on the idle line and take the loss of lock there for a lock loss.
+The lane then records the marker of the next burst.
 
 The write delay line holds ``WRITE_DELAY_CHARS`` = 3 characters. A character is written when it
 leaves the delay line, and its code and disparity errors are reported then. End of burst is

@@ -74,8 +74,9 @@ module cdr_elastic_buffer
   end
 
   // CONTROL
-  // The flush ignores lock. The lock detector drops lock after 32 quiet bits, which can come
-  // before the last flushed write, and the idle line after a burst must not count as a lock loss.
+  // The flush ignores lock and restarts. The lock detector drops lock after 32 quiet bits, which
+  // can come before the last flushed write, and a lane sent back to COMMA from the flush would
+  // take that idle line for a lock loss.
   logic in_burst;
   logic lock_lost;
   logic accept;
@@ -92,7 +93,7 @@ module cdr_elastic_buffer
                    && !(oldest_valid && !oldest.idle)
                    && !(middle_valid && !middle.idle)
                    && !(newest_valid && !newest.idle);
-  assign discard    = lock_lost || (in_burst && !aligned) || (restart && state != HUNT);
+  assign discard    = lock_lost || (in_burst && !aligned) || (restart && in_burst);
   assign write_now  = shift && oldest_valid && !discard && ((state != FLUSH) || !oldest.idle);
 
   assign drop_alignment = flush_done || (line_quiet && ((state == COMMA) || (state == MARKER)));
@@ -148,7 +149,7 @@ module cdr_elastic_buffer
 
     if (lock_lost || (in_burst && !aligned)) begin
       state_next = HUNT;
-    end else if (restart && state != HUNT) begin
+    end else if (restart && in_burst) begin
       state_next       = COMMA;
       since_comma_next = 2'd2;
     end

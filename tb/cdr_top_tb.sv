@@ -1281,6 +1281,9 @@ module cdr_top_tb;
   endtask
 
   // COMMA POSITION AND THE DELIMITER
+  localparam int FLUSH_FIRST = 0;                      // REALIGN write against the end of the data
+  localparam int FLUSH_STEPS = 12;
+
   task automatic run_align();
     // every bit offset of the comma, one wrong bit in the last K28.5 or in K27.7
     set_offset_ppm(100.0);
@@ -1338,6 +1341,22 @@ module cdr_top_tb;
       ready_permille = 1000;
       finish_burst($sformatf("REALIGN with frames in flight, step %0d", step), 200);
       drop_truncated();
+    end
+
+    // REALIGN reaching the lanes while they flush the end of a burst, one cycle later each time.
+    // The idle line that follows must not count as a lock loss.
+    for (int step = 0; step < FLUSH_STEPS; step++) begin
+      wait_phase_slot();
+      clean_phases();
+      reset_burst_setup();
+      burst_length = 30;
+      send_burst(EXPECT_PREFIX);
+      wait_until(column_time(burst_length) + FLUSH_FIRST + step);
+      reg_write(ADDR_CONTROL, 32'h1);
+      expect_restart();
+      finish_burst($sformatf("REALIGN in the flush, step %0d", step), 200);
+      drop_truncated();
+      check_counters('1, $sformatf("REALIGN in the flush, step %0d", step), 6'b001000);
     end
 
     // two REALIGNs with no read between flag one frame
@@ -1468,6 +1487,20 @@ module cdr_top_tb;
     random_skew(40);
     send_burst();
     finish_burst("burst after the missed one");
+
+    // Short bursts that lane 6 misses let the timer expire while the other lanes flush. The flush
+    // takes a cycle or two, so the lanes are skewed by 0 to 9 cycles to meet it.
+    for (int length = 4; length <= 14; length++) begin
+      random_phases();
+      reset_burst_setup();
+      burst_length = length;
+      silent[6]    = 1'b1;
+      for (int lane = 0; lane < lane_total; lane++) skew_bits[lane] = 2 * (lane % 10);
+      send_burst(EXPECT_NONE);
+      expect_restart();
+      finish_burst($sformatf("burst of %0d characters missed by lane 6", length), 200);
+      check_counters('1, $sformatf("burst of %0d characters missed by lane 6", length), 6'b001000);
+    end
 
     // 60 cycles of skew exceed the timer
     random_phases();
