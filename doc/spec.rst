@@ -151,10 +151,12 @@ Lock detector
 
 The detector counts over windows of ``LOCK_WINDOW`` = 32 cycles the transitions ``T`` and the
 balance ``B`` (sum of ``pd``). It also counts ``quiet``, the cycles since the last transition,
-and the cycles spent acquiring. All of its state is held in three copies and voted.
+and the cycles spent acquiring or, once locked, the cycles since lock up to
+``LOCK_SETTLE_CYCLES`` = 64. All of its state is held in three copies and voted.
 
 - A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 1 in at most
-  ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12`` or ``|B| > 48``.
+  ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12``, or when ``|B| > 48`` and
+  more than 64 cycles have passed since lock, which leaves out the first two windows after lock.
 - Unlocked, two good windows in a row declare lock.
 - Locked, lock is lost when ``quiet`` reaches 16 cycles (32 bits, over six times the 8b/10b
   run-length bound of 5 bits) or after two bad windows in a row.
@@ -167,9 +169,27 @@ and the cycles spent acquiring. All of its state is held in three copies and vot
 The imbalance bounds follow from the 4x quantization. At 200 ppm the sampled edge steps by a whole
 sample every 625 cycles, and the loop then needs 4,096 / 2^KP one-sided votes to follow: 16 while
 acquiring and 64 while tracking. The reference model measured up to 22 in an acquisition window
-with such a step and 47 in a tracking window, so the bounds of 24 and 48 keep a step from
-spoiling lock or ending it. With bounds of 8 and 24 the model locked later than 150 cycles in 94 of
-the 4,096 starts at +-200 ppm without jitter, and lost lock inside 7 of 18 long bursts.
+with such a step, so the bound of 24 keeps a step from spoiling lock. While tracking, D21.5 gives
+two votes a cycle, so a whole step can fall into one window of the preamble with ``|B|`` = 64.
+In data the model measured up to 45. Over 1,920 bursts the model never saw two settled windows in a
+row with ``|B|`` of 37 or more, so the loss bound of 48 is met only by a loop that cannot follow
+the line. With bounds of 8 and 24 the model locked later than 150 cycles in 94 of the 4,096 starts
+at +-200 ppm without jitter, and lost lock inside 7 of 18 long bursts.
+
+The settling time covers a lock on the far side of the eye. With the loop's one-cycle delay the
+acquisition loop can oscillate across the sample boundary where its votes point away from the
+eye, a step of 1/8 sample each way every cycle. The votes of alternate cycles cancel there, the
+windows are good, and the lane locks. The tracking gains end the oscillation, and the loop walks
+half a bit to the eye with one-sided votes. That takes up to 64 cycles, which gives two windows
+with ``|B|`` up to 64 at once. Without the settling time these ended lock in 3 of 96,000 bursts in
+series at +200 ppm without jitter (60-burst runs, idle gaps of 40 to 2,500 bits, a new line phase
+for every burst), and in 48 of 1,120 bursts whose preamble's second edge came half a sample late
+after the lane was enabled. With it the model held lock from its declaration to the end of every
+one of these bursts, and the window after the walk had ``|B|`` of at most 20. A lock on the far
+side also picks bits close to the edges until the walk ends, so a jittered preamble can then show
+a false comma. The model met one in 100,000 starts with the edges 0.2 to 0.6 samples before the
+samples. ``python3 model/check_model.py --only j`` runs the far-side starts and 32 of the runs in
+series, and fails with ``--set LOCK_SETTLE_CYCLES=0``.
 
 8b/10b guarantees a transition at least every 5 bits, so a locked lane on live data always sees
 ``T >= 12`` (*Design and Implementation of an FPGA-based LVDS Data Transmission Scheme without a

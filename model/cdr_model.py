@@ -400,9 +400,13 @@ class Lane:
         window_end = self.window == par.LOCK_WINDOW - 1
         clear_integral = False
         if locked:
+            # Once locked, the acquire count holds the cycles since lock up to the settling time
+            settled = self.acquire >= par.LOCK_SETTLE_CYCLES
+            if not settled:
+                self.acquire += 1
             lose = self.quiet >= par.LOSS_QUIET_CYCLES
             if window_end:
-                bad = edge_count < par.LOSS_MIN_EDGES or abs(balance) > par.LOSS_MAX_IMBALANCE
+                bad = edge_count < par.LOSS_MIN_EDGES or (settled and abs(balance) > par.LOSS_MAX_IMBALANCE)
                 self.bad_windows = self.bad_windows + 1 if bad else 0
                 lose = lose or self.bad_windows >= 2
             if lose:
@@ -424,6 +428,7 @@ class Lane:
                     self.locked = True
                     self.good_windows = 0
                     self.bad_windows = 0
+                    self.acquire = 0
                     if self.first_lock is None:
                         self.first_lock = self.cycle + 1
         if window_end:

@@ -2,6 +2,7 @@
 import argparse
 import copy
 import itertools
+import multiprocessing
 import random
 import sys
 import time
@@ -661,12 +662,114 @@ def check_trailer(params):
            "restarts %s, %d frames, %s" % (restarts, len(aggregator.frames), first_problems(problems)))
 
 
+# (J) LOCK HELD THROUGH THE BURST
+HELD_WORKERS = 4
+PREAMBLE_CYCLES = 5 * PREAMBLE_CHARS
+COMMA_CYCLES = 5 * (COMMA_CHARS + 1)
+
+
+def held_burst(lane, source, cycles, start, data):
+    """Run one burst of a lane that goes on from its state. Return the lock time, whether
+    lock was lost before FLUSH, whether the burst came out right, and the settled tracking
+    windows as (part, balance)."""
+    par = lane.params
+    first = None
+    lost = False
+    windows = []
+    writes = []
+    ends = losses = 0
+    lane.flush_cycle = None
+    for cycle, samples in enumerate(source.cycles(cycles)):
+        if (cycle >= start and lane.locked and lane.window == par.LOCK_WINDOW - 1 and lane.flush_cycle is None
+                and lane.acquire >= par.LOCK_SETTLE_CYCLES):
+            part = (cycle - start >= PREAMBLE_CYCLES) + (cycle - start >= PREAMBLE_CYCLES + COMMA_CYCLES)
+            windows.append((part, lane.balance + lane.pd))
+        locked = lane.locked
+        lane.step(samples)
+        if cycle >= start and lane.locked and first is None:
+            first = cycle + 1 - start
+        if cycle >= start and locked and not lane.locked and lane.flush_cycle is None:
+            lost = True
+        if lane.write:
+            writes.append(lane.write[1].byte)
+        ends += lane.end_of_burst
+        losses += lane.lock_loss
+    right = writes == data and ends == 1 and losses == 0
+    return first, lost, right, windows
+
+
+def held_far_side(job):
+    # A lane just enabled, whose preamble's second edge comes half a sample late
+    params, ppm, lead, phase, seed = job
+    data = random_data(20, seed)
+    source = LaneSource(start=8 * lead + phase, ppm=ppm, jitter=JITTER, seed=seed)
+    source.add_burst(data)
+    source.add_idle(160)
+    source.shifts[1] = 0.5
+    start = preamble_cycle(source)
+    first, lost, right, _ = held_burst(Lane(params), source, len(source.bits) // 2 + lead, start, data)
+    return first, lost, right
+
+
+def held_series(job):
+    # Sixty bursts on one lane with idle gaps of 40 to 2,500 bits and a new line phase each
+    params, seed = job
+    generator = random.Random(seed)
+    ppm, jitter = (200.0, 0.0) if seed % 4 == 0 else (generator.uniform(-112, 200), JITTER)
+    lane = Lane(params)
+    bursts = []
+    for number in range(60):
+        gap = generator.randrange(40, 2501)
+        lead = 4 * gap + 4 * generator.random()
+        data = random_data(generator.randrange(10, 41), 1000 * seed + number)
+        source = LaneSource(start=lead, ppm=ppm, jitter=jitter, seed=1000 * seed + number)
+        source.add_burst(data)
+        source.add_idle(60)
+        start = preamble_cycle(source)
+        bursts.append(held_burst(lane, source, len(source.bits) // 2 + int(lead) // 8 + 2, start, data))
+    return bursts
+
+
+def held_map(function, jobs):
+    with multiprocessing.Pool(min(HELD_WORKERS, multiprocessing.cpu_count())) as pool:
+        return pool.map(function, jobs, chunksize=4)
+
+
+def check_lock_held(params):
+    jobs = [(params, ppm, lead, 3 + step / 16, 100 * lead + step)
+            for ppm in (-112, -50, 0, 50, 100, 150, 200) for lead in range(40, 72) for step in range(6, 11)]
+    runs = held_map(held_far_side, jobs)
+    lost = sum(run[1] for run in runs)
+    wrong = sum(not run[2] for run in runs)
+    worst = max(run[0] if run[0] is not None else 10**6 for run in runs)
+    report("lock held, far side of the eye", not lost and not wrong and worst <= LOCK_LIMIT,
+           "%d bursts, lock lost in %d, %d bursts wrong, worst lock %d cycles" % (len(runs), lost, wrong, worst))
+
+    series = [burst for run in held_map(held_series, [(params, seed) for seed in range(32)]) for burst in run]
+    lost = sum(burst[1] for burst in series)
+    wrong = sum(not burst[2] for burst in series)
+    worst = max(burst[0] if burst[0] is not None else 10**6 for burst in series)
+    peaks = [0, 0, 0]
+    pair = 0
+    for burst in series:
+        windows = burst[3]
+        for part, balance in windows:
+            peaks[part] = max(peaks[part], abs(balance))
+        for (_, one), (_, two) in zip(windows, windows[1:]):
+            pair = max(pair, min(abs(one), abs(two)))
+    report("lock held, bursts in series", not lost and not wrong and worst <= LOCK_LIMIT,
+           "%d bursts, lock lost in %d, %d bursts wrong, worst lock %d cycles" % (len(series), lost, wrong, worst))
+    report("tracking imbalance once settled", pair <= params.LOSS_MAX_IMBALANCE,
+           "|B| up to %d in the preamble, %d in the comma run, %d in data, two windows in a row both %d or more"
+           % (peaks[0], peaks[1], peaks[2], pair))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a cdr_pkg constant")
     parser.add_argument("--proposed", action="store_true", help="use the proposed lock and loss values")
-    parser.add_argument("--only", default="abcdefghi")
+    parser.add_argument("--only", default="abcdefghij")
     arguments = parser.parse_args()
 
     overrides = dict(PROPOSED) if arguments.proposed else {}
@@ -680,7 +783,7 @@ def main():
     began = time.time()
     checks = {"a": check_lock, "b": check_latency, "c": check_recovery, "d": check_bit_errors,
               "e": check_deskew, "f": check_throughput, "g": check_faults, "h": check_edge_phases,
-              "i": check_trailer}
+              "i": check_trailer, "j": check_lock_held}
     for key in arguments.only:
         try:
             checks[key](params)

@@ -91,13 +91,14 @@ def character_bits(characters):
 
 
 # OVERSAMPLING
-def oversample(bits, start, samples, ppm=0.0, jitter=0.0, idle=0, rng=None):
+def oversample(bits, start, samples, ppm=0.0, jitter=0.0, idle=0, rng=None, shifts=None):
     """Sample a bit sequence 4x.
 
     Bit n starts at start + n * 4 / (1 + ppm * 1e-6) sample periods. Sample k is taken at
     time k and gets the bit whose interval holds it, and the idle level outside the bits.
     jitter is the RMS displacement of every bit boundary in unit intervals, clipped at 0.3 UI
-    so that boundaries keep their order.
+    so that boundaries keep their order. shifts maps the number of a bit to a further
+    displacement of its leading boundary, in samples.
     """
     period = 4.0 / (1.0 + ppm * 1e-6)
     edges = start + np.arange(len(bits) + 1) * period
@@ -105,6 +106,8 @@ def oversample(bits, start, samples, ppm=0.0, jitter=0.0, idle=0, rng=None):
         rng = rng if rng is not None else np.random.default_rng(0)
         noise = np.clip(rng.normal(0.0, jitter, len(edges) - 2), -0.3, 0.3) * 4.0
         edges[1:-1] += noise
+    for bit, shift in (shifts or {}).items():
+        edges[bit] += shift
     time = np.arange(samples)
     index = np.searchsorted(edges, time, side="right") - 1
     inside = (index >= 0) & (index < len(bits))
@@ -135,6 +138,7 @@ class LaneSource:
         self.rng = np.random.default_rng(seed)
         self.bits = []
         self.bursts = []
+        self.shifts = {}
 
     def add_bits(self, bits):
         self.bits.extend(int(bit) for bit in bits)
@@ -157,5 +161,5 @@ class LaneSource:
 
     def cycles(self, count):
         samples = oversample(np.array(self.bits, dtype=np.uint8), self.start, 8 * count,
-                             self.ppm, self.jitter, self.idle, self.rng)
+                             self.ppm, self.jitter, self.idle, self.rng, self.shifts)
         return pack_cycles(samples)

@@ -14,7 +14,8 @@ module cdr_lock_detector
 );
 
   // Widths hold LOCK_WINDOW = 32, two transitions per cycle, LOSS_QUIET_CYCLES = 16,
-  // ACQUIRE_TIMEOUT = 1024 and one straddle over LOCK_MAX_STRADDLES = 1.
+  // ACQUIRE_TIMEOUT = 1024 and one straddle over LOCK_MAX_STRADDLES = 1. The acquire count
+  // also holds LOCK_SETTLE_CYCLES, which it counts once locked.
   localparam int WINDOW_BITS   = 5;
   localparam int EDGE_BITS     = 7;
   localparam int BALANCE_BITS  = 8;
@@ -47,6 +48,7 @@ module cdr_lock_detector
   logic [STRADDLE_BITS-1:0]       straddles_total;
   logic                           window_good;
   logic                           window_bad;
+  logic                           settled;
 
   assign window_end    = window_count == WINDOW_BITS'(LOCK_WINDOW - 1);
   assign edges_total   = edge_count + EDGE_BITS'(transitions);
@@ -66,9 +68,13 @@ module cdr_lock_detector
                     && (edges_total >= EDGE_BITS'(LOCK_MIN_EDGES))
                     && (balance_total <= BALANCE_BITS'(LOCK_MAX_IMBALANCE))
                     && (balance_total >= -BALANCE_BITS'(LOCK_MAX_IMBALANCE));
+  // A loop that locked where its votes cancel on the far side of the eye walks half a bit once
+  // the tracking gains apply, with one-sided votes for up to two windows. Until it has settled,
+  // only too few transitions make a window bad.
+  assign settled     = acquire_count == ACQUIRE_BITS'(LOCK_SETTLE_CYCLES);
   assign window_bad  = (edges_total < EDGE_BITS'(LOSS_MIN_EDGES))
-                    || (balance_total > BALANCE_BITS'(LOSS_MAX_IMBALANCE))
-                    || (balance_total < -BALANCE_BITS'(LOSS_MAX_IMBALANCE));
+                    || (settled && (balance_total > BALANCE_BITS'(LOSS_MAX_IMBALANCE)))
+                    || (settled && (balance_total < -BALANCE_BITS'(LOSS_MAX_IMBALANCE)));
 
   // QUIET COUNT
   always_comb begin
@@ -103,6 +109,7 @@ module cdr_lock_detector
         end
       end
     end else begin
+      acquire_count_next = settled ? acquire_count : acquire_count + 1'b1;
       if (window_end) begin
         previous_bad_next = window_bad;
         if (window_bad && previous_bad) begin

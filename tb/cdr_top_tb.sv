@@ -103,8 +103,9 @@ module cdr_top_tb;
   );
 
   // Loop bounds held in variables keep Verilator from unrolling every call site
-  int lane_total = TOTAL_LANES;
-  int kind_total = COUNT_KINDS;
+  int lane_total   = TOTAL_LANES;
+  int kind_total   = COUNT_KINDS;
+  int sample_total = SAMPLES_PER_CYCLE;
 
   // CHECKS AND WATCHDOG
   int     errors      = 0;
@@ -154,6 +155,8 @@ module cdr_top_tb;
   int     jitter_peak = 16;                            // 1/256 bit
   bit     edges_held  = 1'b0;
   longint held_from[TOTAL_LANES];                      // first bit of the held line
+  int     edge_jitter = 0;                             // RMS edge displacement in 1/1000 bit, Gaussian
+  int     edge_shift[TOTAL_LANES][RING_BITS];          // displacement of each bit's leading edge, 2^-32 bit
 
   localparam logic [3:0] HELD_EARLY = 4'b0001;         // held edges, of four, that read the bit before
 
@@ -172,8 +175,8 @@ module cdr_top_tb;
   always @(posedge clk_core) begin
     logic [LANE_BITS-1:0] samples;
     longint               position;
-    for (int lane = 0; lane < TOTAL_LANES; lane++) begin
-      for (int s = 0; s < SAMPLES_PER_CYCLE; s++) begin
+    for (int lane = 0; lane < lane_total; lane++) begin
+      for (int s = 0; s < sample_total; s++) begin
         position = line_position[lane] + s * line_step;
 
         // a sample on a held edge reads as the jitter could, in a fixed order
@@ -181,24 +184,52 @@ module cdr_top_tb;
           position -= longint'(HELD_EARLY[((position >>> 32) - held_from[lane]) % 4]);
         else if (jitter_peak > 0)
           position += (longint'($urandom_range(2 * jitter_peak)) - jitter_peak) <<< 24;
-        samples[8 * lane + s] = line_bit(lane, position >>> 32);
+        samples[8 * lane + s] = line_bit(lane, edge_index(lane, position));
       end
       line_position[lane] = line_position[lane] + SAMPLES_PER_CYCLE * line_step;
     end
     rx_samples <= samples;
   end
 
+  // Bit under a sample position, with both edges of the bit displaced
+  function automatic longint edge_index(int lane, longint position);
+    longint index    = position >>> 32;
+    longint fraction = longint'(position[31:0]);
+    if (fraction < longint'(edge_shift[lane][int'(index % RING_BITS)])) return index - 1;
+    if (fraction - (64'sd1 <<< 32) >= longint'(edge_shift[lane][int'((index + 1) % RING_BITS)])) return index + 1;
+    return index;
+  endfunction
+
+  // Sum of twelve uniform draws, clipped at 0.3 bit as the reference model does. Kept out of line,
+  // since line_push is expanded at every call site.
+  function automatic int edge_draw(int rms);
+    /*verilator no_inline_task*/
+    longint sum = 0;
+    longint shift;
+    if (rms == 0) return 0;
+    repeat (12) sum += longint'($urandom_range(65535));
+    shift = (sum - 64'sd393210) * rms * 65536 / 1000;
+    if (shift > 64'sd1288490189) shift = 64'sd1288490189;
+    if (shift < -64'sd1288490189) shift = -64'sd1288490189;
+    return int'(shift);
+  endfunction
+
   // Bits of a lane that has gone idle start four bits after its next sample
   function automatic void line_start(int lane);
     longint next = line_position[lane] >>> 32;
     if (line_end[lane] <= next) begin
-      for (longint i = next - 4; i < next + 4; i++) line_ring[lane][int'(i % RING_BITS)] = 1'b0;
+      for (longint i = next - 4; i < next + 5; i++) begin
+        line_ring[lane][int'(i % RING_BITS)]  = 1'b0;
+        edge_shift[lane][int'(i % RING_BITS)] = 0;
+      end
       line_end[lane] = next + 4;
     end
   endfunction
 
   function automatic void line_push(int lane, bit value);
-    line_ring[lane][int'(line_end[lane] % RING_BITS)] = value;
+    line_ring[lane][int'(line_end[lane] % RING_BITS)]        = value;
+    edge_shift[lane][int'(line_end[lane] % RING_BITS)]       = edge_draw(edge_jitter);
+    edge_shift[lane][int'((line_end[lane] + 1) % RING_BITS)] = 0;
     line_end[lane] = line_end[lane] + 1;
   endfunction
 
@@ -270,6 +301,7 @@ module cdr_top_tb;
   edit_t      edits[$];
   int         flip_comma[TOTAL_LANES];                 // bit of the last K28.5 to flip, -1 for none
   int         flip_delimiter[TOTAL_LANES];
+  int         late_edge[TOTAL_LANES];                  // second edge of the preamble late, 1/256 bit
   bit         same_data;                               // every lane carries the same bytes
   bit         near_delimiters;                         // comma run broken by K27.7 with two wrong bits
 
@@ -301,6 +333,7 @@ module cdr_top_tb;
       silent[lane]         = 1'b0;
       flip_comma[lane]     = -1;
       flip_delimiter[lane] = -1;
+      late_edge[lane]      = 0;
     end
   endtask
 
@@ -513,7 +546,8 @@ module cdr_top_tb;
   event burst_done;
 
   always begin
-    int earliest;
+    int     earliest;
+    longint first;
     @(burst_go);
     if (same_data) for (int i = 0; i < burst_length; i++) shared_bytes[i] = 8'($urandom);
     earliest = skew_bits[0];
@@ -526,7 +560,9 @@ module cdr_top_tb;
       if (!silent[lane]) begin
         line_start(lane);
         repeat (skew_bits[lane]) line_push(lane, 1'b0);
+        first = line_end[lane];
         for (int i = 0; i < symbol_bit_count[lane]; i++) line_push(lane, symbol_bits[lane][i]);
+        edge_shift[lane][int'((first + 1) % RING_BITS)] += late_edge[lane] <<< 24;
       end
     burst_launch     = cycle;
     burst_data_start = cycle + 2 + (earliest + 10 * DATA_START) / 2;
@@ -2231,6 +2267,30 @@ module cdr_top_tb;
   // The case with held edges after the seeds keeps the loop on the edges to show it.
   localparam int LOCK_SEED_SLOT  = 1000;
   localparam int LOCK_SEEDS_FULL = 200;
+  localparam int LOCK_HELD_SHORT = 8;
+  localparam int LOCK_HELD_FULL  = 64;
+
+  // Polls LOCK until the given cycle. A lane that has shown lock must keep it, and every lane must
+  // show it by the deadline.
+  task automatic watch_lock(longint deadline, longint last, string when);
+    logic [31:0]            value;
+    logic [TOTAL_LANES-1:0] seen    = '0;
+    logic [TOTAL_LANES-1:0] dropped = '0;
+    logic [TOTAL_LANES-1:0] now_lost;
+    bit                     checked = 1'b0;
+    while (cycle < last) begin
+      reg_read(ADDR_LOCK, value);
+      now_lost = seen & ~value[TOTAL_LANES-1:0] & ~dropped;
+      if (now_lost != '0) fail($sformatf("%s: lanes 0x%h lost lock inside the burst", when, now_lost));
+      dropped |= now_lost;
+      seen    |= value[TOTAL_LANES-1:0];
+      if (!checked && cycle >= deadline) begin
+        checked = 1'b1;
+        if (value[TOTAL_LANES-1:0] != lane_enable)
+          fail($sformatf("%s: LOCK reads 0x%h 165 cycles after the last preamble started", when, value));
+      end
+    end
+  endtask
 
   task automatic run_lock_seeds();
     string  list = "short";
@@ -2239,6 +2299,9 @@ module cdr_top_tb;
     int     errors_before;
     string  failed_list = "";
     longint enabled;
+    int     held_total;
+    int     held_skew;
+    real    held_offsets[4] = '{-112.0, 0.0, 100.0, 200.0};
 
     void'($value$plusargs("lock_seeds=%s", list));
     case (list)
@@ -2246,7 +2309,8 @@ module cdr_top_tb;
       "full":  for (int seed = 1; seed <= LOCK_SEEDS_FULL; seed++) seeds.push_back(seed);
       default: fail($sformatf("unknown seed list %s", list));
     endcase
-    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 4);
+    held_total = list == "full" ? LOCK_HELD_FULL : LOCK_HELD_SHORT;
+    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 4) + longint'(3 * LOCK_SEED_SLOT) * held_total;
 
     foreach (seeds[i]) begin
       errors_before = errors;
@@ -2329,6 +2393,47 @@ module cdr_top_tb;
     wait_until(enabled + 450);
     reg_expect(ADDR_LOCK, 32'(lane_enable), "200 cycles after the bit edges were released");
     wait_lines_idle();
+
+    // The preamble's second edge comes 1/8 bit late, a peak of the jitter. At line phases that put
+    // the edges about half a sample before the samples, it throws a lane just enabled (P = 0) across
+    // the sample boundary on the far side of the eye, where the votes of alternate cycles cancel and
+    // the lane can lock. Lock must hold while the tracking loop then walks half a bit to the eye.
+    // The full list adds line phases over the whole bit, +200 ppm without jitter and no late edge.
+    for (int held = 0; held < held_total; held++) begin
+      wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+      set_lane_enable('0);
+      set_lane_enable('1);
+      void'($urandom(LOCK_SEEDS_FULL + 10 + held));
+      reset_burst_setup();
+      jitter_peak = 0;
+      if (held < LOCK_HELD_SHORT) begin
+        set_offset_ppm(held_offsets[held % 4]);
+        edge_jitter = 50;
+        for (int lane = 0; lane < lane_total; lane++) begin
+          set_phase(lane, $urandom_range(9, 7));
+          late_edge[lane] = 32;
+        end
+      end else begin
+        set_offset_ppm(held % 4 == 0 ? 200.0 : -112.0 + 312.0 * real'($urandom_range(1000)) / 1000.0);
+        edge_jitter = held % 4 == 0 ? 0 : 50;
+        for (int lane = 0; lane < lane_total; lane++) begin
+          set_phase(lane, $urandom_range(63));
+          late_edge[lane] = held % 2 == 0 ? 32 : 0;
+        end
+      end
+      burst_length = $urandom_range(40, 10);
+      random_skew(40);
+      held_skew = 0;
+      for (int lane = 0; lane < lane_total; lane++) if (skew_bits[lane] > held_skew) held_skew = skew_bits[lane];
+      wait_cycles($urandom_range(31));
+      send_burst();
+      watch_lock(burst_launch + held_skew / 2 + 165, column_time(burst_length - 4),
+                 $sformatf("lock held, case %0d", held));
+      finish_burst($sformatf("lock held, case %0d", held));
+    end
+    jitter_peak = 16;
+    edge_jitter = 0;
+    set_offset_ppm(0.0);
 
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
