@@ -73,7 +73,8 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 Closed:
 
 - specification, interface, design review (rows R1 to R29, and T1 to T15 for release 1.2) and
-  the reference model, whose 30 checks pass (`make model-check`), the trailer's among them;
+  the reference model, whose 33 checks pass (`make model-check`), the trailer's and the lock
+  held after its declaration among them;
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the lane false-lock fix of
   review row R17. Release 1.2's change is `eco/trailer_rtl.patch`: the top-only package
