@@ -155,8 +155,10 @@ module cdr_top_tb;
   int     jitter_peak = 16;                            // 1/256 bit
   bit     edges_held  = 1'b0;
   longint held_from[TOTAL_LANES];                      // first bit of the held line
-  int     edge_jitter = 0;                             // RMS edge displacement in 1/1000 bit, Gaussian
-  int     edge_shift[TOTAL_LANES][RING_BITS];          // displacement of each bit's leading edge, 2^-32 bit
+  int     edge_jitter = 0;                             // RMS edge displacement in bursts, 1/1000 bit
+  int     edge_shift[TOTAL_LANES][RING_BITS];          // displacement of a bit's leading edge, 2^-32 bit
+  longint shift_from[TOTAL_LANES];                     // bits whose leading edge is displaced
+  longint shift_to[TOTAL_LANES];
 
   localparam logic [3:0] HELD_EARLY = 4'b0001;         // held edges, of four, that read the bit before
 
@@ -164,6 +166,8 @@ module cdr_top_tb;
     for (int lane = 0; lane < TOTAL_LANES; lane++) begin
       line_end[lane]      = 0;
       line_position[lane] = (64'sd1 << 40) + (longint'($urandom_range(63)) << 26);
+      shift_from[lane]    = 0;
+      shift_to[lane]      = 0;
     end
   end
 
@@ -191,24 +195,26 @@ module cdr_top_tb;
     rx_samples <= samples;
   end
 
-  // Bit under a sample position, with both edges of the bit displaced
+  // Bit under a sample position, with the edges of the last burst displaced
   function automatic longint edge_index(int lane, longint position);
     longint index    = position >>> 32;
     longint fraction = longint'(position[31:0]);
-    if (fraction < longint'(edge_shift[lane][int'(index % RING_BITS)])) return index - 1;
-    if (fraction - (64'sd1 <<< 32) >= longint'(edge_shift[lane][int'((index + 1) % RING_BITS)])) return index + 1;
+    if (index >= shift_from[lane] && index < shift_to[lane]
+        && fraction < longint'(edge_shift[lane][int'(index % RING_BITS)]))
+      return index - 1;
+    if (index + 1 >= shift_from[lane] && index + 1 < shift_to[lane]
+        && fraction - (64'sd1 <<< 32) >= longint'(edge_shift[lane][int'((index + 1) % RING_BITS)]))
+      return index + 1;
     return index;
   endfunction
 
-  // Sum of twelve uniform draws, clipped at 0.3 bit as the reference model does. Kept out of line,
-  // since line_push is expanded at every call site.
-  function automatic int edge_draw(int rms);
-    /*verilator no_inline_task*/
+  // Sum of twelve uniform draws, clipped at 0.3 bit as the reference model does
+  function automatic int edge_draw();
     longint sum = 0;
     longint shift;
-    if (rms == 0) return 0;
+    if (edge_jitter == 0) return 0;
     repeat (12) sum += longint'($urandom_range(65535));
-    shift = (sum - 64'sd393210) * rms * 65536 / 1000;
+    shift = (sum - 64'sd393210) * edge_jitter * 65536 / 1000;
     if (shift > 64'sd1288490189) shift = 64'sd1288490189;
     if (shift < -64'sd1288490189) shift = -64'sd1288490189;
     return int'(shift);
@@ -218,18 +224,13 @@ module cdr_top_tb;
   function automatic void line_start(int lane);
     longint next = line_position[lane] >>> 32;
     if (line_end[lane] <= next) begin
-      for (longint i = next - 4; i < next + 5; i++) begin
-        line_ring[lane][int'(i % RING_BITS)]  = 1'b0;
-        edge_shift[lane][int'(i % RING_BITS)] = 0;
-      end
+      for (longint i = next - 4; i < next + 4; i++) line_ring[lane][int'(i % RING_BITS)] = 1'b0;
       line_end[lane] = next + 4;
     end
   endfunction
 
   function automatic void line_push(int lane, bit value);
-    line_ring[lane][int'(line_end[lane] % RING_BITS)]        = value;
-    edge_shift[lane][int'(line_end[lane] % RING_BITS)]       = edge_draw(edge_jitter);
-    edge_shift[lane][int'((line_end[lane] + 1) % RING_BITS)] = 0;
+    line_ring[lane][int'(line_end[lane] % RING_BITS)] = value;
     line_end[lane] = line_end[lane] + 1;
   endfunction
 
@@ -562,7 +563,12 @@ module cdr_top_tb;
         repeat (skew_bits[lane]) line_push(lane, 1'b0);
         first = line_end[lane];
         for (int i = 0; i < symbol_bit_count[lane]; i++) line_push(lane, symbol_bits[lane][i]);
+
+        // the edges inside the burst, as the reference model displaces them
+        for (longint i = first + 1; i < line_end[lane]; i++) edge_shift[lane][int'(i % RING_BITS)] = edge_draw();
         edge_shift[lane][int'((first + 1) % RING_BITS)] += late_edge[lane] <<< 24;
+        shift_from[lane] = first + 1;
+        shift_to[lane]   = line_end[lane];
       end
     burst_launch     = cycle;
     burst_data_start = cycle + 2 + (earliest + 10 * DATA_START) / 2;
