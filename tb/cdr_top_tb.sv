@@ -103,8 +103,9 @@ module cdr_top_tb;
   );
 
   // Loop bounds held in variables keep Verilator from unrolling every call site
-  int lane_total = TOTAL_LANES;
-  int kind_total = COUNT_KINDS;
+  int lane_total   = TOTAL_LANES;
+  int kind_total   = COUNT_KINDS;
+  int sample_total = SAMPLES_PER_CYCLE;
 
   // CHECKS AND WATCHDOG
   int     errors      = 0;
@@ -154,6 +155,10 @@ module cdr_top_tb;
   int     jitter_peak = 16;                            // 1/256 bit
   bit     edges_held  = 1'b0;
   longint held_from[TOTAL_LANES];                      // first bit of the held line
+  int     edge_jitter = 0;                             // RMS edge displacement in bursts, 1/1000 bit
+  int     edge_shift[TOTAL_LANES][RING_BITS];          // displacement of a bit's leading edge, 2^-32 bit
+  longint shift_from[TOTAL_LANES];                     // bits whose leading edge is displaced
+  longint shift_to[TOTAL_LANES];
 
   localparam logic [3:0] HELD_EARLY = 4'b0001;         // held edges, of four, that read the bit before
 
@@ -161,6 +166,8 @@ module cdr_top_tb;
     for (int lane = 0; lane < TOTAL_LANES; lane++) begin
       line_end[lane]      = 0;
       line_position[lane] = (64'sd1 << 40) + (longint'($urandom_range(63)) << 26);
+      shift_from[lane]    = 0;
+      shift_to[lane]      = 0;
     end
   end
 
@@ -172,8 +179,8 @@ module cdr_top_tb;
   always @(posedge clk_core) begin
     logic [LANE_BITS-1:0] samples;
     longint               position;
-    for (int lane = 0; lane < TOTAL_LANES; lane++) begin
-      for (int s = 0; s < SAMPLES_PER_CYCLE; s++) begin
+    for (int lane = 0; lane < lane_total; lane++) begin
+      for (int s = 0; s < sample_total; s++) begin
         position = line_position[lane] + s * line_step;
 
         // a sample on a held edge reads as the jitter could, in a fixed order
@@ -181,12 +188,37 @@ module cdr_top_tb;
           position -= longint'(HELD_EARLY[((position >>> 32) - held_from[lane]) % 4]);
         else if (jitter_peak > 0)
           position += (longint'($urandom_range(2 * jitter_peak)) - jitter_peak) <<< 24;
-        samples[8 * lane + s] = line_bit(lane, position >>> 32);
+        samples[8 * lane + s] = line_bit(lane, edge_index(lane, position));
       end
       line_position[lane] = line_position[lane] + SAMPLES_PER_CYCLE * line_step;
     end
     rx_samples <= samples;
   end
+
+  // Bit under a sample position, with the edges of the last burst displaced
+  function automatic longint edge_index(int lane, longint position);
+    longint index    = position >>> 32;
+    longint fraction = longint'(position[31:0]);
+    if (index >= shift_from[lane] && index < shift_to[lane]
+        && fraction < longint'(edge_shift[lane][int'(index % RING_BITS)]))
+      return index - 1;
+    if (index + 1 >= shift_from[lane] && index + 1 < shift_to[lane]
+        && fraction - (64'sd1 <<< 32) >= longint'(edge_shift[lane][int'((index + 1) % RING_BITS)]))
+      return index + 1;
+    return index;
+  endfunction
+
+  // Sum of twelve uniform draws, clipped at 0.3 bit as the reference model does
+  function automatic int edge_draw();
+    longint sum = 0;
+    longint shift;
+    if (edge_jitter == 0) return 0;
+    repeat (12) sum += longint'($urandom_range(65535));
+    shift = (sum - 64'sd393210) * edge_jitter * 65536 / 1000;
+    if (shift > 64'sd1288490189) shift = 64'sd1288490189;
+    if (shift < -64'sd1288490189) shift = -64'sd1288490189;
+    return int'(shift);
+  endfunction
 
   // Bits of a lane that has gone idle start four bits after its next sample
   function automatic void line_start(int lane);
@@ -270,6 +302,7 @@ module cdr_top_tb;
   edit_t      edits[$];
   int         flip_comma[TOTAL_LANES];                 // bit of the last K28.5 to flip, -1 for none
   int         flip_delimiter[TOTAL_LANES];
+  int         late_edge[TOTAL_LANES];                  // second edge of the preamble late, 1/256 bit
   bit         same_data;                               // every lane carries the same bytes
   bit         near_delimiters;                         // comma run broken by K27.7 with two wrong bits
 
@@ -301,6 +334,7 @@ module cdr_top_tb;
       silent[lane]         = 1'b0;
       flip_comma[lane]     = -1;
       flip_delimiter[lane] = -1;
+      late_edge[lane]      = 0;
     end
   endtask
 
@@ -513,7 +547,8 @@ module cdr_top_tb;
   event burst_done;
 
   always begin
-    int earliest;
+    int     earliest;
+    longint first;
     @(burst_go);
     if (same_data) for (int i = 0; i < burst_length; i++) shared_bytes[i] = 8'($urandom);
     earliest = skew_bits[0];
@@ -526,7 +561,14 @@ module cdr_top_tb;
       if (!silent[lane]) begin
         line_start(lane);
         repeat (skew_bits[lane]) line_push(lane, 1'b0);
+        first = line_end[lane];
         for (int i = 0; i < symbol_bit_count[lane]; i++) line_push(lane, symbol_bits[lane][i]);
+
+        // the edges inside the burst, as the reference model displaces them
+        for (longint i = first + 1; i < line_end[lane]; i++) edge_shift[lane][int'(i % RING_BITS)] = edge_draw();
+        edge_shift[lane][int'((first + 1) % RING_BITS)] += late_edge[lane] <<< 24;
+        shift_from[lane] = first + 1;
+        shift_to[lane]   = line_end[lane];
       end
     burst_launch     = cycle;
     burst_data_start = cycle + 2 + (earliest + 10 * DATA_START) / 2;
@@ -1281,6 +1323,9 @@ module cdr_top_tb;
   endtask
 
   // COMMA POSITION AND THE DELIMITER
+  localparam int FLUSH_FIRST = 0;                      // REALIGN write against the end of the data
+  localparam int FLUSH_STEPS = 12;
+
   task automatic run_align();
     // every bit offset of the comma, one wrong bit in the last K28.5 or in K27.7
     set_offset_ppm(100.0);
@@ -1338,6 +1383,22 @@ module cdr_top_tb;
       ready_permille = 1000;
       finish_burst($sformatf("REALIGN with frames in flight, step %0d", step), 200);
       drop_truncated();
+    end
+
+    // REALIGN reaching the lanes while they flush the end of a burst, one cycle later each time.
+    // The idle line that follows must not count as a lock loss.
+    for (int step = 0; step < FLUSH_STEPS; step++) begin
+      wait_phase_slot();
+      clean_phases();
+      reset_burst_setup();
+      burst_length = 30;
+      send_burst(EXPECT_PREFIX);
+      wait_until(column_time(burst_length) + FLUSH_FIRST + step);
+      reg_write(ADDR_CONTROL, 32'h1);
+      expect_restart();
+      finish_burst($sformatf("REALIGN in the flush, step %0d", step), 200);
+      drop_truncated();
+      check_counters('1, $sformatf("REALIGN in the flush, step %0d", step), 6'b001000);
     end
 
     // two REALIGNs with no read between flag one frame
@@ -1468,6 +1529,20 @@ module cdr_top_tb;
     random_skew(40);
     send_burst();
     finish_burst("burst after the missed one");
+
+    // Short bursts that lane 6 misses let the timer expire while the other lanes flush. The flush
+    // takes a cycle or two, so the lanes are skewed by 0 to 9 cycles to meet it.
+    for (int length = 4; length <= 14; length++) begin
+      random_phases();
+      reset_burst_setup();
+      burst_length = length;
+      silent[6]    = 1'b1;
+      for (int lane = 0; lane < lane_total; lane++) skew_bits[lane] = 2 * (lane % 10);
+      send_burst(EXPECT_NONE);
+      expect_restart();
+      finish_burst($sformatf("burst of %0d characters missed by lane 6", length), 200);
+      check_counters('1, $sformatf("burst of %0d characters missed by lane 6", length), 6'b001000);
+    end
 
     // 60 cycles of skew exceed the timer
     random_phases();
@@ -2313,6 +2388,30 @@ module cdr_top_tb;
   // The case with held edges after the seeds keeps the loop on the edges to show it.
   localparam int LOCK_SEED_SLOT  = 1000;
   localparam int LOCK_SEEDS_FULL = 200;
+  localparam int LOCK_HELD_SHORT = 8;
+  localparam int LOCK_HELD_FULL  = 64;
+
+  // Polls LOCK until the given cycle. A lane that has shown lock must keep it, and every lane must
+  // show it by the deadline.
+  task automatic watch_lock(longint deadline, longint last, string when);
+    logic [31:0]            value;
+    logic [TOTAL_LANES-1:0] seen    = '0;
+    logic [TOTAL_LANES-1:0] dropped = '0;
+    logic [TOTAL_LANES-1:0] now_lost;
+    bit                     checked = 1'b0;
+    while (cycle < last) begin
+      reg_read(ADDR_LOCK, value);
+      now_lost = seen & ~value[TOTAL_LANES-1:0] & ~dropped;
+      if (now_lost != '0) fail($sformatf("%s: lanes 0x%h lost lock inside the burst", when, now_lost));
+      dropped |= now_lost;
+      seen    |= value[TOTAL_LANES-1:0];
+      if (!checked && cycle >= deadline) begin
+        checked = 1'b1;
+        if (value[TOTAL_LANES-1:0] != lane_enable)
+          fail($sformatf("%s: LOCK reads 0x%h 165 cycles after the last preamble started", when, value));
+      end
+    end
+  endtask
 
   task automatic run_lock_seeds();
     string  list = "short";
@@ -2321,6 +2420,9 @@ module cdr_top_tb;
     int     errors_before;
     string  failed_list = "";
     longint enabled;
+    int     held_total;
+    int     held_skew;
+    real    held_offsets[4] = '{-112.0, 0.0, 100.0, 200.0};
 
     void'($value$plusargs("lock_seeds=%s", list));
     case (list)
@@ -2328,7 +2430,8 @@ module cdr_top_tb;
       "full":  for (int seed = 1; seed <= LOCK_SEEDS_FULL; seed++) seeds.push_back(seed);
       default: fail($sformatf("unknown seed list %s", list));
     endcase
-    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 4);
+    held_total = list == "full" ? LOCK_HELD_FULL : LOCK_HELD_SHORT;
+    max_cycles = cycle + longint'(2 * LOCK_SEED_SLOT) * (seeds.size() + 4) + longint'(3 * LOCK_SEED_SLOT) * held_total;
 
     foreach (seeds[i]) begin
       errors_before = errors;
@@ -2411,6 +2514,47 @@ module cdr_top_tb;
     wait_until(enabled + 450);
     reg_expect(ADDR_LOCK, 32'(lane_enable), "200 cycles after the bit edges were released");
     wait_lines_idle();
+
+    // The preamble's second edge comes 1/8 bit late, a peak of the jitter. At line phases that put
+    // the edges about half a sample before the samples, it throws a lane just enabled (P = 0) across
+    // the sample boundary on the far side of the eye, where the votes of alternate cycles cancel and
+    // the lane can lock. Lock must hold while the tracking loop then walks half a bit to the eye.
+    // The full list adds line phases over the whole bit, +200 ppm without jitter and no late edge.
+    for (int held = 0; held < held_total; held++) begin
+      wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+      set_lane_enable('0);
+      set_lane_enable('1);
+      void'($urandom(LOCK_SEEDS_FULL + 10 + held));
+      reset_burst_setup();
+      jitter_peak = 0;
+      if (held < LOCK_HELD_SHORT) begin
+        set_offset_ppm(held_offsets[held % 4]);
+        edge_jitter = 50;
+        for (int lane = 0; lane < lane_total; lane++) begin
+          set_phase(lane, $urandom_range(9, 7));
+          late_edge[lane] = 32;
+        end
+      end else begin
+        set_offset_ppm(held % 4 == 0 ? 200.0 : -112.0 + 312.0 * real'($urandom_range(1000)) / 1000.0);
+        edge_jitter = held % 4 == 0 ? 0 : 50;
+        for (int lane = 0; lane < lane_total; lane++) begin
+          set_phase(lane, $urandom_range(63));
+          late_edge[lane] = held % 2 == 0 ? 32 : 0;
+        end
+      end
+      burst_length = $urandom_range(40, 10);
+      random_skew(40);
+      held_skew = 0;
+      for (int lane = 0; lane < lane_total; lane++) if (skew_bits[lane] > held_skew) held_skew = skew_bits[lane];
+      wait_cycles($urandom_range(31));
+      send_burst();
+      watch_lock(burst_launch + held_skew / 2 + 165, column_time(burst_length - 4),
+                 $sformatf("lock held, case %0d", held));
+      finish_burst($sformatf("lock held, case %0d", held));
+    end
+    jitter_peak = 16;
+    edge_jitter = 0;
+    set_offset_ppm(0.0);
 
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
