@@ -509,3 +509,65 @@ covers it in release 1.2.
        stacked burst apart.
      - bench run ``backpressure`` (burst gap under back-pressure): ``ALIGN`` status and the
        frame number of the next burst's first frame
+
+Faults seen at the ports of release 1.2
+---------------------------------------
+
+These five cases were run at the ports of release 1.2's RTL with inputs that the documents allow.
+Each fix went into the RTL before the layout of both levels was run again, and each row's test
+fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A lane that locks on the far side of the eye, where the acquisition loop oscillates across
+       a sample boundary and its votes cancel, walks half a bit to the eye once the tracking gains
+       apply. The two windows after lock then hold ``|B|`` up to 64, lock ends inside the
+       preamble, the lane counts a lock loss and the deskew logic restarts.
+     - high
+     - The lock detector counts the cycles since lock up to ``LOCK_SETTLE_CYCLES`` = 64 in its
+       acquire count, and until then imbalance makes no window bad. Quiet and too few
+       transitions still end lock at once.
+     - bench run ``lock_seeds`` (lanes enabled before bursts at -112 to +200 ppm with jitter and
+       a late second edge, ``LOCK`` polled); model check j; ``make bench-long``
+   * - P2
+     - ``ctl_restart`` that reaches a lane in FLUSH sends it back to COMMA on the idle line, and
+       the drop of lock that follows is counted as a lock loss, with a second restart.
+     - medium
+     - The elastic buffer ignores ``ctl_restart`` in HUNT and FLUSH, in its state update and its
+       discard.
+     - bench runs ``align`` (``REALIGN`` against the end of a burst) and ``skew`` (a skew
+       timeout at the end of a short burst)
+   * - P3
+     - A core register read in the first clk_apb cycles after ``rst_apb_n`` is released ends
+       with ``apb_pslverr``, because the synchronizer of the core's status is still clear, and
+       ``CONFIG_STATUS`` reads 1.
+     - medium
+     - Core reads, ``CONFIG_STATUS`` reads and configuration writes wait with ``apb_pready`` low
+       until that synchronizer has run.
+     - bench run ``resets`` (reads 0 to 2 clk_apb cycles after an APB reset, strobes written
+       there)
+   * - P4
+     - Under back-pressure a third burst behind a stalled drain is added to the second burst's
+       count, and its marker overwrites the second's. Bursts are lost without a flag, and stale
+       frames follow.
+     - high
+     - The deskew logic records the start column of every burst stacked behind the one being
+       read in a map of ``BUFFER_DEPTH`` bits, stops reads there and starts the next burst there
+       without ``ctl_align``. The DRAIN state is gone.
+     - bench run ``backpressure`` (bursts stacked behind a full FIFO); two model checks
+   * - P5
+     - A core reset asserted late in a core register read clears the read holding register while
+       the APB side still takes its acknowledge, so the read ends OKAY with data 0.
+     - medium
+     - The read holding register has no reset. A read that ends within three clk_apb cycles of
+       the assertion returns the value captured before the reset, and later ones end with
+       ``apb_pslverr``.
+     - bench run ``resets`` (core reset swept over a counter read)

@@ -183,22 +183,24 @@ acquisition loop can oscillate across the sample boundary where its votes point 
 eye, a step of 1/8 sample each way every cycle. The votes of alternate cycles cancel there, the
 windows are good, and the lane locks. The tracking gains end the oscillation, and the loop walks
 half a bit to the eye with one-sided votes. That takes up to 64 cycles, which gives two windows
-with ``|B|`` up to 64 at once. Without the settling time these ended lock in 3 of 96,000 bursts in
-series at +200 ppm without jitter (60-burst runs, idle gaps of 40 to 2,500 bits, a new line phase
-for every burst), and in 48 of 1,120 bursts whose preamble's second edge came half a sample late
-after the lane was enabled. With it the model held lock from its declaration to the end of every
-one of these bursts, and the window after the walk had ``|B|`` of at most 20. A lock on the far
-side also picks bits close to the edges until the walk ends, so a jittered preamble can then show
-a false comma. The model met one in 100,000 starts with the edges 0.2 to 0.6 samples before the
-samples. ``python3 model/check_model.py --only j`` runs the far-side starts and 32 of the runs in
-series, and fails with ``--set LOCK_SETTLE_CYCLES=0``.
+with ``|B|`` up to 64 at once. Without the settling time these ended lock in 48 of 1,120 bursts
+whose preamble's second edge came half a sample late after the lane was enabled (-112 to +200 ppm,
+0.05 UI RMS of jitter, every window phase). With it the model held lock from its declaration to
+the end of each of these bursts and of 1,920 bursts in series, with lock times up to 139 cycles.
+``python3 model/check_model.py --only j`` runs both sets, and fails with ``--set
+LOCK_SETTLE_CYCLES=0``. A lock on the far side also picks bits close to the edges until the walk
+ends, so a jittered preamble can then show a false comma, and the oscillation can delay lock. A
+longer model probe that the repository does not keep (100,000 jittered starts, the edges 0.2 to
+0.6 samples before the samples) met one false comma and one lock at 155 cycles, with or without
+the settling time.
 
 8b/10b guarantees a transition at least every 5 bits, so a locked lane on live data always sees
 ``T >= 12`` (*Design and Implementation of an FPGA-based LVDS Data Transmission Scheme without a
 Forwarded Clock*, section 1.2). On D21.5 ``T`` is 64 per window. Lock is declared within
 150 cycles (30 characters) of the start of the preamble from any initial phase and at any offset
-up to 200 ppm. The lock figures hold for random jitter of up to 0.05 UI RMS. The reference model shows this for every initial phase in steps of 1/16 sample
-and 32 start cycles: the worst lock time was 99 cycles without jitter and 128 cycles with jitter
+up to 200 ppm, apart from the rare far-side lock above. The lock figures hold for random jitter
+of up to 0.05 UI RMS. The reference model shows this for every initial phase in steps of 1/16
+sample and 32 start cycles: the worst lock time was 99 cycles without jitter and 128 cycles with jitter
 of 0.05 UI RMS (``python3 model/check_model.py``). A lane enabled inside a burst locks on the
 data alone, in the model within 97 cycles from any phase.
 
