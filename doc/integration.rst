@@ -36,9 +36,9 @@ file                                           content
 Outline and pins
 ----------------
 
-The die is 1,761.6 x 3,636.4 um (6.41 mm2). The four partitions (1,314.7 x 880.7 um each) stand in a
+The die is 1,784.2 x 3,636.4 um (6.49 mm2). The four partitions (1,316.6 x 880.7 um each) stand in a
 column on the west side with channels of 26.5 um, and the top's own logic fills a column of
-387.4 um on the east side. The two FIFO SRAMs stand upright against the east edge on either
+408.0 um on the east side. The two FIFO SRAMs stand upright against the east edge on either
 side of a 160 um band at mid-height, with their pin edges facing west. Pins are on Metal3 on the
 east and west edges and on Metal2 on the north edge.
 
@@ -163,17 +163,15 @@ Full scan uses ``sg13g2_sdfrbpq_2`` and ``sg13g2_sdfrbp_2``, with the clock gate
 =============  ===================================  ===========
 chains         contents                             flops
 =============  ===================================  ===========
-0 to 19        chain ``5p + l``: lane ``l`` of       417 to 437
+0 to 19        chain ``5p + l``: lane ``l`` of       427 to 450
                partition ``p``
-20 to 31       the top's core registers, three      327 to 328, and
-               chains per partition's counter       384 in chains 20
-               group                                to 22 from release
-                                                    1.2
-32             the APB domain                       108
+20 to 31       the top's core registers, three      362 to 363
+               chains per partition's counter
+               group
+32             the APB domain                       110
 =============  ===================================  ===========
 
-The longest chain sets a load of 437 shift cycles. Release 1.2's ECO adds its 168 flops to the
-three chains of counter group 0 (run record 012), which stay below every lane chain. Shift runs at 25 MHz with ``scan_en`` and
+The longest chain sets a load of 450 shift cycles. Shift runs at 25 MHz with ``scan_en`` and
 ``scan_mode`` at 1, both clocks from the tester. ``scan_en`` and ``scan_mode`` are not timed in
 either mode, since the constraints hold them constant. The tester must change them only while
 the clocks are stopped, and hold them for a full 40 ns period before the next edge. In

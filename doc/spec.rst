@@ -612,41 +612,42 @@ logic fills the band between them. The flow computes the outline again from each
 The die limit of 1,160,000 um2 binds first. At 51.5% it is passed when the synthesized cell area
 reaches 247,100 um2, and above 251,800 um2 no outline meets both the limit and the 51 to 52%
 band. Below 226,900 um2 the north row no longer fits the core width. The current synthesis has
-245,516 um2, which gives a die of 1,314.7 x 880.7 um (1,157,924 um2).
+246,718 um2, which gives a die of 1,316.6 x 880.7 um (1,159,620 um2).
 
 Top
 ~~~
 
 The partitions set the die's height: four of them at 880.7 um with three 30 um channels give a
 core 3,613.7 um tall. The width is the west strip of port buffers (40.3 um), the partitions
-(1,314.7 um) and the top's column, so the column is the one free dimension. Release 1.0 made it
+(1,316.6 um) and the top's column, so the column is the one free dimension. Release 1.0 made it
 853 um wide to take the FIFO SRAMs lying east to west, which left the top's cells at 20% of the
 column's free area and most of the column empty.
 
-The column is now sized from the top's cells. At the floorplan the top has 445,109 um2 of cells,
-flops counted at their scan size, and release 1.0 routed them at 571,560 um2 (a factor of 1.28)
-with 2,360 um2 of that in the west strip. We aim the column at 50% of its free area after that
-growth. The partition routes at 34% of its free area on five signal layers, and the top's
-counters and boundary registers are regular logic with six signal layers and TopMetal1 over the
-SRAMs, so 50% leaves room for hold buffers and repair. The floorplan computes
+The column is sized from the top's cells. Release 1.0 routed the top's cells at 1.28 times their
+area at the floorplan (flops counted at their scan size). The partition routes at 34% of its free
+area on five signal layers, and the top's counters and boundary registers are regular logic with
+six signal layers and TopMetal1 over the SRAMs, so about half of the free area after that growth
+leaves room for hold buffers and repair. The floorplan computes
 
-    column width = (A x 1.28 / 0.50 + F) / core height
+    column width = (A x 1.28 / 0.53 + F) / core height
 
 where ``A`` is the top's cell area at the floorplan and ``F`` is the footprint of the two FIFO
-SRAMs with their keep-outs. At the current synthesis this gives:
+SRAMs with their keep-outs:
 
-=====================================  ==================  ==================
-item                                   release 1.0         release 1.1 plan
-=====================================  ==================  ==================
-column width                           853.0 um            387.4 um
-die                                    2,227.2 x 3,636.4   1,761.6 x 3,636.4
-die area                               8,098,901 um2       6,405,800 um2
-top cells over the column's free area  20%                 50% after growth
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================
+item                                   release 1.0         release 1.1         release 1.2
+=====================================  ==================  ==================  ==================
+``A``                                  .                   445,109 um2         502,382 um2
+column width                           853.0 um            387.4 um            408.0 um
+die                                    2,227.2 x 3,636.4   1,761.6 x 3,636.4   1,784.2 x 3,636.4
+die area                               8,098,901 um2       6,405,812 um2       6,487,848 um2
+top cells over the column's free area  20%                 50% after growth    53% after growth
+=====================================  ==================  ==================  ==================
 
-The die limit of the specification for this release is 6,500,000 um2, which leaves room for a
-column of 413 um, 26 um more than the plan. A synthesis 8% larger than today's would reach it,
-so the floorplan stops with an error when the outline would pass the limit.
+The die goal is 6,500,000 um2 (the specification's limit is 8,200,000 um2), which leaves room for
+a column of 411 um. Release 1.2's trailer and burst start map add 13% to ``A``, and at 50% the
+die would be 6,559,412 um2, so the column is aimed at 53%. The floorplan stops with an error when
+the outline would pass the goal.
 
 The FIFO SRAMs (702.8 x 137.0 um) stand upright against the east edge, on either side of a
 160 um band at mid-height. Both turn their pin edge west to the FIFO logic: ``u_sram_high`` north
@@ -666,11 +667,11 @@ hold at fast, since the SRAM asks more hold behind a sharp edge. Routed from the
 limit, and behind tied inputs the strict antenna reading, in the top's first builds (run record
 011).
 
-Beside the SRAMs the column keeps 209 um for logic, which takes the boundary registers of
+Beside the SRAMs the column keeps 230 um for logic, which takes the boundary registers of
 partitions 1 and 2 and the FIFO write logic. The frame builder and the FIFO sit at mid-height,
 where the read data of all four partitions meet. The longest frame path runs from partition 0's
 or partition 3's boundary registers, about 1,800 um north or south of the band, which one
-pipeline stage a column of 387 um does not lengthen. Over the SRAMs the column's north-south
+pipeline stage a column of 408 um does not lengthen. Over the SRAMs the column's north-south
 routes use TopMetal1 alone.
 
 APB, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``scan_mode`` and the 13 top scan chains, 112 pins,
@@ -783,8 +784,7 @@ partitions 1 to 3 are fed over 0.9 to 2.7 mm of wire each way. The APB domain ha
 no chain mixes clocks and none needs a lockup latch. At ``LANES`` = 5 there are 33 chains. No
 chain ends on a synchronizer's first stage.
 
-No top chain may be longer than a lane chain. A lane chain holds 417 to 437 flops and the top's
-core about 3,930, so four core chains held 984 flops and eight would still hold about 490. Twelve
-hold 328, and the core can grow by a quarter before a top chain passes the shortest lane chain.
-Release 1.2's ECO adds 168 flops, a third in each of the three chains of the counter group that
-lies nearest to them, which then hold 384 each.
+No top chain may be longer than a lane chain. A lane chain holds 427 to 450 flops and the top's
+core about 4,350, so four core chains would hold about 1,090 flops and eight about 545. Twelve
+hold 362 or 363, and the core can grow by a sixth before a top chain passes the shortest lane
+chain.
