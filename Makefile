@@ -227,6 +227,16 @@ $(VIEWS)/$(PARTITION).gds:
 	cp build/$(PARTITION)/final.gds $@
 	$(restamp)
 
+# Layout pictures of both levels for runs/, drawn by KLayout from the GDS
+.PHONY: pictures
+picture = klayout -zz -rd gds=$(1) -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd width=$(2) -rd out=$(3) \
+  -r $(SCRIPTS)/picture_gds.py
+
+pictures: build/$(PARTITION)/final.gds build/$(TOP)/final.gds
+	$(call picture,build/$(PARTITION)/final.gds,1600,runs/cdr_partition_final.png)
+	$(call picture,build/$(TOP)/final.gds,1600,runs/cdr_top_final.png)
+	$(call picture,build/$(TOP)/final.gds,420,runs/cdr_top_small.png)
+
 clean:
 	rm -rf build/$(PARTITION) build/$(TOP) build/stamps/$(PARTITION) build/stamps/$(TOP)
 
