@@ -93,3 +93,26 @@ sized at 0.53 (0afb844)::
 
     Core 1764.96 x 3613.68 um, die 1784.16 x 3636.36 um, 6487848 um2
     Column 408.00 um wide, cells at 52.9% of its free area after growth
+
+Release build
+-------------
+
+One ``make -k signoff RECORD=1 THREADS=8`` on a clean clone of 0afb844 with an empty ``build/``
+(a link to an empty folder), started at 09:10. The partition was built to GDS and views and its
+sign-off gave::
+
+    SIGNOFF FAIL cdr_partition (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  mutants      1 of 2 items passed, 1739 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+with setup +0.920 ns at slow, hold +0.077 ns at fast, utilization 51.62%, a die of 1,316.6 x
+880.7 um (1,159,618 um2), drc clean with the IHP extra rules and power 32.7 mW in the workload.
+The lane chains hold 427 to 450 flops. The six surviving mutants and the reason that no test
+reaches each of them are in ``signoff/pending``. The settle count of the lock detector moved the
+draw: with release 1.1's RTL the partition caught 26 of 30.
+
+The top's global route had no overflow, with setup met and hold +0.05 ns. Its detailed route
+converged to 0 violations, the reroute after the antenna diodes included, and the ECO stage
+started from::
+
+    before  setup 0.246 ns (0 endpoints), hold -0.154 ns (10 endpoints), slew 11, capacitance 0, fanout 16, antenna nets 0

@@ -405,3 +405,36 @@ the lines and the reasons.
      - 0
      - 582,370
      - 012_top_trailer_eco.rst
+   * - trailer folded into the RTL, trial build
+     - 7223997
+     - top
+     - detailed route, stopped in the antenna reroute
+     - 0.00 (global route)
+     - 0.00
+     - -0.13 (global route)
+     - 0
+     - 95 (stalled)
+     - .
+     - 013_port_faults_rebuild.rst
+   * - release build, first attempt
+     - 32dd830
+     - top
+     - floorplan, die of 6,559,412 um2 over the goal
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 502,382 (synthesis)
+     - 013_port_faults_rebuild.rst
+   * - release build, partition sign-off
+     - 0afb844
+     - partition
+     - SIGNOFF FAIL (28 passed; mutants, now on the pending list)
+     - +0.920 (sign-off)
+     - 0.00
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 301,548
+     - 013_port_faults_rebuild.rst

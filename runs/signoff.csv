@@ -5,18 +5,18 @@ cdr_partition,bench_lock_seeds_failed,0
 cdr_partition,bench_uplink_beats_per_kcycle,600
 cdr_partition,bench_window_end_ns,45914
 cdr_partition,bench_window_start_ns,10214
-cdr_partition,cell_area_um2,298079
-cdr_partition,core_area_um2,1.1396e+06
-cdr_partition,die_area_um2,1.15793e+06
+cdr_partition,cell_area_um2,301548
+cdr_partition,core_area_um2,1.14128e+06
+cdr_partition,die_area_um2,1.15962e+06
 cdr_partition,excepted_endpoints,0
 cdr_partition,exceptions,4
-cdr_partition,hold_slack_ns,0.058254
+cdr_partition,hold_slack_ns,0.077338
 cdr_partition,period_ns,7.14
-cdr_partition,power_mw,31.843
-cdr_partition,setup_slack_ns,0.897052
-cdr_partition,synth_cells,13252
-cdr_partition,timed_endpoints,13408
-cdr_partition,wire_length_um,672534
+cdr_partition,power_mw,32.6953
+cdr_partition,setup_slack_ns,0.920401
+cdr_partition,synth_cells,13398
+cdr_partition,timed_endpoints,13468
+cdr_partition,wire_length_um,677589
 cdr_top,bench_cycles,9637
 cdr_top,bench_lock_seeds,6
 cdr_top,bench_lock_seeds_failed,0

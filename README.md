@@ -11,13 +11,15 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.1 is signed off at commit 70d0a2c; release 1.2 is built and in trial, not
-signed off.** Release 1.2 puts a trailer in bits 63:32 of each frame's last beat (lane mask,
-restart flag, frame number) and fixes the loss of an end of burst written during a drain, as a
-functional ECO on release 1.1's routed top ([runs/012_top_trailer_eco.rst](runs/012_top_trailer_eco.rst)).
-Its specification, RTL and bench patches, the ECO stage and the partition's sign-off on the new
-bench are done. The trial sign-offs of the patched top and the release run of 1.2 are the open
-work (below).
+**Status: release 1.2 is built from the RTL at both levels and not signed off.** Release 1.2 puts
+a trailer in bits 63:32 of each frame's last beat (lane mask, restart flag, frame number) and
+mends five faults seen at the ports (design review rows P1 to P5: lock lost after it was
+declared, a restart in FLUSH, core reads after an APB reset, bursts stacked behind a stalled
+drain, a core reset during a core read). Its release build is one `make -k signoff RECORD=1` on
+a clean clone of 0afb844 with an empty `build/` ([runs/013_port_faults_rebuild.rst](runs/013_port_faults_rebuild.rst)).
+There the partition passed 28 checks and failed `mutants` alone (24 of 30, listed in
+`signoff/pending` with the reason for each survivor, so the verdict at the head is OPEN). The
+top's result is in the open list below.
 
 Release 1.1: one `make -k signoff` on a clean clone of 70d0a2c with an empty `build/` exited 0
 after 1 h 20 min, SIGNOFF PASS for `cdr_partition` (29 checks, with the IHP extra DRC rules) and
@@ -32,7 +34,10 @@ a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds it in abou
 Figures are those of release 1.1, from its release run at 70d0a2c (run record 011): the whole
 `make -k signoff` on a clean clone. They come from the sign-off command's reports
 (`build/signoff/NAME/report.json`) unless the last column names one of the project's own checks.
-Release 1.2's trial figures are in run record 012; none of them is a release figure yet.
+Release 1.2 is not signed off, so the table stays release 1.1's. Release 1.2's partition, from the
+release build at 0afb844 (run record 013): setup +0.920 ns, hold +0.077 ns, utilization 51.62%,
+die 1,159,618 um2, power 32.7 mW, coverage 98.1% and 97.8%, mutants 80.0% (24 of 30) and 85.0%,
+scan chains of 427 to 450 flops. The top's outline is 1,784.2 x 3,636.4 um (6,487,848 um2).
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
@@ -72,56 +77,45 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 
 Closed:
 
-- specification, interface, design review (rows R1 to R29, and T1 to T15 for release 1.2) and
-  the reference model, whose 35 checks pass (`make model-check`), the trailer's and the lock
-  held after its declaration among them;
+- specification, interface, design review (rows R1 to R29, T1 to T15 and P1 to P5) and the
+  reference model, whose 35 checks pass (`make model-check`);
 - the RTL at full size, five lanes per partition (the lane count is derived in
-  [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the lane false-lock fix of
-  review row R17. Release 1.2's change is `eco/trailer_rtl.patch`: the top-only package
-  `cdr_top_pkg`, the trailer (`cdr_frame_trailer`), the frame builder's trailer bits and the
-  deskew's end flag for a burst written during a drain (review row T15). Every file of the
-  partition is byte-identical;
-- the testbench of release 1.2 (`eco/trailer_bench.patch`): twelve runs in about 7 s, every
-  frame's trailer checked from the bench's own prediction, new cases for enable changes,
-  lock-loss, overflow and configuration restarts with frames in flight, a drain that ends inside
-  the next burst, and the number's wrap at 2,048 in the workload. Coverage 98.99% and 98.81% at
-  the top, mutants 93.3% and 90.0%; the partition 86.7% and 85.0%. The survivors are listed with
-  their reasons in run record 012;
-- `cdr_partition` at 51.4% and 1.49:1 ([runs/008_partition_reshape.rst](runs/008_partition_reshape.rst)),
-  release 1.0's layout, SIGNOFF PASS with the IHP extra DRC rules on release 1.2's bench
-  (29 checks, commit 996cb0b's record), with its LEF, GDS and Liberty views;
-- release 1.1's routed top as the ECO's start database: a clean clone with an empty `build/`
-  rebuilt it with the GDS, netlist and DEF hashes of release 1.1's release run
-  (`eco/start.sha256`, checked by the ECO stage);
-- the ECO stage (`make functional-eco`) through routing: the incremental global route frees the
-  changed nets' tracks itself, no guide crosses a partition, and trial 12's detailed route
-  converged to 0 violations in about 40 minutes in trial 12 and 25 in trial 13, with 0 antenna
-  nets after antenna repair (run record 012);
-- the project's own checks, each with a test that shows it rejecting a bad input, now reading the
-  patched top;
-- the build keyed on content. The RTL and the bench are patched apart, so a change of the bench
-  alone leaves the patched database as it is. `RECORD=1` alone renews `runs/signoff.csv`, so a
-  release run leaves the tree clean.
+  [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the frame trailer and the
+  repairs of rows P1 to P5;
+- the testbench: twelve runs in about 23 s, every frame's trailer checked from the bench's own
+  prediction, and a test for each of rows P1 to P5 that fails on the RTL before its repair.
+  Coverage 99.0% and 98.9% at the top and 98.1% and 97.8% at the partition; top mutants 93.3%
+  and 90.0%;
+- `.ci/run` on a clean clone of 5259747 with an empty HOME: exit 0 in 18 min 33 s (the partition's
+  mutants OPEN on the pending row);
+- `cdr_partition` of release 1.2 built from the RTL: sign-off at 0afb844 passed 28 checks, drc with
+  the IHP extra rules among them, and failed `mutants` alone;
+- the project's own checks, each with a test that shows it rejecting a bad input; the reset
+  simulation runs on the RTL again (615 output checks known);
+- the build keyed on content; `RECORD=1` alone renews `runs/signoff.csv`.
 
 Open:
 
-- the sign-off of the patched top. Trial 13 (the stage at 1f26063) routed to 0 violations, and
-  its sign-off passed 29 checks, `frozen`, `equiv`, `levels`, `drc` and `lvs` among them, and
-  failed setup (-1.96 ns, 23 endpoints, into the frame builder's new column bits), slew (12 pins,
-  up to 2.83 ns against 2.51) and `record` (the longer bench, 4% more cells and the setup miss).
-  The routed nets on those paths are far longer than placement estimated, in a column whose
-  global route is one track over its capacity in 125 places; the next change is a repair round
-  on the routed database with extracted parasitics, not yet run. Causes, figures and trials 1 to
-  13 are in run record 012;
-- release 1.2 itself: one `make -k signoff` on a clean checkout started early in a session, then
-  `RECORD=1` where the record moves, `signoff run --release` on both levels, `make handoff`, the
-  kit's extra DRC rules on the patched top, run record 012's before-and-after table, pictures and
-  turnaround from that run;
+- the partition's mutant draw: 24 of 30 against 26. The settle count of the lock detector moved
+  the draw, and the six survivors are ones that no input sequence reaches, each with its reason in
+  `signoff/pending`;
+- the top of release 1.2: its release build was in the ECO stage when this README was written
+  (setup +0.246 ns, hold -0.154 ns at 10 endpoints and 11 slew pins before the stage's repair), and
+  its sign-off, `signoff run --release` on both levels, `make handoff`, the extra DRC rules on the
+  top, the pictures and turnaround of that run are not done;
+- at `LANES` = 4 the bench's frame runs fail on the FIFO's full assertion and on `up_last`, before
+  and after the repairs, in a separate Verilator build; the cause is not found (the built size is
+  five lanes, where every run passes);
+- stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
+  in a stacked burst, restart the alignment at the next stall and discard the bursts stacked
+  before it, with the flag set;
+- a lane that locks on the far side of the eye keeps lock now, but until its walk ends it picks
+  bits near the edges: a model probe not kept in the repository met one false comma and one lock
+  at 155 cycles (the spec's bound is 150) in 100,000 jittered starts;
+- the trial build with the trailer alone stalled in the reroute after antenna repair (run record
+  013); the release build's reroute converged, and the cause is not known;
 - a script that both levels read (floorplan, power grid, tree, global route, stream) is part of
-  the partition's keys, so an edit for the top alone rebuilds the partition too;
-- the partition's `final.odb` from the release 1.1 run differs in bytes from release 1.0's,
-  while its netlist, DEF, views and GDS stream are equal; what in the database differs was not
-  looked into.
+  the partition's keys, so an edit for the top alone rebuilds the partition too.
 
 ## Hand-off
 
@@ -146,6 +140,7 @@ approved-cell check on both synthesized netlists and the project's check tests.
 | `make -k signoff` | `make final`, `signoff run` on the partition and then the top, the project's own checks and their tests, with independent work side by side (below). `RECORD=1` renews `runs/signoff.csv` instead of comparing with it |
 | `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
 | `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
+| `make pictures` | the layout pictures in `runs/` from both levels' GDS (KLayout) |
 | `make model-check` | the reference model's checks (`model/check_model.py`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
 | `make bench-long` | the bench's lane lock run over the long list of seeds |
