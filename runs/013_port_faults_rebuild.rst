@@ -116,3 +116,7 @@ converged to 0 violations, the reroute after the antenna diodes included, and th
 started from::
 
     before  setup 0.246 ns (0 endpoints), hold -0.154 ns (10 endpoints), slew 11, capacitance 0, fanout 16, antenna nets 0
+
+and repaired with ``Repair added 59 cells and rerouted 45 nets``. The run was still in the ECO
+stage's reroute at 12:01, and it ends with this session, so the top's electrical ECO, GDS and
+sign-off were not reached. The next session runs the release build again from the head.

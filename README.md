@@ -99,7 +99,7 @@ Open:
 - the partition's mutant draw: 24 of 30 against 26. The settle count of the lock detector moved
   the draw, and the six survivors are ones that no input sequence reaches, each with its reason in
   `signoff/pending`;
-- the top of release 1.2: its release build was in the ECO stage when this README was written
+- the top of release 1.2: its release build was still in the ECO stage when the session ended
   (setup +0.246 ns, hold -0.154 ns at 10 endpoints and 11 slew pins before the stage's repair), and
   its sign-off, `signoff run --release` on both levels, `make handoff`, the extra DRC rules on the
   top, the pictures and turnaround of that run are not done;
