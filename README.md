@@ -103,9 +103,16 @@ Open:
   (setup +0.246 ns, hold -0.154 ns at 10 endpoints and 11 slew pins before the stage's repair), and
   its sign-off, `signoff run --release` on both levels, `make handoff`, the extra DRC rules on the
   top, the pictures and turnaround of that run are not done;
-- at `LANES` = 4 the bench's frame runs fail on the FIFO's full assertion and on `up_last`, before
-  and after the repairs, in a separate Verilator build; the cause is not found (the built size is
-  five lanes, where every run passes);
+- at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
+  `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
+  `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
+  visible. The two values differ only at four lanes a partition (2 and 3 beats), so reads are
+  spaced for two beats while the frame builder writes three. The bench's backpressure run also enables
+  lanes with a mask that is empty below 20 lanes, and its register run expects 0xA5A5 from
+  `FAULT_PARITY`, which a 12-lane build cannot hold. At the built size both values are 3, and Yosys's `read_slang` follows the standard,
+  so the netlists are unaffected. A trial outside the repository that names
+  `cdr_top_pkg::BEATS_PER_FRAME` in full and writes both bench values from `TOTAL_LANES` passed
+  all twelve runs at 3, 4 and 5 lanes. It is not in release 1.2, since it changes the top's build;
 - stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
   in a stacked burst, restart the alignment at the next stall and discard the bursts stacked
   before it, with the flag set;
