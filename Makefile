@@ -53,7 +53,7 @@ STAGE_SETTINGS = $(value orfs) $(value stage) THREADS=$(THREADS)
 SYNTH_FILES    = $(SCRIPTS)/synth_canonicalize.tcl $(SCRIPTS)/synth_check.tcl
 VIEW_FILES     = $(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_typ.lib $(VIEWS)/$(PARTITION)_fast.lib
 views_of_$(TOP) = $(VIEW_FILES)
-eco_patches_$(TOP) = $(SCRIPTS)/eco_electrical.tcl
+eco_patches_$(TOP) = $(SCRIPTS)/eco_electrical.tcl $(SCRIPTS)/eco_reroute.tcl
 gds_of_$(TOP)   = $(VIEWS)/$(PARTITION).gds
 
 level_keys = \

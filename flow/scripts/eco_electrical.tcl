@@ -402,48 +402,13 @@ foreach name $trimmed_ports {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Each detailed route after a repair can break the rule on another long net
-# (three rounds left net7544, a 1.5 mm Metal4 run, at 384 against 200), so
-# the diodes keep 20% off the limit and there are up to five rounds.
-for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 64 -verbose 1
-}
-set line "Antenna nets after [expr {$round}] rounds of repair: [check_antennas -report_file $reports/11_antennas.rpt]"
-puts $line
-puts $report $line
-
-filler_placement $::env(FILL_CELLS)
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill* [[$inst getMaster] getName]] && [beside_sram $inst]} {
-    odb::dbInst_destroy $inst
-  }
-}
-global_connect
-check_placement -verbose
+# The router's later passes ran on one tile here for more than 13 minutes, so
+# this session stops after four passes and eco_reroute.tcl routes again the
+# nets that the report still names.
+detailed_route -output_drc $reports/11_eco_electrical_drc.rpt -droute_end_iter 3 -verbose 1
 set line "Repair added $added cells, moved [dict size $tie_cells] tie cells and rerouted $rerouted nets"
 puts $line
 puts $report $line
-
-# FINAL VIEWS
-# Written before the extraction, as in the ECO stage.
-write_db $build_dir/final.odb
-write_verilog $build_dir/final.v
-write_def $build_dir/final.def
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-set line "after   [slew_violations] pins over their slew limit"
-puts $line
-puts $report $line
 close $report
-report_wns
-report_tns
-report_worst_slack -min
-report_tns -min
-report_design_area
+write_db $build_dir/11_eco_electrical.odb

@@ -1,0 +1,113 @@
+source [file dirname [info script]]/load.tcl
+
+set clock_tree_built 1
+read_libraries
+read_db $build_dir/11_eco_electrical.odb
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc $::env(SDC_FILE)
+set_parasitics
+
+set block [ord::get_db_block]
+set reports $build_dir/reports
+set report [open $reports/11_eco_electrical.rpt a]
+
+# NETS LEFT WITH VIOLATIONS
+# In the release build of release 1.2 the electrical ECO's route left six
+# violations after four passes, where the rerouted scan_in_net_29 crossed two
+# long nets on TopMetal1. A fifth pass ran on one tile for more than 13
+# minutes, and so did a second global and detailed route of those nets in the
+# same session. In a session of their own, with their wires removed, the
+# same nets routed clean in four passes.
+set file [open $reports/11_eco_electrical_drc.rpt]
+set text [read $file]
+close $file
+set violations [regexp -all {violation type:} $text]
+set nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
+    lappend nets $net
+  }
+}
+if {$violations > 0 && [llength $nets] == 0} {
+  error "$violations routing violations name no signal net to route again"
+}
+set line "Routed again [llength $nets] nets named by $violations violations"
+puts $line
+puts $report $line
+
+if {$violations > 0} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# ANTENNAS
+# Each detailed route after a repair can break the rule on another long net
+# (three rounds left net7544, a 1.5 mm Metal4 run, at 384 against 200), so
+# the diodes keep 20% off the limit and there are up to five rounds.
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set line "Antenna nets after [expr {$round}] rounds of repair: [check_antennas -report_file $reports/11_antennas.rpt]"
+puts $line
+puts $report $line
+
+# FILL
+# No filler within 2.5 um of a FIFO SRAM, as for the cells that repair adds.
+filler_placement $::env(FILL_CELLS)
+set surrounds {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] isBlock] && [[$sram getMaster] getName] ne "cdr_partition"} {
+    set box [$sram getBBox]
+    lappend surrounds [list [expr {[$box xMin] - [um 2.5]}] [expr {[$box yMin] - [um 2.5]}] \
+      [expr {[$box xMax] + [um 2.5]}] [expr {[$box yMax] + [um 2.5]}]]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach surround $surrounds {
+    lassign $surround x0 y0 x1 y1
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "Removed $removed fillers beside the FIFO SRAMs"
+global_connect
+check_placement -verbose
+
+# FINAL VIEWS
+# Written before the extraction, as in the ECO stage.
+write_db $build_dir/final.odb
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set line "after   [llength [regexp -all -inline {VIOLATED} $text]] pins over their slew limit"
+puts $line
+puts $report $line
+close $report
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+report_design_area

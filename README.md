@@ -196,8 +196,10 @@ routed database when the fill stage's extraction shows a miss, and writes the da
 otherwise. The top then runs its own ECO script, `eco_electrical.tcl`, in a session of its own: it trims
 hold buffer chains behind data inputs, clones a clock buffer over the fanout limit, puts a
 buffer pair (`sg13g2_buf_2`, then `sg13g2_buf_8`) beside the pin of every driven FIFO SRAM input
-(104) and moves each FIFO SRAM tie cell (508) beside its pin, buffers the constant `scan_mode` net
-and repairs antennas.
+(104) and moves each FIFO SRAM tie cell (508) beside its pin and buffers the constant `scan_mode`
+net, and stops its detailed route after four passes. `eco_reroute.tcl` follows in another
+session: it routes again the nets that the route's report still names, repairs antennas and
+places the fill.
 The stream stage writes `final.gds` from the DEF and then writes it again without timestamps, so
 that a stream of an unchanged database keeps its hash. The partition's views (`views.tcl`, one
 corner a session) are written from its `final.odb`, and the top is built on them.
