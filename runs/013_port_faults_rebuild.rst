@@ -118,5 +118,105 @@ started from::
     before  setup 0.246 ns (0 endpoints), hold -0.154 ns (10 endpoints), slew 11, capacitance 0, fanout 16, antenna nets 0
 
 and repaired with ``Repair added 59 cells and rerouted 45 nets``. The run was still in the ECO
-stage's reroute at 12:01, and it ends with this session, so the top's electrical ECO, GDS and
-sign-off were not reached. The next session runs the release build again from the head.
+stage's reroute at 12:01, and that session's end stopped it before the top's electrical ECO,
+GDS and sign-off.
+
+Electrical ECO stall
+--------------------
+
+The same build folder was taken up again at 0afb844 with ``make final THREADS=8``. The ECO stage
+repeated its figures exactly and ended with::
+
+    after   setup 0.234 ns (0 endpoints), hold 0.024 ns (0 endpoints), slew 11, capacitance 0, fanout 3, antenna nets 0
+
+The electrical ECO's detailed route then went through 1,307, 507, 488 and 6 violations in its
+first four passes, and its fifth pass ran on one thread for more than 13 minutes, its memory
+growing past 5 GB, until it was stopped. A scratch copy of the stage that wrote the database and
+the report after four passes showed the six:
+
+- two shorts and two spacing errors on TopMetal1 near (1,430, 2,565 to 2,622) um, between
+  ``scan_in_net_29`` and two long nets (``net7800``, 1.7 mm, and ``net10129``, 1.3 mm).
+  ``scan_in_net_29`` runs 1.1 mm from the north edge and is routed again because the stage's slew
+  repair puts a buffer on it;
+- two Metal2 spacing errors on clock nets of the error counters, near x = 1,430 um.
+
+Removing the five nets' wires and routing them again in the same session gave 81, 13 and 11
+violations, and the next pass stalled on one tile again. In a new session from the database
+written after four passes, the same five nets routed clean in four passes (242, 172, 172, 0),
+and two rounds of antenna repair left no antenna net and no slew miss. So the electrical ECO now
+stops its route after four passes and writes ``11_eco_electrical.odb``, and ``eco_reroute.tcl``,
+in a session of its own, routes the nets that the report names, repairs antennas and places the
+fill (75134ce). Why the router stalls on that tile, and why only in the first session, is not
+known.
+
+Release build, second run
+-------------------------
+
+
+One ``make -k signoff RECORD=1 THREADS=8`` on a clean clone of 540b9d2 with an empty ``build/``,
+started at 12:40. The partition reached its views in about 27 minutes and the top's route ended
+at about 15:29. The run was then stopped as the top's ECO stage began, the clone was brought to
+75134ce and the same command was run again. It rebuilt only what 75134ce changes (the top's ECO
+stages, its GDS and both sign-offs) and ended after 1 h 44 min with exit status 2, from the strict
+antenna check below. The ECO stage and the electrical ECO's first four passes repeated the scratch
+run's figures exactly, and ``eco_reroute.tcl`` gave::
+
+    Routed again 5 nets named by 6 violations
+    Antenna nets after 2 rounds of repair: 0
+    after   0 pins over their slew limit
+
+Sign-off::
+
+    SIGNOFF OPEN cdr_partition (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN cdr_top (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail cdr_partition: build/signoff/cdr_partition/report.json says OPEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run record 011)
+     - release 1.2
+   * - partition setup, slow
+     - +0.897 ns
+     - +0.920 ns
+   * - partition hold, fast
+     - +0.058 ns
+     - +0.077 ns
+   * - top setup, slow (flat)
+     - +0.209 ns
+     - +0.181 ns
+   * - top hold, fast (flat)
+     - +0.027 ns
+     - +0.020 ns
+   * - top cells, synthesized
+     - 23,093
+     - 30,507
+   * - top die
+     - 6,405,812 um2
+     - 6,487,848 um2
+   * - flat clock skew
+     - 0.50 ns
+     - 0.41 ns
+   * - top hold buffers
+     - 2.07%
+     - 1.57%
+   * - power with four partitions
+     - 159 mW
+     - 173 mW
+   * - partition mutants
+     - 26 of 30
+     - 24 of 30
+
+The project's own checks passed except one. The strict antenna reading of the top's GDS
+(``make check-antenna-top``) found 22 markers on two gates::
+
+    antenna_strict: cdr_top: Ant.b_Metal3 ratio 200.8 at polygon: (1461.36,3018.78;1461.36,3019.42;1461.49,3019.42;1461.49,3018.78)
+    antenna_strict: cdr_top: Ant.b_Metal2 ratio 200.2 at polygon: (1501.325,3621.885;1501.325,3622.885;1501.455,3622.885;1501.455,3621.885)
+    antenna_strict: FAIL: cdr_top: 22 markers of 31 antenna rules
+
+The sign-off command's antenna check passed. The two gates were not traced to their nets in this
+session, and the ECO that would give them a diode was not run. ``make handoff`` exited 0. The
+extra DRC rules on the top and ``signoff run --release`` were not run, since the partition's
+verdict is OPEN.

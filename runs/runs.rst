@@ -438,3 +438,36 @@ the lines and the reasons.
      - 0
      - 301,548
      - 013_port_faults_rebuild.rst
+   * - top electrical ECO, taken up at 0afb844
+     - 0afb844
+     - top
+     - electrical ECO, fifth route pass stalled on one tile (6 violations left)
+     - +0.234 (ECO stage)
+     - 0.00
+     - +0.024 (ECO stage)
+     - .
+     - 6 (stalled)
+     - .
+     - 013_port_faults_rebuild.rst
+   * - release build
+     - 75134ce
+     - partition
+     - SIGNOFF OPEN (28 passed; mutants on the pending list)
+     - +0.920 (sign-off)
+     - 0.00
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 301,548
+     - 013_port_faults_rebuild.rst
+   * - release build
+     - 75134ce
+     - top
+     - SIGNOFF OPEN (29 passed; levels open on the partition); strict antenna check 22 markers
+     - +0.181 (sign-off)
+     - 0.00
+     - +0.020 (sign-off)
+     - 0
+     - 0
+     - 622,628
+     - 013_port_faults_rebuild.rst

@@ -17,22 +17,22 @@ cdr_partition,setup_slack_ns,0.920401
 cdr_partition,synth_cells,13398
 cdr_partition,timed_endpoints,13468
 cdr_partition,wire_length_um,677589
-cdr_top,bench_cycles,9637
+cdr_top,bench_cycles,13637
 cdr_top,bench_lock_seeds,6
 cdr_top,bench_lock_seeds_failed,0
 cdr_top,bench_uplink_beats_per_kcycle,600
 cdr_top,bench_window_end_ns,45914
 cdr_top,bench_window_start_ns,10214
-cdr_top,cell_area_um2,558231
-cdr_top,core_area_um2,6.29648e+06
-cdr_top,die_area_um2,6.40581e+06
+cdr_top,cell_area_um2,622628
+cdr_top,core_area_um2,6.378e+06
+cdr_top,die_area_um2,6.48785e+06
 cdr_top,excepted_endpoints,408
 cdr_top,exceptions,14
-cdr_top,hold_slack_ns,0.026819
+cdr_top,hold_slack_ns,0.019932
 cdr_top,max_delays_ns,7.14
 cdr_top,period_ns,7.14
-cdr_top,power_mw,159.258
-cdr_top,setup_slack_ns,0.208844
-cdr_top,synth_cells,23093
-cdr_top,timed_endpoints,25334
-cdr_top,wire_length_um,2.25e+06
+cdr_top,power_mw,173.152
+cdr_top,setup_slack_ns,0.180577
+cdr_top,synth_cells,30507
+cdr_top,timed_endpoints,27804
+cdr_top,wire_length_um,2.46911e+06
