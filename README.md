@@ -15,11 +15,14 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 a trailer in bits 63:32 of each frame's last beat (lane mask, restart flag, frame number) and
 mends five faults seen at the ports (design review rows P1 to P5: lock lost after it was
 declared, a restart in FLUSH, core reads after an APB reset, bursts stacked behind a stalled
-drain, a core reset during a core read). Its release build is one `make -k signoff RECORD=1` on
-a clean clone of 0afb844 with an empty `build/` ([runs/013_port_faults_rebuild.rst](runs/013_port_faults_rebuild.rst)).
-There the partition passed 28 checks and failed `mutants` alone (24 of 30, listed in
-`signoff/pending` with the reason for each survivor, so the verdict at the head is OPEN). The
-top's result is in the open list below.
+drain, a core reset during a core read). Its release build is one `make -k signoff RECORD=1
+THREADS=8` on a clean clone with an empty `build/`, started at 540b9d2 and taken up again at
+75134ce, whose only change for the build is the top's ECO route in two sessions
+([runs/013_port_faults_rebuild.rst](runs/013_port_faults_rebuild.rst)). `cdr_partition` passed 28
+checks, and `mutants` (24 of 30 against 26) is open on its `signoff/pending` row. `cdr_top`
+passed 29 checks, and `levels` is open only because the partition's verdict is OPEN. Every
+project check passed except the strict antenna reading of the top's GDS, which found two gates at
+ratios of 200.2 and 200.8 against 200 (open list below).
 
 Release 1.1: one `make -k signoff` on a clean clone of 70d0a2c with an empty `build/` exited 0
 after 1 h 20 min, SIGNOFF PASS for `cdr_partition` (29 checks, with the IHP extra DRC rules) and
@@ -31,46 +34,42 @@ a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds it in abou
 
 ## Targets and results
 
-Figures are those of release 1.1, from its release run at 70d0a2c (run record 011): the whole
-`make -k signoff` on a clean clone. They come from the sign-off command's reports
-(`build/signoff/NAME/report.json`) unless the last column names one of the project's own checks.
-Release 1.2 is not signed off, so the table stays release 1.1's. Release 1.2's partition, from the
-release build at 0afb844 (run record 013): setup +0.920 ns, hold +0.077 ns, utilization 51.62%,
-die 1,159,618 um2, power 32.7 mW, coverage 98.1% and 97.8%, mutants 80.0% (24 of 30) and 85.0%,
-scan chains of 427 to 450 flops. The top's outline is 1,784.2 x 3,636.4 um (6,487,848 um2).
+Figures are those of release 1.2, from its release build at 75134ce (run record 013). They come
+from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the last column
+names one of the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.897 ns | +0.209 ns (flat +0.209 ns) | signoff `slack`; `checks/flat_timing.tcl` |
-| hold, fast corner, 0.05 ns | at least 0 | +0.058 ns | +0.027 ns (flat +0.027 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.920 ns | +0.181 ns (flat +0.181 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| hold, fast corner, 0.05 ns | at least 0 | +0.077 ns | +0.020 ns (flat +0.020 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
 | slew, capacitance, fanout | within the Liberty limits | passed | passed | signoff `electrical` |
-| insertion delay to every flop and SRAM | at most 5.1 ns | 1.87 to 2.34 ns alone | 2.87 to 3.37 ns, flat | `checks/clock_tree.tcl` |
-| clock skew | at most 0.7 ns | 0.48 ns alone | 0.50 ns, flat | `checks/clock_tree.tcl` |
-| hold buffers | under 10% of cell area | 5.33% | 2.07% | `checks/hold_buffers.tcl` |
-| partition utilization | 52% (51 to 52% held) | 51.39% routed | | `checks/utilization.tcl` |
+| insertion delay to every flop and SRAM | at most 5.1 ns | 1.94 to 2.32 ns alone | 2.82 to 3.23 ns, flat | `checks/clock_tree.tcl` |
+| clock skew | at most 0.7 ns | 0.37 ns alone | 0.41 ns, flat | `checks/clock_tree.tcl` |
+| hold buffers | under 10% of cell area | 5.43% | 1.57% | `checks/hold_buffers.tcl` |
+| partition utilization | 52% (51 to 52% held) | 51.62% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.46 um | `checks/utilization.tcl` |
-| die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 for release 1.1 | 1,157,926 um2 | 6,405,812 um2 | signoff `goals` |
-| static IR drop, per rail | 2.0% partition, 1.0% top | 0.16%, 0.11% | 0.16%, 0.25% | signoff `ir`, fed at every supply pin |
-| static IR drop of both levels added | at most 3% per rail | | 0.31% on VDD, 0.35% on VSS | `checks/ir_sum.py` |
-| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.051 ns optimistic | `checks/model_timing.tcl` |
+| die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 since release 1.1 | 1,159,618 um2 | 6,487,848 um2 | signoff `goals` |
+| static IR drop, per rail | 2.0% partition, 1.0% top | 0.10%, 0.12% | 0.14%, 0.13% | signoff `ir`, fed at every supply pin |
+| static IR drop of both levels added | at most 3% per rail | | 0.24% on VDD, 0.25% on VSS | `checks/ir_sum.py` |
+| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.054 ns optimistic | `checks/model_timing.tcl` |
 | approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
 | voted-register copies | as in the RTL | 1,020 of 1,020 | 4,080 of 4,080 flat | `checks/voted_registers.py` |
 | uplink rate | at least 594 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
-| scan | every chain shifts | 5 chains, 2,148 flops | 33 chains, 12,634 flops, longest 445 | `checks/scan_shift.sh` |
+| scan | every chain shifts | 5 chains, 2,158 flops | 33 chains, 13,093 flops, longest 450 | `checks/scan_shift.sh` |
 | DRC, LVS, antennas | clean | clean, with the extra rules | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
-| antennas without the driver's credit | no marker | none | none | `checks/antenna_strict.py` |
+| antennas without the driver's credit | no marker | none | 22 markers on two gates, ratios 200.2 and 200.8 (open) | `checks/antenna_strict.py` |
 | SRAM keep-outs, pin sides, chains | as planned | placed partition passes | placed top passes | `checks/floorplan_targets.tcl` |
-| coverage | 90% of lines and branches | 98.1%, 97.8% | 98.9%, 98.7% | signoff `coverage` |
-| mutants | 85% of 30, 70% of 20 | 86.7%, 85.0% | 93.3%, 90.0% | signoff `mutants` |
-| cells, synthesized | planned 16,000 and 23,300 | 13,252 | 23,093 | signoff `size` |
-| power, workload, typical | | 30.9 mW | 159 mW with four partitions | signoff `power` |
+| coverage | 90% of lines and branches | 98.1%, 97.8% | 99.0%, 98.9% | signoff `coverage` |
+| mutants | 85% of 30, 70% of 20 | 80.0% (open), 85.0% | 93.3%, 90.0% | signoff `mutants` |
+| cells, synthesized | planned 16,000 and 23,300 | 13,398 | 30,507 | signoff `size` |
+| power, workload, typical | | 32.7 mW | 173 mW with four partitions | signoff `power` |
 
 The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
 release does above 10,000 cells, and `make drc-extra-top` runs them on the top in a run of its
-own (passed on the release GDS in 23 minutes; the partitions inside are judged by their own
-run, and density is not checked). The IR figures come from a grid fed at every supply
+own (it passed on release 1.1's GDS in 23 minutes and was not run on release 1.2's; the
+partitions inside are judged by their own run, and density is not checked). The IR figures come from a grid fed at every supply
 pin shape, which shows little; the chip's real feed points are not known to the block.
 
 ## What is closed and what is open
@@ -88,8 +87,9 @@ Closed:
   and 90.0%;
 - `.ci/run` on a clean clone of 5259747 with an empty HOME: exit 0 in 18 min 33 s (the partition's
   mutants OPEN on the pending row);
-- `cdr_partition` of release 1.2 built from the RTL: sign-off at 0afb844 passed 28 checks, drc with
-  the IHP extra rules among them, and failed `mutants` alone;
+- release 1.2 built from the RTL at both levels (75134ce): `cdr_partition` passed 28 sign-off
+  checks, drc with the IHP extra rules among them, and `cdr_top` passed 29. Flat timing, the
+  clock tree, the partition model, IR, scan, cells and voted copies passed their own checks;
 - the project's own checks, each with a test that shows it rejecting a bad input; the reset
   simulation runs on the RTL again (615 output checks known);
 - the build keyed on content; `RECORD=1` alone renews `runs/signoff.csv`.
@@ -99,18 +99,21 @@ Open:
 - the partition's mutant draw: 24 of 30 against 26. The settle count of the lock detector moved
   the draw, and the six survivors are ones that no input sequence reaches, each with its reason in
   `signoff/pending`;
-- the top of release 1.2: its release build was still in the ECO stage when the session ended
-  (setup +0.246 ns, hold -0.154 ns at 10 endpoints and 11 slew pins before the stage's repair), and
-  its sign-off, `signoff run --release` on both levels, `make handoff`, the extra DRC rules on the
-  top, the pictures and turnaround of that run are not done;
+- `cdr_top`'s `levels` check, open while the partition's verdict is OPEN, so neither level is
+  signed off and `signoff run --release` was not run on release 1.2;
+- the strict antenna reading of the top's GDS (`make check-antenna-top`): 22 markers on two gates,
+  near (1,501, 3,623) um and (1,461, 3,018) um, at ratios of 200.2 and 200.8 against 200, on
+  Metal2 to TopMetal2. The sign-off command's own antenna check passed;
+- the kit's extra DRC rules on the top's GDS were not run on release 1.2 (`make handoff` was run
+  on the release build and exited 0);
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
   `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
   visible. The two values differ only at four lanes a partition (2 and 3 beats), so reads are
-  spaced for two beats while the frame builder writes three. The bench's backpressure run also enables
-  lanes with a mask that is empty below 20 lanes, and its register run expects 0xA5A5 from
-  `FAULT_PARITY`, which a 12-lane build cannot hold. At the built size both values are 3, and Yosys's `read_slang` follows the standard,
-  so the netlists are unaffected. A trial outside the repository that names
+  spaced for two beats while the frame builder writes three. The bench's backpressure run also
+  enables lanes with a mask that is empty below 20 lanes, and its register run expects 0xA5A5
+  from `FAULT_PARITY`, which a 12-lane build cannot hold. At the built size both values are 3,
+  and Yosys's `read_slang` follows the standard, so the netlists are unaffected. A trial outside the repository that names
   `cdr_top_pkg::BEATS_PER_FRAME` in full and writes both bench values from `TOTAL_LANES` passed
   all twelve runs at 3, 4 and 5 lanes. It is not in release 1.2, since it changes the top's build;
 - stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
@@ -119,8 +122,10 @@ Open:
 - a lane that locks on the far side of the eye keeps lock now, but until its walk ends it picks
   bits near the edges: a model probe not kept in the repository met one false comma and one lock
   at 155 cycles (the spec's bound is 150) in 100,000 jittered starts;
-- the trial build with the trailer alone stalled in the reroute after antenna repair (run record
-  013); the release build's reroute converged, and the cause is not known;
+- the router stalls on single tiles: the trial build with the trailer alone in the reroute after
+  antenna repair, and the release build in the top's electrical ECO, whose route now stops after
+  four passes and routes the nets left with violations again in a new session (run record 013).
+  The cause is not known;
 - a script that both levels read (floorplan, power grid, tree, global route, stream) is part of
   the partition's keys, so an edit for the top alone rebuilds the partition too.
 
