@@ -85,7 +85,7 @@ Closed:
   prediction, and a test for each of rows P1 to P5 that fails on the RTL before its repair.
   Coverage 99.0% and 98.9% at the top and 98.1% and 97.8% at the partition; top mutants 93.3%
   and 90.0%;
-- `.ci/run` on a clean clone of 5259747 with an empty HOME: exit 0 in 18 min 33 s (the partition's
+- `.ci/run` on a clean clone of 703c642 with an empty HOME: exit 0 in about 18 min (the partition's
   mutants OPEN on the pending row);
 - release 1.2 built from the RTL at both levels (75134ce): `cdr_partition` passed 28 sign-off
   checks, drc with the IHP extra rules among them, and `cdr_top` passed 29. Flat timing, the
