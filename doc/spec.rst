@@ -42,6 +42,8 @@ A burst on every lane has four parts:
 - data. The first character after the delimiter is the lane's alignment marker. It occurs once per burst.
   Data must not contain K28.5, K28.7 or K27.7.
 
+Every lane carries the same number of data characters.
+
 Between bursts the line is idle and static (all samples at the same level) for at least 40 bits,
 twice the end-of-burst run. A burst ends on a character boundary. Lanes may be skewed against each other by up to 8 characters (40 cycles),
 and all lanes share one frequency offset of up to 200 ppm against ``clk_core``. The offset may
@@ -236,8 +238,9 @@ Decoder
 ``cdr_decoder_8b10b`` decodes with the standard 5b/6b and 3b/4b tables and a running disparity
 that is set negative by the aligning comma. It flags a code error for a 6-bit or 4-bit sub-block
 that is not in the tables, and a disparity error for a sub-block whose disparity contradicts the
-running disparity. For this rule 000111 and 0011 count as positive, 111000 and 1100 as negative,
-and an invalid sub-block by its number of ones. The two flags are independent. A character with a code error decodes to byte
+running disparity. 000111 and 0011 contradict a negative running disparity and leave it positive,
+111000 and 1100 contradict a positive one and leave it negative, and an invalid sub-block counts by
+its number of ones. The two flags are independent. A character with a code error decodes to byte
 0x00 and K flag 0. K.x.7 is recognized for x = 23, 27, 29 and 30 with the alternate 4-bit code.
 
 Burst control
