@@ -71,7 +71,9 @@
       "+test=resets",
       "+test=faults",
       "+test=lanes",
-      "+test=lock_seeds"
+      "+test=lock_seeds",
+      "+test=lock_gap",
+      "+test=drain_marker"
     ],
     "timescale": "1ns/1ps"
   },

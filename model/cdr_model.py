@@ -187,6 +187,7 @@ class Lane:
         self.straddles = 0
         self.quiet = 0
         self.good_windows = 0
+        self.pd_phase = 0
         self.bad_windows = 0
         self.acquire = 0
         self.restarts = 0
@@ -397,14 +398,17 @@ class Lane:
         balance = self.balance + pd
         straddles = min(self.straddles + self.straddle, par.LOCK_MAX_STRADDLES + 1)
         self.quiet = 0 if transitions else min(self.quiet + 1, par.LOSS_QUIET_CYCLES)
-        window_end = self.window == par.LOCK_WINDOW - 1
+        # A line quiet for LOSS_QUIET_CYCLES starts the window and the streak again, every cycle
+        # until its next transition: the windows then lie wholly on the new burst
+        line_idle = self.quiet >= par.LOSS_QUIET_CYCLES
+        window_end = self.window == par.LOCK_WINDOW - 1 and not line_idle
         clear_integral = False
         if locked:
             # Once locked, the acquire count holds the cycles since lock up to the settling time
             settled = self.acquire >= par.LOCK_SETTLE_CYCLES
             if not settled:
                 self.acquire += 1
-            lose = self.quiet >= par.LOSS_QUIET_CYCLES
+            lose = line_idle
             if window_end:
                 bad = edge_count < par.LOSS_MIN_EDGES or (settled and abs(balance) > par.LOSS_MAX_IMBALANCE)
                 self.bad_windows = self.bad_windows + 1 if bad else 0
@@ -431,7 +435,9 @@ class Lane:
                     self.acquire = 0
                     if self.first_lock is None:
                         self.first_lock = self.cycle + 1
-        if window_end:
+        if line_idle:
+            self.good_windows = 0
+        if window_end or line_idle:
             self.window = 0
             self.edge_count = 0
             self.balance = 0
@@ -448,6 +454,9 @@ class Lane:
         else:
             kp, ki = par.KP_ACQUIRE, par.KI_ACQUIRE
         integral = self.integral
+        # a vote taken in the neighbouring sample that points back to it is dropped
+        if (self.pd_phase == (p + 1) % 4 and pd > 0) or (self.pd_phase == (p - 1) % 4 and pd < 0):
+            pd = 0
         self.phase = (self.phase + pd * (1 << kp) + (integral >> par.INTEGRAL_SHIFT)) & self.phase_mask
         if clear_integral:
             self.integral = 0
@@ -455,6 +464,7 @@ class Lane:
             self.integral = max(self.integral_min, min(self.integral_max, integral + pd * (1 << ki)))
 
         # S1 PHASE DETECTOR
+        self.pd_phase = p
         votes, self.transitions, straddles = DETECTOR[(self.w1 >> (p + 4)) & 511]
         self.straddle = straddles > 0
         if self.straddle:

@@ -684,17 +684,18 @@ def check_trailer(params):
 
 
 # (J) LOCK HELD THROUGH THE BURST
-HELD_WORKERS = 4
+HELD_WORKERS = 8
 PREAMBLE_CYCLES = 5 * PREAMBLE_CHARS
 COMMA_CYCLES = 5 * (COMMA_CHARS + 1)
 
 
 def held_burst(lane, source, cycles, start, data):
     """Run one burst of a lane that goes on from its state. Return the lock time, whether
-    lock was lost before FLUSH, whether the burst came out right, and the settled tracking
-    windows as (part, balance)."""
+    lock was lost before FLUSH, whether the burst came out right, the settled tracking
+    windows as (part, balance), and the data sample's distance from the bit edge at lock."""
     par = lane.params
     first = None
+    distance = None
     lost = False
     windows = []
     writes = []
@@ -709,6 +710,7 @@ def held_burst(lane, source, cycles, start, data):
         lane.step(samples)
         if cycle >= start and lane.locked and first is None:
             first = cycle + 1 - start
+            distance = edge_distance(source, cycle, lane.phase >> (par.PHASE_WIDTH - 2))
         if cycle >= start and locked and not lane.locked and lane.flush_cycle is None:
             lost = True
         if lane.write:
@@ -716,7 +718,7 @@ def held_burst(lane, source, cycles, start, data):
         ends += lane.end_of_burst
         losses += lane.lock_loss
     right = writes == data and ends == 1 and losses == 0
-    return first, lost, right, windows
+    return first, lost, right, windows, distance
 
 
 def held_far_side(job):
@@ -728,19 +730,16 @@ def held_far_side(job):
     source.add_idle(160)
     source.shifts[1] = 0.5
     start = preamble_cycle(source)
-    first, lost, right, _ = held_burst(Lane(params), source, len(source.bits) // 2 + lead, start, data)
+    first, lost, right, _, _ = held_burst(Lane(params), source, len(source.bits) // 2 + lead, start, data)
     return first, lost, right
 
 
-def held_series(job):
-    # Sixty bursts on one lane with idle gaps of 40 to 2,500 bits and a new line phase each
-    params, seed = job
-    generator = random.Random(seed)
-    ppm, jitter = (200.0, 0.0) if seed % 4 == 0 else (generator.uniform(-112, 200), JITTER)
+def held_bursts(params, seed, generator, longest_gap, ppm, jitter):
+    # Sixty bursts on one lane with idle gaps of 40 bits up to longest_gap and a new line phase each
     lane = Lane(params)
     bursts = []
     for number in range(60):
-        gap = generator.randrange(40, 2501)
+        gap = generator.randrange(40, longest_gap + 1)
         lead = 4 * gap + 4 * generator.random()
         data = random_data(generator.randrange(10, 41), 1000 * seed + number)
         source = LaneSource(start=lead, ppm=ppm, jitter=jitter, seed=1000 * seed + number)
@@ -749,6 +748,20 @@ def held_series(job):
         start = preamble_cycle(source)
         bursts.append(held_burst(lane, source, len(source.bits) // 2 + int(lead) // 8 + 2, start, data))
     return bursts
+
+
+def held_series(job):
+    params, seed = job
+    generator = random.Random(seed)
+    ppm, jitter = (200.0, 0.0) if seed % 4 == 0 else (generator.uniform(-112, 200), JITTER)
+    return held_bursts(params, seed, generator, 2500, ppm, jitter)
+
+
+def held_close(job):
+    # The lane loses lock in each gap of 40 to 120 bits
+    params, seed = job
+    generator = random.Random(seed)
+    return held_bursts(params, seed, generator, 120, generator.uniform(-200, 200), JITTER)
 
 
 def held_map(function, jobs):
@@ -785,12 +798,30 @@ def check_lock_held(params):
            % (peaks[0], peaks[1], peaks[2], pair))
 
 
+# (K) SHORT GAPS
+# Lock is lost in each gap. No window from before the preamble may count towards lock, and no lane
+# may lock with its data sample near the bit edges (the far side of the eye).
+CLOSE_JOBS = 400
+
+
+def check_close_bursts(params):
+    series = [burst for run in held_map(held_close, [(params, seed) for seed in range(CLOSE_JOBS)]) for burst in run]
+    wrong = sum(not burst[2] for burst in series)
+    lost = sum(burst[1] for burst in series)
+    times = [burst[0] if burst[0] is not None else 10**6 for burst in series]
+    nearest = min(burst[4] if burst[4] is not None else 0.0 for burst in series)
+    report("short gaps, bursts in series",
+           not wrong and not lost and 2 * params.LOCK_WINDOW <= min(times) and max(times) <= LOCK_LIMIT and nearest >= 0.75,
+           "%d bursts, %d wrong, lock lost in %d, lock %d to %d cycles, data sample at lock %.2f samples or more "
+           "from the bit edge" % (len(series), wrong, lost, min(times), max(times), nearest))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a cdr_pkg constant")
     parser.add_argument("--proposed", action="store_true", help="use the proposed lock and loss values")
-    parser.add_argument("--only", default="abcdefghij")
+    parser.add_argument("--only", default="abcdefghijk")
     arguments = parser.parse_args()
 
     overrides = dict(PROPOSED) if arguments.proposed else {}
@@ -804,7 +835,7 @@ def main():
     began = time.time()
     checks = {"a": check_lock, "b": check_latency, "c": check_recovery, "d": check_bit_errors,
               "e": check_deskew, "f": check_throughput, "g": check_faults, "h": check_edge_phases,
-              "i": check_trailer, "j": check_lock_held}
+              "i": check_trailer, "j": check_lock_held, "k": check_close_bursts}
     for key in arguments.only:
         try:
             checks[key](params)

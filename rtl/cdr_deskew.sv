@@ -121,7 +121,10 @@ module cdr_deskew
   // a column that is still in the buffers, so it is let through.
   assign clear   = ctl_restart;
   assign stalled = state == RUN && read_holdoff == 0 && !started && (!column_ready || at_start || at_marker);
-  assign drained = stalled && !column_ready && !at_start && !at_marker && !any_writing && !any_marked;
+  // The marked and writing flags show a marker a cycle late, so a marker in this cycle holds the
+  // counts and the start map too: its write and its start column belong to the burst it opens.
+  assign drained = stalled && !column_ready && !at_start && !at_marker && !any_writing && !any_marked
+                   && !(|marker_seen);
   assign advance = !clear && !restart && stalled && at_start && !any_marked;
   assign restart = !clear && (restart_request || lock_loss_seen || |over_level || wait_timeout
                               || (window_close && window_bad) || (stalled && skew_expired));

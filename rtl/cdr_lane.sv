@@ -78,6 +78,7 @@ module cdr_lane (
 
   // PHASE LOOP
   logic signed [2:0] pd;
+  logic [1:0]        pd_phase;
   logic [1:0]        transitions;
   logic              straddle;
   logic [1:0]        phase;
@@ -95,6 +96,7 @@ module cdr_lane (
     .phase       (phase),
     .phase_upper (phase_upper),
     .pd          (pd),
+    .pd_phase    (pd_phase),
     .transitions (transitions),
     .straddle    (straddle)
   );
@@ -104,6 +106,7 @@ module cdr_lane (
     .rst_n          (rst_n),
     .clear          (clear),
     .pd             (pd),
+    .pd_phase       (pd_phase),
     .locked         (lock_state),
     .restart        (acquire_restart),
     .fault_integral (fault_integral && !clear),

@@ -46,11 +46,16 @@ module cdr_lock_detector
   logic [EDGE_BITS-1:0]           edges_total;
   logic signed [BALANCE_BITS-1:0] balance_total;
   logic [STRADDLE_BITS-1:0]       straddles_total;
+  logic                           line_idle;
   logic                           window_good;
   logic                           window_bad;
   logic                           settled;
 
-  assign window_end    = window_count == WINDOW_BITS'(LOCK_WINDOW - 1);
+  // A line quiet for LOSS_QUIET_CYCLES starts the window and the good-window streak again, in
+  // every cycle until its next transition. The windows that follow lie wholly on the new burst,
+  // so no window of idle line or of the burst before it counts towards lock.
+  assign line_idle     = quiet_next == QUIET_BITS'(LOSS_QUIET_CYCLES);
+  assign window_end    = window_count == WINDOW_BITS'(LOCK_WINDOW - 1) && !line_idle;
   assign edges_total   = edge_count + EDGE_BITS'(transitions);
   assign balance_total = balance + BALANCE_BITS'(pd);
 
@@ -91,10 +96,10 @@ module cdr_lock_detector
   assign restart = !locked && (acquire_count == ACQUIRE_BITS'(ACQUIRE_TIMEOUT - 1));
 
   always_comb begin
-    window_count_next   = window_end ? '0 : window_count + 1'b1;
-    edge_count_next     = window_end ? '0 : edges_total;
-    balance_next        = window_end ? '0 : balance_total;
-    straddle_count_next = window_end ? '0 : straddles_total;
+    window_count_next   = window_end || line_idle ? '0 : window_count + 1'b1;
+    edge_count_next     = window_end || line_idle ? '0 : edges_total;
+    balance_next        = window_end || line_idle ? '0 : balance_total;
+    straddle_count_next = window_end || line_idle ? '0 : straddles_total;
     locked_next         = locked;
     previous_good_next  = previous_good;
     previous_bad_next   = previous_bad;
@@ -108,6 +113,9 @@ module cdr_lock_detector
           locked_next = 1'b1;
         end
       end
+      if (line_idle) begin
+        previous_good_next = 1'b0;
+      end
     end else begin
       acquire_count_next = settled ? acquire_count : acquire_count + 1'b1;
       if (window_end) begin
@@ -116,7 +124,7 @@ module cdr_lock_detector
           locked_next = 1'b0;
         end
       end
-      if (quiet_next == QUIET_BITS'(LOSS_QUIET_CYCLES)) begin
+      if (line_idle) begin
         locked_next = 1'b0;
       end
     end

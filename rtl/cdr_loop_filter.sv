@@ -6,6 +6,7 @@ module cdr_loop_filter
   input  logic              rst_n,
   input  logic              clear,
   input  logic signed [2:0] pd,
+  input  logic [1:0]        pd_phase,       // the integer phase that pd was taken at
   input  logic              locked,
   input  logic              restart,        // acquisition timeout, clears the integral
   input  logic              fault_integral,
@@ -24,12 +25,26 @@ module cdr_loop_filter
   logic signed [INTEGRAL_WIDTH-1:0] integral_q;
   logic signed [INTEGRAL_WIDTH-1:0] integral_d;
 
+  // STALE VOTE
+  // A vote reaches the phase a cycle after its samples were picked. Where the phase has crossed
+  // into the next sample since, a vote that points back to the sample it was taken at is
+  // dropped. Applied late, such votes hold the loop across the sample boundary on the far side
+  // of the eye, where every vote points away from it.
+  logic [1:0]        phase_integer;
+  logic              points_back;
+  logic signed [2:0] vote;
+
+  assign phase_integer = phase_q[PHASE_WIDTH-1 -: 2];
+  assign points_back   = (pd_phase == phase_integer + 2'd1 && pd > 3'sd0)
+                      || (pd_phase == phase_integer - 2'd1 && pd < 3'sd0);
+  assign vote          = points_back ? 3'sd0 : pd;
+
   // GAINS
   logic signed [SUM_WIDTH-1:0]   integral_step;
   logic signed [PHASE_WIDTH-1:0] phase_step;
 
-  assign integral_step = locked ? SUM_WIDTH'(pd) <<< KI_TRACK : SUM_WIDTH'(pd) <<< KI_ACQUIRE;
-  assign phase_step    = locked ? PHASE_WIDTH'(pd) <<< KP_TRACK : PHASE_WIDTH'(pd) <<< KP_ACQUIRE;
+  assign integral_step = locked ? SUM_WIDTH'(vote) <<< KI_TRACK : SUM_WIDTH'(vote) <<< KI_ACQUIRE;
+  assign phase_step    = locked ? PHASE_WIDTH'(vote) <<< KP_TRACK : PHASE_WIDTH'(vote) <<< KP_ACQUIRE;
 
   // INTEGRAL UPDATE
   logic signed [SUM_WIDTH-1:0]      integral_sum;
@@ -83,7 +98,7 @@ module cdr_loop_filter
     .upset        (integral_upset)
   );
 
-  assign phase       = phase_q[PHASE_WIDTH-1 -: 2];
+  assign phase       = phase_integer;
   assign phase_upper = phase_q[PHASE_WIDTH-3];
   assign upset       = phase_upset || integral_upset;
 

@@ -7,6 +7,7 @@ module cdr_phase_detector (
   input  logic [1:0]        phase,        // voted integer phase
   input  logic              phase_upper,  // voted phase in the upper half of its sample
   output logic signed [2:0] pd,
+  output logic [1:0]        pd_phase,     // the integer phase that pd was taken at
   output logic [1:0]        transitions,
   output logic              straddle      // a whole bit between the data samples
 );
@@ -67,14 +68,17 @@ module cdr_phase_detector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pd          <= 3'sd0;
+      pd_phase    <= 2'd0;
       transitions <= 2'd0;
       straddle    <= 1'b0;
     end else if (clear) begin
       pd          <= 3'sd0;
+      pd_phase    <= 2'd0;
       transitions <= 2'd0;
       straddle    <= 1'b0;
     end else begin
       pd          <= pd_next;
+      pd_phase    <= phase;
       transitions <= transitions_next;
       straddle    <= |straddled;
     end

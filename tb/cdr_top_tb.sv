@@ -35,6 +35,9 @@ module cdr_top_tb;
   localparam int EXPECT_ALL    = 0;
   localparam int EXPECT_PREFIX = 1;                    // a restart may cut the burst short
   localparam int EXPECT_NONE   = 2;
+  // STALL ENDS OF drain_marker, in cycles after burst B's first data column, two steps each
+  localparam int DRAIN_SWEEP_FROM  = -132;
+  localparam int DRAIN_SWEEP_STEPS = 96;
 
   // CLOCKS AND RESETS
   real  core_period = 7.14;
@@ -2562,6 +2565,73 @@ module cdr_top_tb;
     if (failed.size() > 0) $display("failed seeds:%s", failed_list);
   endtask
 
+  // LOCK AFTER A SHORT GAP
+  // Two bursts of 20 characters on every lane with the same line phase, 40 idle bits apart, in 32
+  // rounds that put the lock windows at every phase against the gap. Lock is lost in the gap, and
+  // the windows start again with the second preamble, so no lane may read locked 56 cycles into
+  // it: lock needs two windows wholly on the burst.
+  task automatic run_lock_gap();
+    logic [31:0] value;
+    longint      preamble;
+    max_cycles = cycle + 64 * 1500;
+    for (int round = 0; round < 32; round++) begin
+      wait_until((cycle / 1024 + 1) * 1024 + round);
+      set_offset_ppm(round % 2 == 0 ? 0.0 : 120.0);
+      clean_phases();
+      reset_burst_setup();
+      burst_length = 20;
+      send_burst();
+      for (int lane = 0; lane < lane_total; lane++) repeat (40) line_push(lane, 1'b0);
+      reset_burst_setup();
+      burst_length = 20;
+      send_burst();
+      preamble = burst_data_start - 2 - 5 * DATA_START;
+      wait_until(preamble + 56);
+      reg_read(ADDR_LOCK, value);
+      if (value[TOTAL_LANES-1:0] != '0)
+        fail($sformatf("round %0d: LOCK reads 0x%h 56 cycles into a preamble 40 bits after a burst", round, value));
+      wait_until(preamble + 165);
+      reg_expect(ADDR_LOCK, 32'(lane_enable), $sformatf("round %0d, 165 cycles into the preamble", round));
+      finish_burst($sformatf("lock after a short gap, round %0d", round));
+    end
+    check_counters('1, "lock after a short gap");
+  endtask
+
+  // A BURST'S FIRST MARKER AT THE END OF THE READS OF THE BURST BEFORE IT
+  // Burst A of 130 characters is held by up_ready from its first data character; burst B follows
+  // 40 idle bits later, lane 0 first and the others up to 40 cycles after it. The end of the stall
+  // is swept cycle by cycle over 48 cycles, so that in one of them A's last column read is decided
+  // in the cycle in which lane 0's marker of B reaches the deskew logic (-109 at 20 lanes). Each
+  // stall end is run with a B longer and a B shorter than A. Both bursts must come out whole,
+  // each numbered from 0, and B without the restart flag.
+  task automatic run_drain_marker();
+    int     from  = DRAIN_SWEEP_FROM;
+    int     steps = DRAIN_SWEEP_STEPS;
+    longint second_data;
+    void'($value$plusargs("drain_from=%d", from));
+    void'($value$plusargs("drain_steps=%d", steps));
+    max_cycles = cycle + longint'(steps) * 3000;
+    for (int step = 0; step < steps; step++) begin
+      set_offset_ppm(0.0);
+      clean_phases();
+      reset_burst_setup();
+      burst_length = 130;
+      send_burst();
+      wait_until(column_time(0));
+      ready_permille = 0;
+      second_data = column_time(burst_length) + 20 + 5 * DATA_START;
+      for (int lane = 0; lane < lane_total; lane++) repeat (40) line_push(lane, 1'b0);
+      reset_burst_setup();
+      burst_length = step % 2 == 0 ? 131 + $urandom_range(69) : 30 + $urandom_range(100);
+      if (step % 4 >= 2) for (int lane = 1; lane < lane_total; lane++) skew_bits[lane] = 2 * $urandom_range(40);
+      send_burst();
+      wait_until(second_data + from + step / 2);
+      ready_permille = 1000;
+      finish_burst($sformatf("marker at the end of the reads, stall end %0d", from + step / 2));
+      check_status('0, '0, 1'b0, "after the marker at the end of the reads");
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     check_code_tables();
@@ -2579,6 +2649,8 @@ module cdr_top_tb;
       "faults":       run_faults();
       "lanes":        run_lanes();
       "lock_seeds":   run_lock_seeds();
+      "lock_gap":     run_lock_gap();
+      "drain_marker": run_drain_marker();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
