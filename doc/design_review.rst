@@ -571,3 +571,41 @@ fails on the RTL before the fix.
        the assertion returns the value captured before the reset, and later ones end with
        ``apb_pslverr``.
      - bench run ``resets`` (core reset swept over a counter read)
+
+Faults seen at the ports of the RTL after P1 to P5
+--------------------------------------------------
+
+Both cases were run at the ports with inputs that the documents allow. Each fix went into the RTL
+before both levels were laid out again, and each row's bench run fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P6
+     - A lane loses lock 16 cycles after a burst ends. The window that ends next holds the
+       burst's last data and counts as good, and the one after it, idle line and 8 preamble
+       cycles, declares lock. The loop is still acquiring, on the far side of the eye, and walks
+       to it under the tracking gains for about 100 cycles, picking bits near the edges. A false
+       K28.5 in the jittered preamble aligns the lane on a wrong boundary, the skew timer runs
+       out and the burst is discarded on every lane.
+     - high
+     - A quiet line starts the lock window and the streak again, so lock needs two windows
+       wholly on the burst. The loop filter drops a late vote that points back to the sample it
+       was taken at, which ends the limit cycle on the far side of the eye.
+     - bench run ``lock_gap`` (32 window phases, no lane locked 56 cycles into the second
+       preamble); model check k (24,000 bursts behind short gaps with jitter)
+   * - P7
+     - Burst B's first marker reaches the deskew logic in the cycle in which burst A's last
+       column read ends A. The counts and the start map are cleared in that cycle, so the
+       marker's write is lost from the reference lane's count and a stale start is left at A's
+       last column. B loses its last column, and a B longer than A is numbered from 0 again at
+       A's length, without a flag.
+     - high
+     - A burst is taken as read to its end only in a cycle without a marker.
+     - bench run ``drain_marker`` (stall end swept over 48 cycles, B longer and shorter than A)

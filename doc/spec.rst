@@ -101,8 +101,8 @@ judged only where the two neighbouring data samples differ. At the current integ
 - if ``a != b`` and ``e == b`` the vote is -1;
 - if ``a == b`` and ``e != a`` the boundary is a straddle, which is not a transition.
 
-The registered outputs are ``pd``, ``transitions`` (0 to 2) and ``straddle`` (a straddle at either
-boundary). ``pd`` is the sum of the votes (-2 to +2), except in a cycle with a straddle, where it
+The registered outputs are ``pd``, ``transitions`` (0 to 2), ``straddle`` (a straddle at either
+boundary) and ``pd_phase``, the ``p`` that ``pd`` was taken at. ``pd`` is the sum of the votes (-2 to +2), except in a cycle with a straddle, where it
 is +2 when ``P[11]`` (voted) is 1 and -2 when it is 0.
 
 In a straddle a whole bit of the line lies between the two data samples, which happens when they
@@ -119,8 +119,18 @@ Loop filter
 The filter is second order with gains that are shifts. ``I`` is the signed integral
 (``INTEGRAL_WIDTH`` = 14 bits). Each cycle, from the voted values of ``P`` and ``I``:
 
-- ``I' = sat(I + pd * 2^KI)``, saturated to -8192 .. 8191;
-- ``P' = P + pd * 2^KP + (I >>> 4)`` modulo 2^14, where ``>>>`` is an arithmetic shift of the old ``I``.
+- ``I' = sat(I + v * 2^KI)``, saturated to -8192 .. 8191;
+- ``P' = P + v * 2^KP + (I >>> 4)`` modulo 2^14, where ``>>>`` is an arithmetic shift of the old ``I``.
+
+The vote ``v`` is ``pd``, or 0 when ``pd`` points back to the sample it was taken at: ``pd > 0`` with
+``pd_phase == p + 1`` or ``pd < 0`` with ``pd_phase == p - 1`` (modulo 4), where ``p`` is the
+current integer phase. A vote reaches ``P`` one cycle after its samples were picked. On the far
+side of the eye, half a bit from it, every vote points away from the sample boundary, so the
+boundary is an unstable point. Applied a cycle late, those votes would carry the phase back
+across it in every cycle, a limit cycle whose votes cancel. The loop could sit there until the
+integral or jitter moved it, while the lock windows took it as balanced. Dropping the late votes
+that point back lets the next vote move the phase away. Near the eye a late vote points on, away
+from the sample it was taken at, and is kept.
 
 While the lane is not locked the gains are ``KP_ACQUIRE`` = 8 and ``KI_ACQUIRE`` = 4. Once locked
 they are ``KP_TRACK`` = 6 and ``KI_TRACK`` = 2. A proportional step of 2^8 is 1/16 of a sample,
@@ -162,6 +172,11 @@ and the cycles spent acquiring or, once locked, the cycles since lock up to
   ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12``, or when ``|B| > 48`` and
   more than 64 cycles have passed since lock, which leaves out the first two windows after lock.
 - Unlocked, two good windows in a row declare lock. A lock loss starts the streak again.
+- While ``quiet`` is at 16 the window and the streak start again in every cycle, and no window
+  ends. The first window after an idle line therefore starts at the burst's first transition,
+  and lock needs two windows wholly on the burst, 64 cycles of it at least. Without this rule a
+  window holding the end of the previous burst and one holding idle line and a few preamble
+  cycles could declare lock early in the preamble, before the loop had acquired.
 - Locked, lock is lost when ``quiet`` reaches 16 cycles (32 bits, over six times the 8b/10b
   run-length bound of 5 bits) or after two bad windows in a row.
 - Unlocked for ``ACQUIRE_TIMEOUT`` = 1,024 cycles, the detector restarts acquisition: ``I`` is
@@ -172,39 +187,39 @@ and the cycles spent acquiring or, once locked, the cycles since lock up to
 
 The imbalance bounds follow from the 4x quantization. At 200 ppm the sampled edge steps by a whole
 sample every 625 cycles, and the loop then needs 4,096 / 2^KP one-sided votes to follow: 16 while
-acquiring and 64 while tracking. The reference model measured up to 22 in an acquisition window
-with such a step, so the bound of 24 keeps a step from spoiling lock. While tracking, D21.5 gives
-two votes a cycle, so a whole step can fall into one window of the preamble with ``|B|`` = 64.
-In data the model measured up to 45. Over 1,920 bursts the model never saw two settled windows in a
-row with ``|B|`` of 37 or more, so the loss bound of 48 is met only by a loop that cannot follow
-the line. With bounds of 8 and 24 the model locked later than 150 cycles in 94 of the 4,096 starts
-at +-200 ppm without jitter, and lost lock inside 7 of 18 long bursts.
+acquiring and 64 while tracking. The bound of 24 leaves room for the 16 votes of such a step in an
+acquisition window. While tracking, D21.5 gives two votes a cycle, so a whole step can fall into
+one window of the preamble with ``|B|`` = 64. In data the model measured up to 46. Over 1,920
+bursts in series the model never saw two settled windows in a row with ``|B|`` of 32 or more, so
+the loss bound of 48 is met only by a loop that cannot follow the line. With bounds of 8 and 24
+the model locked later than 150 cycles in 96 of the 2,048 starts at -200 ppm and at +200 ppm
+without jitter, and lost lock inside 7 of 18 long bursts.
 
-The settling time covers a lock on the far side of the eye. With the loop's one-cycle delay the
-acquisition loop can oscillate across the sample boundary where its votes point away from the
-eye, a step of 1/8 sample each way every cycle. The votes of alternate cycles cancel there, the
-windows are good, and the lane locks. The tracking gains end the oscillation, and the loop walks
-half a bit to the eye with one-sided votes. That takes up to 64 cycles, which gives two windows
-with ``|B|`` up to 64 at once. Without the settling time these ended lock in 48 of 1,120 bursts
-whose preamble's second edge came half a sample late after the lane was enabled (-112 to +200 ppm,
-0.05 UI RMS of jitter, every window phase). With it the model held lock from its declaration to
-the end of each of these bursts and of 1,920 bursts in series, with lock times up to 139 cycles.
-``python3 model/check_model.py --only j`` runs both sets, and fails with ``--set
-LOCK_SETTLE_CYCLES=0``. A lock on the far side also picks bits close to the edges until the walk
-ends, so a jittered preamble can then show a false comma, and the oscillation can delay lock. A
-longer model probe that the repository does not keep (100,000 jittered starts, the edges 0.2 to
-0.6 samples before the samples) met one false comma and one lock at 155 cycles, with or without
-the settling time.
+The settling time keeps the first two windows after lock from ending it on their imbalance, for
+a loop that still has part of a step to follow when lock is declared. With the late votes dropped
+(loop filter) the model no longer locks on the far side of the eye, and its sets of lock-held
+bursts pass with ``LOCK_SETTLE_CYCLES`` = 0 as well.
 
 8b/10b guarantees a transition at least every 5 bits, so a locked lane on live data always sees
 ``T >= 12`` (*Design and Implementation of an FPGA-based LVDS Data Transmission Scheme without a
 Forwarded Clock*, section 1.2). On D21.5 ``T`` is 64 per window. Lock is declared within
 150 cycles (30 characters) of the start of the preamble from any initial phase and at any offset
-up to 200 ppm, apart from the rare far-side lock above. The lock figures hold for random jitter
-of up to 0.05 UI RMS. The reference model shows this for every initial phase in steps of 1/16
-sample and 32 start cycles: the worst lock time was 99 cycles without jitter and 128 cycles with jitter
-of 0.05 UI RMS (``python3 model/check_model.py``). A lane enabled inside a burst locks on the
-data alone, in the model within 97 cycles from any phase.
+up to 200 ppm, and no sooner than 64 cycles into it when the line was idle before it. The lock
+figures hold for random jitter of up to 0.05 UI RMS. ``python3 model/check_model.py`` shows this
+in three sets:
+
+- every initial phase in steps of 1/16 sample and 32 start cycles, at -200, 0 and +200 ppm: the
+  worst lock time was 98 cycles without jitter and 130 cycles with jitter of 0.05 UI RMS;
+- 1,120 bursts with the preamble's second edge half a sample late after the lane was enabled, and
+  1,920 bursts in series: lock within 100 cycles, and held from its declaration to each burst's
+  end;
+- 24,000 bursts in series behind idle gaps of 40 to 120 bits, each with a new line phase, at
+  -200 to +200 ppm with jitter: lock 66 to 131 cycles after the preamble started, with the data
+  sample at least 0.95 samples from the bit edge, and every burst delivered whole.
+
+Lock times come in steps of the 32-cycle window, since the windows start with the burst.
+A lane enabled inside a burst locks on the data alone. The testbench (``lock_seeds``) expects it
+locked 400 cycles after the enable.
 
 The straddle condition keeps the detector from declaring lock with the data samples on the bit
 edges. On D21.5 that phase counts about half of the boundaries as transitions (``T`` near 32) and
@@ -374,9 +389,10 @@ RUN      columns are read (below), and every write inside a burst counts into ``
          column. When the reads reach a recorded start, no window is open and the read spacing
          has run out, that burst starts: the frame number returns to 0 and the start is taken off
          the map, without ``ctl_align``, because every read pointer already stands on its marker.
-         When no read can follow, no start is recorded, no lane is inside a burst and no window
-         is open, the burst has been read to its end: the counts and the map are cleared (a
-         lane's characters beyond the shortest lane's are dropped) and the state is WAIT
+         When no read can follow, no start is recorded, no lane is inside a burst, no window
+         is open and no marker arrives in that cycle, the burst has been read to its end: the
+         counts and the map are cleared (a lane's characters beyond the shortest lane's are
+         dropped) and the state is WAIT
 =======  ========================================================================================
 
 A burst is therefore read to its end before the next one starts, and every burst is aligned on its

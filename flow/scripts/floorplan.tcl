@@ -153,9 +153,9 @@ if {$design eq "cdr_partition"} {
   # port buffers. The column in the east holds the top's cells at about half
   # of its free area, beside the FIFO SRAMs, which stand upright at its east
   # edge. In release 1.0 the top's cells grew by a factor of 1.28 from this
-  # measure to the routed database. The density is 0.53, not 0.50, since the
-  # frame trailer and the burst start map brought the cells to 502,382 um2,
-  # which at 0.50 gives a die of 6,559,412 um2, over the 6,500,000 um2 goal.
+  # measure to the routed database. The density is 0.535, not 0.50, since the
+  # frame trailer and the burst start map brought the cells to 510,276 um2,
+  # which at 0.53 gives a die of 6,500,066 um2, over the 6,500,000 um2 goal.
   set partitions [instances_of cdr_partition]
   set fifo [instances_of RM_IHPSG13_2P_256x32*]
   set partition_master [[lindex $partitions 0] getMaster]
@@ -167,7 +167,7 @@ if {$design eq "cdr_partition"} {
   set fifo_halo 40.0
   set fifo_end 15.0
   set growth 1.28
-  set density 0.53
+  set density 0.535
   set west_strip [snap 40 $site_width]
   set count [llength $partitions]
   set core_height [snap [expr {$count * $partition_height + ($count - 1) * $channel}] $row_height]
