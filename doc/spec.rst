@@ -648,24 +648,25 @@ area on five signal layers, and the top's counters and boundary registers are re
 six signal layers and TopMetal1 over the SRAMs, so about half of the free area after that growth
 leaves room for hold buffers and repair. The floorplan computes
 
-    column width = (A x 1.28 / 0.53 + F) / core height
+    column width = (A x 1.28 / 0.535 + F) / core height
 
 where ``A`` is the top's cell area at the floorplan and ``F`` is the footprint of the two FIFO
 SRAMs with their keep-outs:
 
-=====================================  ==================  ==================  ==================
-item                                   release 1.0         release 1.1         release 1.2
-=====================================  ==================  ==================  ==================
-``A``                                  .                   445,109 um2         502,382 um2
-column width                           853.0 um            387.4 um            408.0 um
-die                                    2,227.2 x 3,636.4   1,761.6 x 3,636.4   1,784.2 x 3,636.4
-die area                               8,098,901 um2       6,405,812 um2       6,487,848 um2
-top cells over the column's free area  20%                 50% after growth    53% after growth
-=====================================  ==================  ==================  ==================
+=====================================  ==================  ==================  ==================  ==================
+item                                   release 1.0         release 1.1         release 1.2         release 1.3
+=====================================  ==================  ==================  ==================  ==================
+``A``                                  .                   445,109 um2         502,382 um2         510,276 um2
+column width                           853.0 um            387.4 um            408.0 um            409.9 um
+die                                    2,227.2 x 3,636.4   1,761.6 x 3,636.4   1,784.2 x 3,636.4   1,784.2 x 3,636.4
+die area                               8,098,901 um2       6,405,812 um2       6,487,848 um2       6,487,848 um2
+top cells over the column's free area  20%                 50% after growth    53% after growth    53.5% after growth
+=====================================  ==================  ==================  ==================  ==================
 
 The die goal is 6,500,000 um2 (the specification's limit is 8,200,000 um2), which leaves room for
 a column of 411 um. Release 1.2's trailer and burst start map add 13% to ``A``, and at 50% the
-die would be 6,559,412 um2, so the column is aimed at 53%. The floorplan stops with an error when
+die would be 6,559,412 um2, so the column was aimed at 53%. Release 1.3's ``A`` gave 6,500,066 um2
+at 53%, so the column is aimed at 53.5%. The floorplan stops with an error when
 the outline would pass the goal.
 
 The FIFO SRAMs (702.8 x 137.0 um) stand upright against the east edge, on either side of a

@@ -76,13 +76,15 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 
 Closed:
 
-- specification, interface, design review (rows R1 to R29, T1 to T15 and P1 to P5) and the
-  reference model, whose 35 checks pass (`make model-check`);
+- specification, interface, design review (rows R1 to R29, T1 to T15 and P1 to P7) and the
+  reference model, whose 36 checks pass (`make model-check`, about a minute);
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the frame trailer and the
-  repairs of rows P1 to P5;
-- the testbench: twelve runs in about 23 s, every frame's trailer checked from the bench's own
-  prediction, and a test for each of rows P1 to P5 that fails on the RTL before its repair.
+  repairs of rows P1 to P7;
+- the testbench: fourteen runs in about 25 s, every frame's trailer checked from the bench's own
+  prediction, and a test for each of rows P1 to P7 that fails on the RTL before its repair
+  (`lock_gap` with 18 errors and `drain_marker` with its first error at column 130 of the second
+  burst, both run on the RTL of 25232f4).
   Coverage 99.0% and 98.9% at the top and 98.1% and 97.8% at the partition; top mutants 93.3%
   and 90.0%;
 - `.ci/run` on a clean clone of 703c642 with an empty HOME: exit 0 in about 18 min (the partition's
@@ -119,9 +121,9 @@ Open:
 - stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
   in a stacked burst, restart the alignment at the next stall and discard the bursts stacked
   before it, with the flag set;
-- a lane that locks on the far side of the eye keeps lock now, but until its walk ends it picks
-  bits near the edges: a model probe not kept in the repository met one false comma and one lock
-  at 155 cycles (the spec's bound is 150) in 100,000 jittered starts;
+- the lock detector's settle count (`LOCK_SETTLE_CYCLES`) has no case left in the model that
+  needs it, since the loop no longer locks on the far side of the eye. It is kept, and its
+  mutants may survive for that reason;
 - the router stalls on single tiles: the trial build with the trailer alone in the reroute after
   antenna repair, and the release build in the top's electrical ECO, whose route now stops after
   four passes and routes the nets left with violations again in a new session (run record 013).
