@@ -71,9 +71,7 @@
       "+test=resets",
       "+test=faults",
       "+test=lanes",
-      "+test=lock_seeds",
-      "+test=lock_gap",
-      "+test=drain_marker"
+      "+test=lock_seeds"
     ],
     "timescale": "1ns/1ps"
   },

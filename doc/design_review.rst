@@ -598,8 +598,8 @@ before both levels were laid out again, and each row's bench run fails on the RT
      - A quiet line starts the lock window and the streak again, so lock needs two windows
        wholly on the burst. The loop filter drops a late vote that points back to the sample it
        was taken at, which ends the limit cycle on the far side of the eye.
-     - bench run ``lock_gap`` (32 window phases, no lane locked 56 cycles into the second
-       preamble); model check k (24,000 bursts behind short gaps with jitter)
+     - bench run ``lock_seeds`` (short gaps: 32 window phases, no lane locked 56 cycles into
+       the second preamble); model check k (24,000 bursts behind short gaps with jitter)
    * - P7
      - Burst B's first marker reaches the deskew logic in the cycle in which burst A's last
        column read ends A. The counts and the start map are cleared in that cycle, so the
@@ -608,4 +608,5 @@ before both levels were laid out again, and each row's bench run fails on the RT
        A's length, without a flag.
      - high
      - A burst is taken as read to its end only in a cycle without a marker.
-     - bench run ``drain_marker`` (stall end swept over 48 cycles, B longer and shorter than A)
+     - bench run ``backpressure`` (drain sweep: stall end swept over 48 cycles, B longer and
+       shorter than A)

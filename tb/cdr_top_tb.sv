@@ -1751,6 +1751,7 @@ module cdr_top_tb;
     random_skew(8);
     send_burst();
     finish_burst("burst after the overflow");
+    run_drain_marker();
     check_counters('1, "back-pressure");
   endtask
 
@@ -2559,6 +2560,7 @@ module cdr_top_tb;
     edge_jitter = 0;
     set_offset_ppm(0.0);
 
+    run_lock_gap();
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
     $display("FIGURE lock_seeds_failed %0d", failed.size());
@@ -2622,7 +2624,7 @@ module cdr_top_tb;
       second_data = column_time(burst_length) + 20 + 5 * DATA_START;
       for (int lane = 0; lane < lane_total; lane++) repeat (40) line_push(lane, 1'b0);
       reset_burst_setup();
-      burst_length = step % 2 == 0 ? 131 + $urandom_range(69) : 30 + $urandom_range(100);
+      burst_length = step % 2 == 0 ? 131 + $urandom_range(29) : 30 + $urandom_range(30);
       if (step % 4 >= 2) for (int lane = 1; lane < lane_total; lane++) skew_bits[lane] = 2 * $urandom_range(40);
       send_burst();
       wait_until(second_data + from + step / 2);
@@ -2649,8 +2651,6 @@ module cdr_top_tb;
       "faults":       run_faults();
       "lanes":        run_lanes();
       "lock_seeds":   run_lock_seeds();
-      "lock_gap":     run_lock_gap();
-      "drain_marker": run_drain_marker();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -6,7 +6,7 @@ BUILD=build/tb
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TESTS=${TESTS:-"workload acquire align errors skew burst_end backpressure apb resets faults lanes lock_seeds lock_gap drain_marker"}
+TESTS=${TESTS:-"workload acquire align errors skew burst_end backpressure apb resets faults lanes lock_seeds"}
 LOCK_SEEDS=${LOCK_SEEDS:-short}
 
 mkdir -p $BUILD

@@ -1,0 +1,75 @@
+Lock after a short gap, a marker at the end of a drain, and both levels built again
+===================================================================================
+
+Two faults were seen at the ports of release 1.2's RTL (25232f4) with inputs that the documents
+allow: one in the lane's lock (the partition) and one in the deskew logic (the top). Both repairs
+went into the RTL (b96b2bf), and both levels were built again from it as release 1.3. Design
+review rows P6 and P7 give the cases and their tests.
+
+The two repairs
+---------------
+
+- Lock on a window from before the burst, and lock on the far side of the eye (P6). A lane loses
+  lock 16 cycles after a burst's last transition. The lock window ran on across the loss and the
+  idle line, so the window that ended next could hold the burst's last 16 cycles of data (good),
+  and the one after it idle line and 8 preamble cycles (``T`` = 16, good), which declared lock.
+  The loop had barely started to acquire. Where it then sat on the far side of the eye it walked
+  to the eye under the tracking gains, and picked bits near the edges, in which a jittered
+  preamble can show a false K28.5. The lane was aligned on a wrong boundary, never saw its
+  delimiter, and the skew timer discarded the burst on every lane.
+
+  The far side of the eye is a limit cycle, not an equilibrium. Half a bit from the eye every vote
+  points away from the sample boundary, but a vote reaches the phase one cycle after its samples
+  were picked, so each late vote carries the phase back across the boundary. The model shows it
+  at 1/8 sample each way every cycle with ``T`` = 62 and ``B`` near 0, which the lock windows take
+  as good, until the integral drifts it off (66 cycles in the traced case).
+
+  Two rules mend it. A line quiet for 16 cycles starts the lock window and the streak again in
+  every cycle until its next transition, so lock needs two windows wholly on the burst. The loop
+  filter drops a vote that was taken in the neighbouring sample and points back to it. Near the
+  eye a late vote points on, away from its sample, and is kept. A model trial that dropped every
+  vote taken in another sample passed the far-side set but locked at 162 cycles at +200 ppm with
+  jitter (1 of 2,048 starts), and a trial that counted a window with an idle cycle as bad,
+  instead of starting it again, locked at 160 cycles in the far-side set.
+
+  Model (``python3 model/check_model.py``, 36 checks pass)::
+
+      lock +200 ppm, jitter 0.05 UI      pass worst 130 cycles, 0 of 2048 over 150
+      lock, bit edges on the samples     pass 1536 starts, 0 locked with the data sample on an edge, nearest 1.00 samples, worst 98 cycles
+      lock held, far side of the eye     pass 1120 bursts, lock lost in 0, 0 bursts wrong, worst lock 98 cycles
+      short gaps, bursts in series       pass 24000 bursts, 0 wrong, lock lost in 0, lock 66 to 131 cycles, data sample at lock 0.95 samples or more from the bit edge
+
+  The new check k on the model of 25232f4 gives lock 42 to 136 cycles and the data sample 0.39
+  samples from the bit edge at lock. Ten times as many bursts (240,000, a run outside the
+  repository) locked in 66 to 131 cycles. With the repairs the sets of lock-held bursts also pass
+  with ``LOCK_SETTLE_CYCLES`` = 0, so the settle count of P1 has no case left in the model.
+
+  Bench run ``lock_seeds`` ends with 32 rounds of two bursts 40 bits apart that put the windows
+  at every phase against the gap, with ``LOCK`` read 56 cycles into the second preamble. On the
+  RTL of 25232f4 the run fails with 16 errors, the first::
+
+      BENCH FAIL cycle 19537: round 0: LOCK reads 0x000e19e8 56 cycles into a preamble 40 bits after a burst
+
+- A marker in the cycle that ends a drain (P7). ``drained`` was decided from the registered
+  ``marked`` and ``writing`` flags, which show a marker one cycle late. When lane 0's first marker
+  of burst B arrived in the cycle in which burst A's last read ended A, the counts, the read
+  column and the start map were cleared in that cycle: the marker's write was lost from lane 0's
+  count, its marker column took A's last read column, and the start registered a cycle later was
+  set at that column after the clear. B was aligned from WAIT, its reads stopped one column early,
+  and at column 130 the stale start gave a new frame 0. ``drained`` is now low in any cycle with
+  a marker seen. The other events that the clear could meet are covered by the flags already
+  (a write or an end inside a burst keeps ``writing`` high, and a registered start follows a
+  marker that keeps ``marked`` high).
+
+  Bench run ``backpressure`` ends with a drain sweep: burst A of 130 characters held by
+  ``up_ready`` from its first data character, burst B 40 bits behind it, the stall end swept over
+  48 cycles, each with a B longer and a B shorter than A. On the RTL of 25232f4 the stall end of
+  -109 cycles hits the case::
+
+      BENCH FAIL cycle 133088: frame of burst 121 column 130: frame number 0, expected 130
+
+  The two parts were first written as runs of their own. The sign-off command takes twelve runs
+  at most, so they were folded into the runs whose subject they share.
+
+The top's cells synthesized to 510,276 um2 with the drain repair, and the floorplan stopped: the die at a column density of 0.53 came to 6,500,066 um2, over the 6,500,000
+um2 goal. At 0.535 (ee9f625) the die is 1,784.16 x 3,636.36 um, 6,487,848 um2, as in release 1.2.

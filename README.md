@@ -81,10 +81,10 @@ Closed:
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the frame trailer and the
   repairs of rows P1 to P7;
-- the testbench: fourteen runs in about 25 s, every frame's trailer checked from the bench's own
-  prediction, and a test for each of rows P1 to P7 that fails on the RTL before its repair
-  (`lock_gap` with 18 errors and `drain_marker` with its first error at column 130 of the second
-  burst, both run on the RTL of 25232f4).
+- the testbench: twelve runs in about 20 s, every frame's trailer checked from the bench's own
+  prediction, and a test for each of rows P1 to P7 that fails on the RTL before its repair (on
+  the RTL of 25232f4, run `lock_seeds` fails with 16 errors in its short-gap part and run
+  `backpressure` with its first error at column 130 of the second burst of its drain sweep).
   Coverage 99.0% and 98.9% at the top and 98.1% and 97.8% at the partition; top mutants 93.3%
   and 90.0%;
 - `.ci/run` on a clean clone of 703c642 with an empty HOME: exit 0 in about 18 min (the partition's
