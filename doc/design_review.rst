@@ -532,9 +532,9 @@ fails on the RTL before the fix.
        apply. The two windows after lock then hold ``|B|`` up to 64, lock ends inside the
        preamble, the lane counts a lock loss and the deskew logic restarts.
      - high
-     - The lock detector counts the cycles since lock up to ``LOCK_SETTLE_CYCLES`` = 64 in its
-       acquire count, and until then imbalance makes no window bad. Quiet and too few
-       transitions still end lock at once.
+     - Row P6's repair: the loop filter drops the late votes that held the loop on the far side,
+       so it no longer locks there. The settle count first used here, which kept imbalance from
+       making a window bad for 64 cycles after lock, is removed with it.
      - bench run ``lock_seeds`` (lanes enabled before bursts at -112 to +200 ppm with jitter and
        a late second edge, ``LOCK`` polled); model check j; ``make bench-long``
    * - P2

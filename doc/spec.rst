@@ -165,12 +165,11 @@ Lock detector
 
 The detector counts over windows of ``LOCK_WINDOW`` = 32 cycles the transitions ``T`` and the
 balance ``B`` (sum of ``pd``). It also counts ``quiet``, the cycles since the last transition,
-and the cycles spent acquiring or, once locked, the cycles since lock up to
-``LOCK_SETTLE_CYCLES`` = 64. All of its state is held in three copies and voted.
+and the cycles spent acquiring, which stay at 0 while locked. All of its state is held in three
+copies and voted.
 
 - A window is good when ``T >= 16``, ``|B| <= 24`` and ``straddle`` was 1 in at most
-  ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12``, or when ``|B| > 48`` and
-  more than 64 cycles have passed since lock, which leaves out the first two windows after lock.
+  ``LOCK_MAX_STRADDLES`` = 1 of its cycles. It is bad when ``T < 12`` or ``|B| > 48``.
 - Unlocked, two good windows in a row declare lock. A lock loss starts the streak again.
 - While ``quiet`` is at 16 the window and the streak start again in every cycle, and no window
   ends. The first window after an idle line therefore starts at the burst's first transition,
@@ -190,15 +189,10 @@ sample every 625 cycles, and the loop then needs 4,096 / 2^KP one-sided votes to
 acquiring and 64 while tracking. The bound of 24 leaves room for the 16 votes of such a step in an
 acquisition window. While tracking, D21.5 gives two votes a cycle, so a whole step can fall into
 one window of the preamble with ``|B|`` = 64. In data the model measured up to 46. Over 1,920
-bursts in series the model never saw two settled windows in a row with ``|B|`` of 32 or more, so
+bursts in series the model never saw two windows in a row with ``|B|`` of 32 or more after lock, so
 the loss bound of 48 is met only by a loop that cannot follow the line. With bounds of 8 and 24
 the model locked later than 150 cycles in 96 of the 2,048 starts at -200 ppm and at +200 ppm
 without jitter, and lost lock inside 7 of 18 long bursts.
-
-The settling time keeps the first two windows after lock from ending it on their imbalance, for
-a loop that still has part of a step to follow when lock is declared. With the late votes dropped
-(loop filter) the model no longer locks on the far side of the eye, and its sets of lock-held
-bursts pass with ``LOCK_SETTLE_CYCLES`` = 0 as well.
 
 8b/10b guarantees a transition at least every 5 bits, so a locked lane on live data always sees
 ``T >= 12`` (*Design and Implementation of an FPGA-based LVDS Data Transmission Scheme without a

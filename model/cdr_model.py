@@ -404,13 +404,9 @@ class Lane:
         window_end = self.window == par.LOCK_WINDOW - 1 and not line_idle
         clear_integral = False
         if locked:
-            # Once locked, the acquire count holds the cycles since lock up to the settling time
-            settled = self.acquire >= par.LOCK_SETTLE_CYCLES
-            if not settled:
-                self.acquire += 1
             lose = line_idle
             if window_end:
-                bad = edge_count < par.LOSS_MIN_EDGES or (settled and abs(balance) > par.LOSS_MAX_IMBALANCE)
+                bad = edge_count < par.LOSS_MIN_EDGES or abs(balance) > par.LOSS_MAX_IMBALANCE
                 self.bad_windows = self.bad_windows + 1 if bad else 0
                 lose = lose or self.bad_windows >= 2
             if lose:

@@ -691,8 +691,8 @@ COMMA_CYCLES = 5 * (COMMA_CHARS + 1)
 
 def held_burst(lane, source, cycles, start, data):
     """Run one burst of a lane that goes on from its state. Return the lock time, whether
-    lock was lost before FLUSH, whether the burst came out right, the settled tracking
-    windows as (part, balance), and the data sample's distance from the bit edge at lock."""
+    lock was lost before FLUSH, whether the burst came out right, the tracking windows as
+    (part, balance), and the data sample's distance from the bit edge at lock."""
     par = lane.params
     first = None
     distance = None
@@ -702,8 +702,7 @@ def held_burst(lane, source, cycles, start, data):
     ends = losses = 0
     lane.flush_cycle = None
     for cycle, samples in enumerate(source.cycles(cycles)):
-        if (cycle >= start and lane.locked and lane.window == par.LOCK_WINDOW - 1 and lane.flush_cycle is None
-                and lane.acquire >= par.LOCK_SETTLE_CYCLES):
+        if cycle >= start and lane.locked and lane.window == par.LOCK_WINDOW - 1 and lane.flush_cycle is None:
             part = (cycle - start >= PREAMBLE_CYCLES) + (cycle - start >= PREAMBLE_CYCLES + COMMA_CYCLES)
             windows.append((part, lane.balance + lane.pd))
         locked = lane.locked
@@ -793,7 +792,7 @@ def check_lock_held(params):
             pair = max(pair, min(abs(one), abs(two)))
     report("lock held, bursts in series", not lost and not wrong and worst <= LOCK_LIMIT,
            "%d bursts, lock lost in %d, %d bursts wrong, worst lock %d cycles" % (len(series), lost, wrong, worst))
-    report("tracking imbalance once settled", pair <= params.LOSS_MAX_IMBALANCE,
+    report("tracking imbalance once locked", pair <= params.LOSS_MAX_IMBALANCE,
            "|B| up to %d in the preamble, %d in the comma run, %d in data, two windows in a row both %d or more"
            % (peaks[0], peaks[1], peaks[2], pair))
 

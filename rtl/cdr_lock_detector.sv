@@ -14,8 +14,7 @@ module cdr_lock_detector
 );
 
   // Widths hold LOCK_WINDOW = 32, two transitions per cycle, LOSS_QUIET_CYCLES = 16,
-  // ACQUIRE_TIMEOUT = 1024 and one straddle over LOCK_MAX_STRADDLES = 1. The acquire count
-  // also holds LOCK_SETTLE_CYCLES, which it counts once locked.
+  // ACQUIRE_TIMEOUT = 1024 and one straddle over LOCK_MAX_STRADDLES = 1.
   localparam int WINDOW_BITS   = 5;
   localparam int EDGE_BITS     = 7;
   localparam int BALANCE_BITS  = 8;
@@ -49,7 +48,6 @@ module cdr_lock_detector
   logic                           line_idle;
   logic                           window_good;
   logic                           window_bad;
-  logic                           settled;
 
   // A line quiet for LOSS_QUIET_CYCLES starts the window and the good-window streak again, in
   // every cycle until its next transition. The windows that follow lie wholly on the new burst,
@@ -73,13 +71,9 @@ module cdr_lock_detector
                     && (edges_total >= EDGE_BITS'(LOCK_MIN_EDGES))
                     && (balance_total <= BALANCE_BITS'(LOCK_MAX_IMBALANCE))
                     && (balance_total >= -BALANCE_BITS'(LOCK_MAX_IMBALANCE));
-  // A loop that locked where its votes cancel on the far side of the eye walks half a bit once
-  // the tracking gains apply, with one-sided votes for up to two windows. Until it has settled,
-  // only too few transitions make a window bad.
-  assign settled     = acquire_count == ACQUIRE_BITS'(LOCK_SETTLE_CYCLES);
   assign window_bad  = (edges_total < EDGE_BITS'(LOSS_MIN_EDGES))
-                    || (settled && (balance_total > BALANCE_BITS'(LOSS_MAX_IMBALANCE)))
-                    || (settled && (balance_total < -BALANCE_BITS'(LOSS_MAX_IMBALANCE)));
+                    || (balance_total > BALANCE_BITS'(LOSS_MAX_IMBALANCE))
+                    || (balance_total < -BALANCE_BITS'(LOSS_MAX_IMBALANCE));
 
   // QUIET COUNT
   always_comb begin
@@ -93,7 +87,8 @@ module cdr_lock_detector
   end
 
   // LOCK STATE
-  assign restart = !locked && (acquire_count == ACQUIRE_BITS'(ACQUIRE_TIMEOUT - 1));
+  // The acquire count stays at 0 while locked.
+  assign restart = acquire_count == ACQUIRE_BITS'(ACQUIRE_TIMEOUT - 1);
 
   always_comb begin
     window_count_next   = window_end || line_idle ? '0 : window_count + 1'b1;
@@ -117,7 +112,6 @@ module cdr_lock_detector
         previous_good_next = 1'b0;
       end
     end else begin
-      acquire_count_next = settled ? acquire_count : acquire_count + 1'b1;
       if (window_end) begin
         previous_bad_next = window_bad;
         if (window_bad && previous_bad) begin

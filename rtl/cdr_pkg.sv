@@ -31,7 +31,6 @@ package cdr_pkg;
   localparam int LOSS_MAX_IMBALANCE  = 48;
   localparam int LOSS_QUIET_CYCLES   = 16;               // 32 bits without a transition
   localparam int ACQUIRE_TIMEOUT     = 1024;             // cycles in acquisition before a restart
-  localparam int LOCK_SETTLE_CYCLES  = 64;               // after lock, imbalance makes no window bad
 
   // BURST AND BUFFER
   localparam int EOB_QUIET_BITS      = 20;

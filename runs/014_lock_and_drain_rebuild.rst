@@ -41,8 +41,15 @@ The two repairs
 
   The new check k on the model of 25232f4 gives lock 42 to 136 cycles and the data sample 0.39
   samples from the bit edge at lock. Ten times as many bursts (240,000, a run outside the
-  repository) locked in 66 to 131 cycles. With the repairs the sets of lock-held bursts also pass
-  with ``LOCK_SETTLE_CYCLES`` = 0, so the settle count of P1 has no case left in the model.
+  repository) locked in 66 to 131 cycles.
+
+  The settle count of row P1 (imbalance made no window bad for 64 cycles after lock) served only
+  the walk after a far-side lock. With the repairs the model's sets pass without it, and so did
+  96,000 bursts in series at +200 ppm without jitter and with jitter (the set in which it once
+  lost lock 3 times) and the 240,000 short-gap bursts, outside the repository. Its mutant
+  (``settled`` stuck at 1) survived the first sign-off of b96b2bf, which had 25 of 30 partition
+  mutants caught against 26. It is removed (the acquire count stays at 0 while locked, so the
+  timeout needs no ``!locked`` either), and the release build was started again.
 
   Bench run ``lock_seeds`` ends with 32 rounds of two bursts 40 bits apart that put the windows
   at every phase against the gap, with ``LOCK`` read 56 cycles into the second preamble. On the

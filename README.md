@@ -121,9 +121,6 @@ Open:
 - stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
   in a stacked burst, restart the alignment at the next stall and discard the bursts stacked
   before it, with the flag set;
-- the lock detector's settle count (`LOCK_SETTLE_CYCLES`) has no case left in the model that
-  needs it, since the loop no longer locks on the far side of the eye. It is kept, and its
-  mutants may survive for that reason;
 - the router stalls on single tiles: the trial build with the trailer alone in the reroute after
   antenna repair, and the release build in the top's electrical ECO, whose route now stops after
   four passes and routes the nets left with violations again in a new session (run record 013).
