@@ -47,6 +47,91 @@ if {$violations > 0} {
   detailed_route -output_drc $reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# CLOCK-GATE ENABLES
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# and this flow with the extraction as it is. An enable that reaches a clock
+# gate late with a slow slew pays twice there, since the gate's setup grows
+# with the slew: in the release build of release 1.3 three enables of the
+# error counters came from a nand3_1 (the library's only nand3) driving
+# 82 fF at 1.13 ns of slew, with +0.23 ns here and -0.134 ns at sign-off, and
+# repair_timing could not buffer the net. Each gate enable under 0.5 ns of
+# slack here gets a buffer at its driver, which takes the wire from the
+# driver, and the nets of the new and moved cells are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/11_eco_reroute.spef
+read_spef $build_dir/11_eco_reroute.spef
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set gate_margin 0.5
+set enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/GATE]
+  set slack [get_property $pin slack_max]
+  if {$slack < $gate_margin} {
+    lappend enables [[$inst findITerm GATE] getNet]
+  }
+}
+set line "Clock-gate enables under $gate_margin ns of slack: [llength $enables]"
+puts $line
+puts $report $line
+
+if {[llength $enables] > 0} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  set count 0
+  foreach net $enables {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_enable_buffer_$count -net_name eco_enable_net_$count
+    incr count
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_enable_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
+  set line "Buffered $count clock-gate enables and routed [llength $touched] nets again"
+  puts $line
+  puts $report $line
+}
+
 # ANTENNAS
 # Each detailed route after a repair can break the rule on another long net
 # (three rounds left net7544, a 1.5 mm Metal4 run, at 384 against 200), so
@@ -95,7 +180,6 @@ write_db $build_dir/final.odb
 write_verilog $build_dir/final.v
 write_def $build_dir/final.def
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
