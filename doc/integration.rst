@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``cdr_top`` in the concentrator. The block is
 delivered as a hard macro with its four partitions already inside. The figures are from the release
-build of release 1.2 in run record 013 (both levels and the flat checks at commit 75134ce).
+build of release 1.3 in run record 014 (both levels and the flat checks at commit 57d2685).
 
 Deliverables
 ------------
@@ -75,9 +75,9 @@ inside the block and not the chip's own.
 ==============  ========  ==============================  =====================================
 level           budget    measured, VDD and VSS            run
 ==============  ========  ==============================  =====================================
-cdr_partition   2.0%      0.10% and 0.12%                 signoff ``ir``
-cdr_top         1.0%      0.14% and 0.13%                 signoff ``ir``
-both added      3.0%      0.24% and 0.25%                 ``checks/ir_sum.py``
+cdr_partition   2.0%      0.15% and 0.13%                 signoff ``ir``
+cdr_top         1.0%      0.16% and 0.14%                 signoff ``ir``
+both added      3.0%      0.31% and 0.26%                 ``checks/ir_sum.py``
 ==============  ========  ==============================  =====================================
 
 Clocks
@@ -94,8 +94,8 @@ At the slow corner, measured flat on both levels' netlists and parasitics:
 ========================================  =====================
 figure                                    clk_core
 ========================================  =====================
-insertion delay, every flop and SRAM      2.82 to 3.23 ns
-skew                                      0.41 ns
+insertion delay, every flop and SRAM      3.08 to 3.43 ns
+skew                                      0.35 ns
 limit                                     5.1 ns, 0.7 ns
 ========================================  =====================
 
@@ -212,10 +212,7 @@ Known limits
 - The top's sign-off configuration leaves the IHP extra DRC rules out, as a release does above
   10,000 cells. They pass on the partition in its sign-off; on the top they ran in a run of their
   own (run record 011): they passed on release 1.1's GDS, with the partitions judged by their own
-  run and density not checked, and were not run on release 1.2's.
-- The strict antenna reading of the top's GDS, which gives a driver no credit for a diode that
-  only a higher metal joins, finds two gates at ratios of 200.2 and 200.8 against 200 (run
-  record 013). The sign-off antenna check passes.
+  run and density not checked, and were not run on release 1.2's or release 1.3's.
 - The IR figures come from a grid fed at every supply pin shape. The chip's own feed points are
   not known to the block.
 - Open items stand in ``signoff/pending`` and in the README, with their figures.

@@ -80,3 +80,41 @@ The two repairs
 
 The top's cells synthesized to 510,276 um2 with the drain repair, and the floorplan stopped: the die at a column density of 0.53 came to 6,500,066 um2, over the 6,500,000
 um2 goal. At 0.535 (ee9f625) the die is 1,784.16 x 3,636.36 um, 6,487,848 um2, as in release 1.2.
+
+Release build
+-------------
+
+One ``make -k signoff RECORD=1 THREADS=10`` on a clean clone with an empty ``build/``. It was
+started at b96b2bf and again at ee9f625, once the top's floorplan had stopped on the die goal;
+then at 8c5c9a0, once the partition's mutant run of ee9f625 had shown the settle count's survivor.
+From 8c5c9a0 on it ran in one tree and was taken up twice: at 246e689, whose only change is the
+removal of the pending mutant row (the partition's run at 8c5c9a0 caught 27 of 30 and reported
+that nothing failed under the row), and at 57d2685, whose only change is the top's last ECO
+script (below). The stages that a commit did not change were kept, keyed on their content.
+
+The top's detailed route, with its antenna repair and the route after it, took 58 minutes
+(global route without overflow, 0 violations after 12 passes). The ECO, the electrical ECO and the reroute took 33
+minutes, the stream 2 and the top's sign-off about 12.
+
+At 246e689 the top passed 29 checks and missed ``slack``::
+
+    fail setup/func/slow_1p08V_125C: -0.13361 ns (at least 0), u_error_counters.g_group[1].g_lane[3].g_kind[5].count[0]$_DFF_PN0_/Q to u_error_counters.g_group[1].g_lane[3].g_kind[5].u_gate.u_cell/GATE; 3 of 9401 endpoints miss, by 0.2827 ns in all
+
+The three endpoints are clock-gate enables of the error counters. Each ends in a nand3_1 (the
+library's only nand3) that drives 82 fF at a slew of 1.13 ns, which raises the gate's setup time
+to 0.48 ns. The flow read the same path at +0.23 ns: sign-off scales the slow corner's extracted
+capacitance by 1.12, and the slew-dependent setup of the gate pays for it twice. repair_timing
+with a margin of 0.3 ns, tried on a copy of the database, resized three cells and reached +0.254
+ns in the flow's view ("makeBufferedNet failed for driver _42797_/Y"), so that was not used.
+``eco_reroute.tcl`` now puts an ``sg13g2_buf_4`` at the driver of every clock-gate enable under
+0.5 ns of slack (four here) and routes the nets of the new and moved cells again. At 57d2685 the
+gate enables pass, and another path misses by less::
+
+    fail setup/func/slow_1p08V_125C: -0.067065 ns (at least 0), u_error_counters.g_group[0].select_q[7]$_DFF_PN0_/Q to u_error_counters.group_count[19]$_DFF_PN0_/D; 1 of 9401 endpoints miss, by 0.06706 ns in all
+
+That path was not among the misses at 246e689, so the reroute of the buffered nets or the antenna
+round after it moved it. It runs through the group's select fanout (a buf_2 driving 304 fF and an
+inv_2 driving 300 fF) and ends in a nand4_1 at 0.86 ns of slew. The flow's own extraction again
+reads it with slack. What is left is an ECO that repairs setup against sign-off's parasitics of
+the slow corner (the capacitance scaled by 1.12, as the partition's views stage already does),
+with a margin; it was not run in this session.

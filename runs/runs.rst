@@ -471,3 +471,36 @@ the lines and the reasons.
      - 0
      - 622,628
      - 013_port_faults_rebuild.rst
+   * - release build
+     - 57d2685
+     - partition
+     - SIGNOFF PASS (29 passed)
+     - +0.956 (sign-off)
+     - 0.00
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 299,753
+     - 014_lock_and_drain_rebuild.rst
+   * - release build
+     - 246e689
+     - top
+     - SIGNOFF FAIL (29 passed; slack, three clock-gate enables)
+     - -0.134 (sign-off)
+     - -0.28
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 635,011
+     - 014_lock_and_drain_rebuild.rst
+   * - release build
+     - 57d2685
+     - top
+     - SIGNOFF FAIL (29 passed; slack, one endpoint); strict antenna check clean
+     - -0.067 (sign-off)
+     - -0.07
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 635,069
+     - 014_lock_and_drain_rebuild.rst

@@ -11,18 +11,21 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.2 is built from the RTL at both levels and not signed off.** Release 1.2 puts
-a trailer in bits 63:32 of each frame's last beat (lane mask, restart flag, frame number) and
-mends five faults seen at the ports (design review rows P1 to P5: lock lost after it was
-declared, a restart in FLUSH, core reads after an APB reset, bursts stacked behind a stalled
-drain, a core reset during a core read). Its release build is one `make -k signoff RECORD=1
-THREADS=8` on a clean clone with an empty `build/`, started at 540b9d2 and taken up again at
-75134ce, whose only change for the build is the top's ECO route in two sessions
-([runs/013_port_faults_rebuild.rst](runs/013_port_faults_rebuild.rst)). `cdr_partition` passed 28
-checks, and `mutants` (24 of 30 against 26) is open on its `signoff/pending` row. `cdr_top`
-passed 29 checks, and `levels` is open only because the partition's verdict is OPEN. Every
-project check passed except the strict antenna reading of the top's GDS, which found two gates at
-ratios of 200.2 and 200.8 against 200 (open list below).
+**Status: release 1.3 is built from the RTL at both levels. `cdr_partition` is signed off
+(SIGNOFF PASS) and `cdr_top` is not: it misses setup by 0.067 ns at one endpoint.** Release 1.3
+mends two more faults seen at the ports (design review rows P6 and P7: a lock declared on windows
+from before the burst and on the far side of the eye, and a marker that arrives in the cycle that
+ends a drain). Its release build is one `make -k signoff RECORD=1 THREADS=10` on a clean clone
+with an empty `build/`, started at 8c5c9a0 and taken up at 246e689 (the pending mutant row
+removed) and at 57d2685 (the top's last ECO script), keeping the stages that each commit left
+unchanged ([runs/014_lock_and_drain_rebuild.rst](runs/014_lock_and_drain_rebuild.rst)).
+`cdr_partition` passed all 29 checks, with the IHP extra DRC rules. `cdr_top` passed 29 and failed
+`slack`: -0.067 ns at the slow corner on one of 9,401 endpoints, a path through an error-counter
+group's select fanout that the flow's own extraction reads with slack. It stands in
+`signoff/pending`. Every project check passed except flat timing, which shows the same path.
+
+Release 1.2 (75134ce, run record 013) was built the same way and left `cdr_partition`'s mutants
+open (24 of 30 against 26) and two gates of the top over the strict antenna ratio.
 
 Release 1.1: one `make -k signoff` on a clean clone of 70d0a2c with an empty `build/` exited 0
 after 1 h 20 min, SIGNOFF PASS for `cdr_partition` (29 checks, with the IHP extra DRC rules) and
@@ -34,41 +37,41 @@ a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds it in abou
 
 ## Targets and results
 
-Figures are those of release 1.2, from its release build at 75134ce (run record 013). They come
+Figures are those of release 1.3, from its release build at 57d2685 (run record 014). They come
 from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the last column
 names one of the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.920 ns | +0.181 ns (flat +0.181 ns) | signoff `slack`; `checks/flat_timing.tcl` |
-| hold, fast corner, 0.05 ns | at least 0 | +0.077 ns | +0.020 ns (flat +0.020 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.956 ns | -0.067 ns at 1 endpoint (open; flat -0.067 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| hold, fast corner, 0.05 ns | at least 0 | +0.056 ns | +0.028 ns (flat +0.028 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
 | slew, capacitance, fanout | within the Liberty limits | passed | passed | signoff `electrical` |
-| insertion delay to every flop and SRAM | at most 5.1 ns | 1.94 to 2.32 ns alone | 2.82 to 3.23 ns, flat | `checks/clock_tree.tcl` |
-| clock skew | at most 0.7 ns | 0.37 ns alone | 0.41 ns, flat | `checks/clock_tree.tcl` |
-| hold buffers | under 10% of cell area | 5.43% | 1.57% | `checks/hold_buffers.tcl` |
-| partition utilization | 52% (51 to 52% held) | 51.62% routed | | `checks/utilization.tcl` |
+| insertion delay to every flop and SRAM | at most 5.1 ns | 1.99 to 2.33 ns alone | 3.08 to 3.43 ns, flat | `checks/clock_tree.tcl` |
+| clock skew | at most 0.7 ns | 0.33 ns alone | 0.35 ns, flat | `checks/clock_tree.tcl` |
+| hold buffers | under 10% of cell area | 5.48% | 1.80% | `checks/hold_buffers.tcl` |
+| partition utilization | 52% (51 to 52% held) | 51.54% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.46 um | `checks/utilization.tcl` |
-| die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 since release 1.1 | 1,159,618 um2 | 6,487,848 um2 | signoff `goals` |
-| static IR drop, per rail | 2.0% partition, 1.0% top | 0.10%, 0.12% | 0.14%, 0.13% | signoff `ir`, fed at every supply pin |
-| static IR drop of both levels added | at most 3% per rail | | 0.24% on VDD, 0.25% on VSS | `checks/ir_sum.py` |
-| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.054 ns optimistic | `checks/model_timing.tcl` |
+| die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 since release 1.1 | 1,157,926 um2 | 6,487,848 um2 | signoff `goals` |
+| static IR drop, per rail | 2.0% partition, 1.0% top | 0.15%, 0.13% | 0.16%, 0.14% | signoff `ir`, fed at every supply pin |
+| static IR drop of both levels added | at most 3% per rail | | 0.31% on VDD, 0.26% on VSS | `checks/ir_sum.py` |
+| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.042 ns optimistic | `checks/model_timing.tcl` |
 | approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
 | voted-register copies | as in the RTL | 1,020 of 1,020 | 4,080 of 4,080 flat | `checks/voted_registers.py` |
 | uplink rate | at least 594 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
 | scan | every chain shifts | 5 chains, 2,158 flops | 33 chains, 13,093 flops, longest 450 | `checks/scan_shift.sh` |
 | DRC, LVS, antennas | clean | clean, with the extra rules | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
-| antennas without the driver's credit | no marker | none | 22 markers on two gates, ratios 200.2 and 200.8 (open) | `checks/antenna_strict.py` |
+| antennas without the driver's credit | no marker | none | none | `checks/antenna_strict.py` |
 | SRAM keep-outs, pin sides, chains | as planned | placed partition passes | placed top passes | `checks/floorplan_targets.tcl` |
-| coverage | 90% of lines and branches | 98.1%, 97.8% | 99.0%, 98.9% | signoff `coverage` |
-| mutants | 85% of 30, 70% of 20 | 80.0% (open), 85.0% | 93.3%, 90.0% | signoff `mutants` |
-| cells, synthesized | planned 16,000 and 23,300 | 13,398 | 30,507 | signoff `size` |
-| power, workload, typical | | 32.7 mW | 173 mW with four partitions | signoff `power` |
+| coverage | 90% of lines and branches | 98.2%, 97.8% | 99.0%, 98.9% | signoff `coverage` |
+| mutants | 85% of 30, 70% of 20 | 90.0%, 85.0% | 86.7%, 90.0% | signoff `mutants` |
+| cells, synthesized | planned 16,000 and 23,300 | 13,241 | 31,589 | signoff `size` |
+| power, workload, typical | | 32.3 mW | 173 mW with four partitions | signoff `power` |
 
 The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
 release does above 10,000 cells, and `make drc-extra-top` runs them on the top in a run of its
-own (it passed on release 1.1's GDS in 23 minutes and was not run on release 1.2's; the
+own (it passed on release 1.1's GDS in 23 minutes and was not run on release 1.2's or 1.3's; the
 partitions inside are judged by their own run, and density is not checked). The IR figures come from a grid fed at every supply
 pin shape, which shows little; the chip's real feed points are not known to the block.
 
@@ -85,29 +88,36 @@ Closed:
   prediction, and a test for each of rows P1 to P7 that fails on the RTL before its repair (on
   the RTL of 25232f4, run `lock_seeds` fails with 16 errors in its short-gap part and run
   `backpressure` with its first error at column 130 of the second burst of its drain sweep).
-  Coverage 99.0% and 98.9% at the top and 98.1% and 97.8% at the partition; top mutants 93.3%
-  and 90.0%;
-- `.ci/run` on a clean clone of 703c642 with an empty HOME: exit 0 in about 18 min (the partition's
-  mutants OPEN on the pending row);
-- release 1.2 built from the RTL at both levels (75134ce): `cdr_partition` passed 28 sign-off
-  checks, drc with the IHP extra rules among them, and `cdr_top` passed 29. Flat timing, the
-  clock tree, the partition model, IR, scan, cells and voted copies passed their own checks;
+  Coverage 99.0% and 98.9% at the top and 98.2% and 97.8% at the partition;
+- `.ci/run` on a clean clone of 246e689 with an empty HOME: exit 0 in about 27 min, beside the
+  release build;
+- release 1.3's partition: SIGNOFF PASS, 29 checks, drc with the IHP extra rules among them, and
+  its mutants at 27 of 30 and 17 of 20 (survivors 5, 12 and 17 of the draw, which no input
+  sequence reaches: two registers without reset whose first value no output shows, and a stored
+  K flag that frames do not carry);
+- release 1.3's top: 29 of 30 sign-off checks. The clock tree, the partition model, IR, scan,
+  cells, voted copies and the strict antenna reading of both GDS files passed their own checks;
 - the project's own checks, each with a test that shows it rejecting a bad input; the reset
   simulation runs on the RTL again (615 output checks known);
 - the build keyed on content; `RECORD=1` alone renews `runs/signoff.csv`.
 
 Open:
 
-- the partition's mutant draw: 24 of 30 against 26. The settle count of the lock detector moved
-  the draw, and the six survivors are ones that no input sequence reaches, each with its reason in
-  `signoff/pending`;
-- `cdr_top`'s `levels` check, open while the partition's verdict is OPEN, so neither level is
-  signed off and `signoff run --release` was not run on release 1.2;
-- the strict antenna reading of the top's GDS (`make check-antenna-top`): 22 markers on two gates,
-  near (1,501, 3,623) um and (1,461, 3,018) um, at ratios of 200.2 and 200.8 against 200, on
-  Metal2 to TopMetal2. The sign-off command's own antenna check passed;
-- the kit's extra DRC rules on the top's GDS were not run on release 1.2 (`make handoff` was run
-  on the release build and exited 0);
+- `cdr_top`'s setup: -0.067 ns at the slow corner on one endpoint,
+  `u_error_counters.g_group[0].select_q[7]` to `group_count[19]`, through a buf_2 and an inv_2
+  that each drive about 300 fF and a nand4_1 at 0.86 ns of slew. Flat timing shows the same. The
+  flow's ECO stages time the slow corner with the extraction as it is, and sign-off with its
+  capacitance scaled by 1.12, so they leave such paths alone. The next step is an ECO that
+  repairs setup against sign-off's slow-corner parasitics with a margin. Until then the top is
+  not signed off, `signoff run --release` was not run on release 1.3, and `make handoff` was not
+  run on it;
+- the top's mutants at 26 of 30, which meets the bar: survivors 20 and 29 are those of release 1.2,
+  and survivors 30 and 33 are in the loop filter's rule for late
+  votes (`phase_integer - 1` with bit 1 held at 1, and `pd > 0` with bit 1 held at 0). Each
+  disables half of the rule, and either half alone still breaks the far-side limit cycle, whose
+  late votes alternate between the two halves, so no run tells them from the design. No better
+  test was written for them;
+- the kit's extra DRC rules on the top's GDS were not run on release 1.2 or 1.3;
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
   `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
@@ -117,7 +127,7 @@ Open:
   from `FAULT_PARITY`, which a 12-lane build cannot hold. At the built size both values are 3,
   and Yosys's `read_slang` follows the standard, so the netlists are unaffected. A trial outside the repository that names
   `cdr_top_pkg::BEATS_PER_FRAME` in full and writes both bench values from `TOTAL_LANES` passed
-  all twelve runs at 3, 4 and 5 lanes. It is not in release 1.2, since it changes the top's build;
+  all twelve runs at 3, 4 and 5 lanes. It is not in a release, since it changes the top's build;
 - stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
   in a stacked burst, restart the alignment at the next stall and discard the bursts stacked
   before it, with the flag set;
@@ -159,7 +169,7 @@ approved-cell check on both synthesized netlists and the project's check tests.
 Each stage has its own target too, `STAGE-partition` and `STAGE-top` (synth, floorplan, scan, pdn,
 place, stitch, cts, grt, route, fill, eco, gds), and `views-partition`.
 
-`THREADS` (default 8, the count that the release was built with) sets the thread count of the
+`THREADS` (default 8; releases 1.1 and 1.2 were built with 8 and release 1.3 with 10) sets the thread count of the
 OpenROAD stages, of the sign-off command and of a check run on its own. Outputs go to `build/`.
 
 `make signoff` runs at most four jobs at a time and keeps the 15 cores of the build machine busy
@@ -202,8 +212,9 @@ hold buffer chains behind data inputs, clones a clock buffer over the fanout lim
 buffer pair (`sg13g2_buf_2`, then `sg13g2_buf_8`) beside the pin of every driven FIFO SRAM input
 (104) and moves each FIFO SRAM tie cell (508) beside its pin and buffers the constant `scan_mode`
 net, and stops its detailed route after four passes. `eco_reroute.tcl` follows in another
-session: it routes again the nets that the route's report still names, repairs antennas and
-places the fill.
+session: it routes again the nets that the route's report still names, puts an `sg13g2_buf_4` at
+the driver of every clock-gate enable under 0.5 ns of slack and routes the nets of the new and
+moved cells again, repairs antennas and places the fill.
 The stream stage writes `final.gds` from the DEF and then writes it again without timestamps, so
 that a stream of an unchanged database keeps its hash. The partition's views (`views.tcl`, one
 corner a session) are written from its `final.odb`, and the top is built on them.
