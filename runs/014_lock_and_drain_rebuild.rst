@@ -118,3 +118,27 @@ inv_2 driving 300 fF) and ends in a nand4_1 at 0.86 ns of slew. The flow's own e
 reads it with slack. What is left is an ECO that repairs setup against sign-off's parasitics of
 the slow corner (the capacitance scaled by 1.12, as the partition's views stage already does),
 with a margin; it was not run in this session.
+
+Figures from the sign-off reports and the project's checks of the release build (release 1.2 from
+run record 013):
+
+=======================================  ====================  ====================
+figure                                   release 1.2           release 1.3
+=======================================  ====================  ====================
+partition verdict                        OPEN (mutants)        PASS, 29 checks
+partition setup, hold                    +0.920, +0.077 ns     +0.956, +0.056 ns
+partition mutants                        80.0%, 85.0%          90.0%, 85.0%
+partition utilization                    51.62%                51.54%
+top verdict                              OPEN (levels)         FAIL (slack)
+top setup, hold                          +0.181, +0.020 ns     -0.067, +0.028 ns
+top mutants                              93.3%, 90.0%          86.7%, 90.0%
+top cells, synthesized                   30,507                31,589
+flat clock insertion, skew               2.82 to 3.23, 0.41    3.08 to 3.43, 0.35 ns
+partition model, worst optimistic gap    0.054 ns              0.042 ns
+IR drop of both levels, VDD and VSS      0.24%, 0.25%          0.31%, 0.26%
+strict antenna reading of the top        22 markers            none
+=======================================  ====================  ====================
+
+Not run on release 1.3: ``signoff run --release`` (the top is not signed off), ``make handoff``
+and the kit's extra DRC rules on the top's GDS. ``make bench-long`` (run ``lock_seeds`` over its
+long seed list) passed beside the build.

@@ -111,12 +111,13 @@ Open:
   repairs setup against sign-off's slow-corner parasitics with a margin. Until then the top is
   not signed off, `signoff run --release` was not run on release 1.3, and `make handoff` was not
   run on it;
-- the top's mutants at 26 of 30, which meets the bar: survivors 20 and 29 are those of release 1.2,
-  and survivors 30 and 33 are in the loop filter's rule for late
-  votes (`phase_integer - 1` with bit 1 held at 1, and `pd > 0` with bit 1 held at 0). Each
+- the top's mutants at 26 of 30, which meets the bar, with four survivors and no better test
+  written for them in this release: 20 (a lane SRAM's `B_CLK` inverted), 29 (bit 0 of the
+  picked-bit count held at 0 in the line-quiet run length), and 30 and 33, which are in the loop
+  filter's rule for late votes (`phase_integer - 1` with bit 1 held at 1, and `pd > 0` with bit 1
+  held at 0). Each
   disables half of the rule, and either half alone still breaks the far-side limit cycle, whose
-  late votes alternate between the two halves, so no run tells them from the design. No better
-  test was written for them;
+  late votes alternate between the two halves, so no run tells them from the design;
 - the kit's extra DRC rules on the top's GDS were not run on release 1.2 or 1.3;
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
