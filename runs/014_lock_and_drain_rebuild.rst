@@ -139,6 +139,7 @@ IR drop of both levels, VDD and VSS      0.24%, 0.25%          0.31%, 0.26%
 strict antenna reading of the top        22 markers            none
 =======================================  ====================  ====================
 
-Not run on release 1.3: ``signoff run --release`` (the top is not signed off), ``make handoff``
-and the kit's extra DRC rules on the top's GDS. ``make bench-long`` (run ``lock_seeds`` over its
+``make drc-extra-top`` ran the kit's extra DRC rules on the top's GDS after the build and passed in
+29 minutes (the partitions inside judged by their own run, density not checked). Not run on
+release 1.3: ``signoff run --release`` (the top is not signed off) and ``make handoff``. ``make bench-long`` (run ``lock_seeds`` over its
 long seed list) passed beside the build.

@@ -71,7 +71,7 @@ names one of the project's own checks.
 
 The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
 release does above 10,000 cells, and `make drc-extra-top` runs them on the top in a run of its
-own (it passed on release 1.1's GDS in 23 minutes and was not run on release 1.2's or 1.3's; the
+own (it passed on release 1.1's GDS in 23 minutes and on release 1.3's in 29, and was not run on release 1.2's; the
 partitions inside are judged by their own run, and density is not checked). The IR figures come from a grid fed at every supply
 pin shape, which shows little; the chip's real feed points are not known to the block.
 
@@ -118,7 +118,6 @@ Open:
   held at 0). Each
   disables half of the rule, and either half alone still breaks the far-side limit cycle, whose
   late votes alternate between the two halves, so no run tells them from the design;
-- the kit's extra DRC rules on the top's GDS were not run on release 1.2 or 1.3;
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
   `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
