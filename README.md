@@ -89,8 +89,8 @@ Closed:
   the RTL of 25232f4, run `lock_seeds` fails with 16 errors in its short-gap part and run
   `backpressure` with its first error at column 130 of the second burst of its drain sweep).
   Coverage 99.0% and 98.9% at the top and 98.2% and 97.8% at the partition;
-- `.ci/run` on a clean clone of 246e689 with an empty HOME: exit 0 in about 27 min, beside the
-  release build;
+- `.ci/run` on clean clones of 246e689 (27 min, beside the release build) and 14de61d (11 min)
+  with an empty HOME: exit 0;
 - release 1.3's partition: SIGNOFF PASS, 29 checks, drc with the IHP extra rules among them, and
   its mutants at 27 of 30 and 17 of 20 (survivors 5, 12 and 17 of the draw, which no input
   sequence reaches: two registers without reset whose first value no output shows, and a stored
