@@ -47,6 +47,56 @@ if {$violations > 0} {
   detailed_route -output_drc $reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Master and location of every instance, to find what an edit changed.
+proc placement_snapshot {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $placed
+}
+
+# Ends an incremental global route begun before an edit: only new and
+# changed cells are legalized, the wires of every net on a new, resized or
+# moved cell are removed and those nets are routed again. Returns their count.
+proc route_changes {placed} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
+  return [llength $touched]
+}
+
 # CLOCK-GATE ENABLES
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,
 # and this flow with the extraction as it is. An enable that reaches a clock
@@ -80,10 +130,7 @@ puts $line
 puts $report $line
 
 if {[llength $enables] > 0} {
-  set placed {}
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set placed [placement_snapshot]
   global_route -start_incremental
   set count 0
   foreach net $enables {
@@ -96,41 +143,57 @@ if {[llength $enables] > 0} {
       -buffer_name eco_enable_buffer_$count -net_name eco_enable_net_$count
     incr count
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_enable_buffer_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set touched {}
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $touched} {
-        lappend touched $net
-      }
-    }
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/11_eco_reroute_drc.rpt -droute_end_iter 64 -verbose 1
-  set line "Buffered $count clock-gate enables and routed [llength $touched] nets again"
+  set touched [route_changes $placed]
+  set line "Buffered $count clock-gate enables and routed $touched nets again"
   puts $line
   puts $report $line
 }
+
+# SETUP AT SIGN-OFF'S SLOW-CORNER CAPACITANCE
+# Sign-off's extraction equals this flow's (the same rules and cut
+# resistances), with the capacitance scaled by 1.12 at the slow corner. Timed
+# that way, the release build of release 1.3 missed setup by 0.067 ns at one
+# endpoint of the error counters (select_q[7] to group_count[19]), where an
+# inv_2 drove 300 fF at 1.0 ns of slew; this flow read it at +0.41 ns. Here
+# the extraction is scaled as sign-off scales it and repair_timing resizes
+# cells until every endpoint has 0.1 ns. Only sizing is allowed: a resized
+# cell keeps its nets, so the scaled extraction holds for the repair's own
+# timing, and only the nets of resized and moved cells are routed again.
+set setup_margin 0.1
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build_dir/11_eco_setup.spef
+read_spef $build_dir/11_eco_setup.spef
+set line "Setup at 1.12 times the capacitance, before: [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+puts $line
+puts $report $line
+set placed [placement_snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -skip_vt_swap -verbose
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized "$name [lindex [dict get $placed $name] 0] to [[$inst getMaster] getName]"
+  }
+}
+set line "Setup at 1.12 times the capacitance, after sizing: [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+  [llength $resized] cells resized"
+puts $line
+puts $report $line
+foreach change $resized {
+  puts $report "  $change"
+}
+if {[llength $resized] > 0} {
+  set touched [route_changes $placed]
+  set line "Routed $touched nets of resized and moved cells again"
+} else {
+  global_route -end_incremental
+  set line "No cell resized"
+}
+puts $line
+puts $report $line
 
 # ANTENNAS
 # Each detailed route after a repair can break the rule on another long net
