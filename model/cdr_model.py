@@ -450,8 +450,7 @@ class Lane:
         else:
             kp, ki = par.KP_ACQUIRE, par.KI_ACQUIRE
         integral = self.integral
-        # a vote taken in the neighbouring sample that points back to it is dropped
-        if (self.pd_phase == (p + 1) % 4 and pd > 0) or (self.pd_phase == (p - 1) % 4 and pd < 0):
+        if self.points_back(self.pd_phase, p, pd):
             pd = 0
         self.phase = (self.phase + pd * (1 << kp) + (integral >> par.INTEGRAL_SHIFT)) & self.phase_mask
         if clear_integral:
@@ -474,6 +473,11 @@ class Lane:
         self.w2 = self.w1
         self.w1 = window
         self.previous = samples
+
+    @staticmethod
+    def points_back(pd_phase, p, pd):
+        """A vote taken in the neighbouring sample that points back to it, which is dropped."""
+        return (pd_phase == (p + 1) % 4 and pd > 0) or (pd_phase == (p - 1) % 4 and pd < 0)
 
     def _write(self, symbol):
         address = self.write_pointer
