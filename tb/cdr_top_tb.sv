@@ -256,6 +256,11 @@ module cdr_top_tb;
     line_position[lane] = ((line_position[lane] >>> 32) <<< 32) + (longint'(sixteenths % 64) <<< 26);
   endfunction
 
+  // Phase of an idle lane in 1/256 sample
+  function automatic void set_fine_phase(int lane, int steps);
+    line_position[lane] = ((line_position[lane] >>> 32) <<< 32) + (longint'(steps % 1024) <<< 22);
+  endfunction
+
   function automatic void random_phases();
     for (int lane = 0; lane < lane_total; lane++) set_phase(lane, $urandom_range(63));
   endfunction
@@ -2561,6 +2566,7 @@ module cdr_top_tb;
     set_offset_ppm(0.0);
 
     run_lock_gap();
+    run_lock_windows();
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
     $display("FIGURE lock_seeds_failed %0d", failed.size());
@@ -2597,6 +2603,49 @@ module cdr_top_tb;
       finish_burst($sformatf("lock after a short gap, round %0d", round));
     end
     check_counters('1, "lock after a short gap");
+  endtask
+
+  // LOCK WINDOWS OF NOISELESS PREAMBLES
+  // Lanes just enabled get a preamble without jitter, every lane the same line, and must lock in
+  // the 32-cycle window that the reference model gives. At these lines the late-vote rule decides
+  // the window. A lock reaches LOCK about five cycles after the model's lock cycle, and a read takes
+  // LOCK about ten cycles after it starts, so the two reads below see the lanes about half a window
+  // before and half a window after the lock.
+  `include "tests/cases/lock_windows.svh"
+
+  localparam int LOCK_READ_BEFORE = 20;
+  localparam int LOCK_READ_AFTER  = 12;
+
+  task automatic run_lock_windows();
+    logic [31:0] value;
+    max_cycles = cycle + longint'(LOCK_SEED_SLOT) * (2 * LOCK_WINDOW_CASES + 4);
+    for (int index = 0; index < LOCK_WINDOW_CASES; index++) begin
+      wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+      set_lane_enable('0);
+      set_lane_enable('1);
+      reset_burst_setup();
+      jitter_peak = 0;
+      edge_jitter = 0;
+      set_offset_ppm(real'(LOCK_WINDOW_PPM[index]));
+      wait_cycles(20);
+      for (int lane = 0; lane < lane_total; lane++) begin
+        set_fine_phase(lane, LOCK_WINDOW_PHASE[index]);
+        late_edge[lane] = LOCK_WINDOW_LATE[index];
+      end
+      burst_length = 10;
+      send_burst();
+      wait_until(burst_launch + LOCK_WINDOW_CYCLE[index] - LOCK_READ_BEFORE);
+      reg_read(ADDR_LOCK, value);
+      if (value != '0)
+        fail($sformatf("lock window %0d: LOCK reads 0x%h before the model's lock in cycle %0d", index, value,
+                       LOCK_WINDOW_CYCLE[index]));
+      wait_until(burst_launch + LOCK_WINDOW_CYCLE[index] + LOCK_READ_AFTER);
+      reg_expect(ADDR_LOCK, 32'(lane_enable), $sformatf("lock window %0d, after the model's lock in cycle %0d", index,
+                                                        LOCK_WINDOW_CYCLE[index]));
+      finish_burst($sformatf("lock window %0d", index));
+    end
+    jitter_peak = 16;
+    set_offset_ppm(0.0);
   endtask
 
   // A BURST'S FIRST MARKER AT THE END OF THE READS OF THE BURST BEFORE IT

@@ -111,13 +111,14 @@ Open:
   repairs setup against sign-off's slow-corner parasitics with a margin. Until then the top is
   not signed off, `signoff run --release` was not run on release 1.3, and `make handoff` was not
   run on it;
-- the top's mutants at 26 of 30, which meets the bar, with four survivors and no better test
-  written for them in this release: 20 (a lane SRAM's `B_CLK` inverted), 29 (bit 0 of the
-  picked-bit count held at 0 in the line-quiet run length), and 30 and 33, which are in the loop
-  filter's rule for late votes (`phase_integer - 1` with bit 1 held at 1, and `pd > 0` with bit 1
-  held at 0). Each
-  disables half of the rule, and either half alone still breaks the far-side limit cycle, whose
-  late votes alternate between the two halves, so no run tells them from the design;
+- the top's mutants at 26 of 30 in release 1.3's sign-off, which meets the bar, with four
+  survivors: 20 (a lane SRAM's `B_CLK` inverted), 29 (bit 0 of the picked-bit count held at 0 in
+  the line-quiet run length), and 30 and 33, which are in the loop filter's rule for late votes
+  (`phase_integer - 1` with bit 1 held at 1, and `pd > 0` with bit 1 held at 0). Neither of the
+  last two changes the recovered data, but at some noiseless lines each moves lock to another
+  32-cycle window, which `LOCK` shows. Run `lock_seeds` now reads `LOCK` on four such lines
+  against the lock cycle that the model gives (`tests/cases/lock_windows.py`), and fails with
+  either mutant put into its lane by hand. The mutant check has not been run again since;
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
   `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
@@ -162,7 +163,7 @@ approved-cell check on both synthesized netlists and the project's check tests.
 | `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
 | `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
 | `make pictures` | the layout pictures in `runs/` from both levels' GDS (KLayout) |
-| `make model-check` | the reference model's checks (`model/check_model.py`) |
+| `make model-check` | the reference model's checks (`model/check_model.py`) and the bench's lock windows against the model (`tests/cases/lock_windows.py --check`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
 | `make bench-long` | the bench's lane lock run over the long list of seeds |
 
