@@ -214,8 +214,10 @@ buffer pair (`sg13g2_buf_2`, then `sg13g2_buf_8`) beside the pin of every driven
 (104) and moves each FIFO SRAM tie cell (508) beside its pin and buffers the constant `scan_mode`
 net, and stops its detailed route after four passes. `eco_reroute.tcl` follows in another
 session: it routes again the nets that the route's report still names, puts an `sg13g2_buf_4` at
-the driver of every clock-gate enable under 0.5 ns of slack and routes the nets of the new and
-moved cells again, repairs antennas and places the fill.
+the driver of every clock-gate enable under 0.5 ns of slack, resizes cells until every endpoint
+has 0.1 ns of setup slack with the extracted capacitance scaled by 1.12 (as sign-off times the
+slow corner), routes the nets of the new and resized cells again after each of these two
+repairs, repairs antennas and places the fill.
 The stream stage writes `final.gds` from the DEF and then writes it again without timestamps, so
 that a stream of an unchanged database keeps its hash. The partition's views (`views.tcl`, one
 corner a session) are written from its `final.odb`, and the top is built on them.
