@@ -111,14 +111,32 @@ Open:
   repairs setup against sign-off's slow-corner parasitics with a margin. Until then the top is
   not signed off, `signoff run --release` was not run on release 1.3, and `make handoff` was not
   run on it;
-- the top's mutants at 26 of 30 in release 1.3's sign-off, which meets the bar, with four
-  survivors: 20 (a lane SRAM's `B_CLK` inverted), 29 (bit 0 of the picked-bit count held at 0 in
-  the line-quiet run length), and 30 and 33, which are in the loop filter's rule for late votes
-  (`phase_integer - 1` with bit 1 held at 1, and `pd > 0` with bit 1 held at 0). Neither of the
-  last two changes the recovered data, but at some noiseless lines each moves lock to another
-  32-cycle window, which `LOCK` shows. Run `lock_seeds` now reads `LOCK` on four such lines
-  against the lock cycle that the model gives (`tests/cases/lock_windows.py`), and fails with
-  either mutant put into its lane by hand. The mutant check has not been run again since;
+- the top's mutants at 28 of 30 in the latest sign-off, which meets the bar, with survivors 20
+  and 29. Mutants 30 and 33 of release 1.3's sign-off, in the loop filter's rule for late votes,
+  are caught by run `lock_seeds`, which reads `LOCK` on four noiseless lines against the lock
+  cycle that the model gives (`tests/cases/lock_windows.py`). Neither survivor has a test, because
+  neither changes anything at the ports that the specification or the model defines:
+  - 20 inverts `B_CLK` of one lane's SRAM, so the port reads on the falling edge after the read
+    pointer and the read strobe change instead of on the next rising edge. Reads are at least
+    three cycles apart, so the port reads the same address and the capture register holds the word
+    until `read_data` takes it. Only the stale word of a lane enabled with reads in flight can
+    differ. The design can read address 0 at the first edge of the restarted lane clock, which the
+    mutant misses, and the mutant can read address 0 as the lane clock stops. That byte leaves with
+    the lane's mask bit at 0, and neither the specification nor the model gives its value;
+  - 29 adds 0 instead of 1 and 2 instead of 3 to the quiet run in a cycle with a phase slip of the
+    pick. This delays end of burst by one cycle at most, and with it the lane's flush writes and
+    `lane_end_of_burst`. Lock loss on the idle line comes at least one cycle after the flush has
+    started (two or three cycles without a slip, and a slip costs one at most), so the late flush
+    still starts while the lane is locked. A column read can then wait one cycle longer for the
+    lane, and the specification leaves that cycle to the line phase.
+
+  The uplink beats with their cycles and every APB transfer were traced in the twelve runs with
+  each mutant put into its lane by hand, and matched the design's. Run `lanes` with lane 3 among
+  the lanes switched with frames in flight differs in two bytes of lane 3, both with mask bit 0. A
+  sweep of 600 bursts over the line phase at -200, 0 and +200 ppm put a slip into the mutant
+  lane's end-of-burst run 18 times, with no difference at the ports. Over the 11,400 ends of burst
+  of the other lanes in that sweep, lock loss came one cycle after the flush had started at the
+  earliest;
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
   `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
