@@ -11,18 +11,19 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.3 is built from the RTL at both levels. `cdr_partition` is signed off
-(SIGNOFF PASS) and `cdr_top` is not: it misses setup by 0.067 ns at one endpoint.** Release 1.3
-mends two more faults seen at the ports (design review rows P6 and P7: a lock declared on windows
-from before the burst and on the far side of the eye, and a marker that arrives in the cycle that
-ends a drain). Its release build is one `make -k signoff RECORD=1 THREADS=10` on a clean clone
-with an empty `build/`, started at 8c5c9a0 and taken up at 246e689 (the pending mutant row
-removed) and at 57d2685 (the top's last ECO script), keeping the stages that each commit left
-unchanged ([runs/014_lock_and_drain_rebuild.rst](runs/014_lock_and_drain_rebuild.rst)).
-`cdr_partition` passed all 29 checks, with the IHP extra DRC rules. `cdr_top` passed 29 and failed
-`slack`: -0.067 ns at the slow corner on one of 9,401 endpoints, a path through an error-counter
-group's select fanout that the flow's own extraction reads with slack. It stands in
-`signoff/pending`. Every project check passed except flat timing, which shows the same path.
+**Status: release 1.3 is built from the RTL and signed off at both levels (SIGNOFF PASS, and
+`signoff run --release` passed on both).** Release 1.3 mends two more faults seen at the ports
+(design review rows P6 and P7: a lock declared on windows from before the burst and on the far
+side of the eye, and a marker that arrives in the cycle that ends a drain). Its release build is
+one `make -k signoff RECORD=1 THREADS=10` on a clean clone with an empty `build/`, started at
+8c5c9a0 and taken up at 246e689 (the pending mutant row removed), 57d2685 (clock-gate enable
+buffers in the top's ECO), 3350af6 (setup sizing at sign-off's slow-corner capacitance in the
+top's ECO) and 652373c (the pending setup rows removed, and the bench's lock windows), keeping the
+stages that each commit left unchanged
+([runs/014_lock_and_drain_rebuild.rst](runs/014_lock_and_drain_rebuild.rst)). At 652373c
+`cdr_partition` passed all 29 checks, with the IHP extra DRC rules, and `cdr_top` all 30. The top's
+setup slack is +0.156 ns at the slow corner. Every project check passed, and `signoff/pending` is
+empty.
 
 Release 1.2 (75134ce, run record 013) was built the same way and left `cdr_partition`'s mutants
 open (24 of 30 against 26) and two gates of the top over the strict antenna ratio.
@@ -37,14 +38,14 @@ a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds it in abou
 
 ## Targets and results
 
-Figures are those of release 1.3, from its release build at 57d2685 (run record 014). They come
+Figures are those of release 1.3, from its release build at 652373c (run record 014). They come
 from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the last column
 names one of the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.956 ns | -0.067 ns at 1 endpoint (open; flat -0.067 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.956 ns | +0.156 ns (flat +0.156 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | hold, fast corner, 0.05 ns | at least 0 | +0.056 ns | +0.028 ns (flat +0.028 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
 | slew, capacitance, fanout | within the Liberty limits | passed | passed | signoff `electrical` |
@@ -65,7 +66,7 @@ names one of the project's own checks.
 | antennas without the driver's credit | no marker | none | none | `checks/antenna_strict.py` |
 | SRAM keep-outs, pin sides, chains | as planned | placed partition passes | placed top passes | `checks/floorplan_targets.tcl` |
 | coverage | 90% of lines and branches | 98.2%, 97.8% | 99.0%, 98.9% | signoff `coverage` |
-| mutants | 85% of 30, 70% of 20 | 90.0%, 85.0% | 86.7%, 90.0% | signoff `mutants` |
+| mutants | 85% of 30, 70% of 20 | 90.0%, 85.0% | 93.3%, 90.0% | signoff `mutants` |
 | cells, synthesized | planned 16,000 and 23,300 | 13,241 | 31,589 | signoff `size` |
 | power, workload, typical | | 32.3 mW | 173 mW with four partitions | signoff `power` |
 
@@ -80,7 +81,8 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 Closed:
 
 - specification, interface, design review (rows R1 to R29, T1 to T15 and P1 to P7) and the
-  reference model, whose 36 checks pass (`make model-check`, about a minute);
+  reference model, whose 36 checks pass and with which the bench's lock windows agree
+  (`make model-check`, about a minute);
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the frame trailer and the
   repairs of rows P1 to P7;
@@ -88,31 +90,28 @@ Closed:
   prediction, and a test for each of rows P1 to P7 that fails on the RTL before its repair (on
   the RTL of 25232f4, run `lock_seeds` fails with 16 errors in its short-gap part and run
   `backpressure` with its first error at column 130 of the second burst of its drain sweep).
-  Coverage 99.0% and 98.9% at the top and 98.2% and 97.8% at the partition;
+  Run `lock_seeds` also reads `LOCK` around the model's lock cycle on four noiseless lines, which
+  catches the top's mutants 30 and 33 of the late-vote rule. Coverage 99.0% and 98.9% at the top
+  and 98.2% and 97.8% at the partition;
 - `.ci/run` on clean clones of 246e689 (27 min, beside the release build) and 14de61d (11 min)
   with an empty HOME: exit 0;
 - release 1.3's partition: SIGNOFF PASS, 29 checks, drc with the IHP extra rules among them, and
   its mutants at 27 of 30 and 17 of 20 (survivors 5, 12 and 17 of the draw, which no input
   sequence reaches: two registers without reset whose first value no output shows, and a stored
   K flag that frames do not carry);
-- release 1.3's top: 29 of 30 sign-off checks. The clock tree, the partition model, IR, scan,
-  cells, voted copies and the strict antenna reading of both GDS files passed their own checks;
+- release 1.3's top: SIGNOFF PASS, 30 checks, with setup at +0.156 ns once the top's ECO sized
+  cells against sign-off's slow-corner capacitance, and its mutants at 28 of 30 and 18 of 20. The
+  clock tree, the partition model, IR, scan, cells, voted copies, flat timing and the strict
+  antenna reading of both GDS files passed their own checks;
+- `signoff run --release` on both levels of release 1.3 (30 and 31 checks passed);
 - the project's own checks, each with a test that shows it rejecting a bad input; the reset
   simulation runs on the RTL again (615 output checks known);
 - the build keyed on content; `RECORD=1` alone renews `runs/signoff.csv`.
 
 Open:
 
-- `cdr_top`'s setup: -0.067 ns at the slow corner on one endpoint,
-  `u_error_counters.g_group[0].select_q[7]` to `group_count[19]`, through a buf_2 and an inv_2
-  that each drive about 300 fF and a nand4_1 at 0.86 ns of slew. Flat timing shows the same. The
-  flow's ECO stages time the slow corner with the extraction as it is, and sign-off with its
-  capacitance scaled by 1.12, so they leave such paths alone. The next step is an ECO that
-  repairs setup against sign-off's slow-corner parasitics with a margin. Until then the top is
-  not signed off, `signoff run --release` was not run on release 1.3, and `make handoff` was not
-  run on it;
 - the top's mutants at 28 of 30 in the latest sign-off, which meets the bar, with survivors 20
-  and 29. Mutants 30 and 33 of release 1.3's sign-off, in the loop filter's rule for late votes,
+  and 29. Mutants 30 and 33 of the sign-off at 57d2685, in the loop filter's rule for late votes,
   are caught by run `lock_seeds`, which reads `LOCK` on four noiseless lines against the lock
   cycle that the model gives (`tests/cases/lock_windows.py`). Neither survivor has a test, because
   neither changes anything at the ports that the specification or the model defines:
@@ -131,7 +130,8 @@ Open:
     lane, and the specification leaves that cycle to the line phase.
 
   The uplink beats with their cycles and every APB transfer were traced in the twelve runs with
-  each mutant put into its lane by hand, and matched the design's. Run `lanes` with lane 3 among
+  each mutant put into its lane by hand (a copy of the RTL and bench outside the repository),
+  and matched the design's. Run `lanes` with lane 3 among
   the lanes switched with frames in flight differs in two bytes of lane 3, both with mask bit 0. A
   sweep of 600 bursts over the line phase at -200, 0 and +200 ppm put a slip into the mutant
   lane's end-of-burst run 18 times, with no difference at the ports. Over the 11,400 ends of burst
