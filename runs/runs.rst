@@ -504,3 +504,47 @@ the lines and the reasons.
      - 0
      - 635,069
      - 014_lock_and_drain_rebuild.rst
+   * - setup sizing trial on the electrical-ECO database
+     - 3350af6
+     - top
+     - scratch eco_reroute.tcl, one inv_2 resized to inv_4
+     - +0.156 (capacitance x1.12)
+     - 0.00
+     - +0.028 (fast, capacitance x0.88)
+     - 0
+     - 0
+     - .
+     - 014_lock_and_drain_rebuild.rst
+   * - release build
+     - 3350af6
+     - top
+     - SIGNOFF FAIL (29 passed; slack, only the pending row with nothing under it)
+     - +0.156 (sign-off)
+     - 0.00
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 635,073
+     - 014_lock_and_drain_rebuild.rst
+   * - release build
+     - 652373c
+     - partition
+     - SIGNOFF PASS (29 passed); signoff run --release PASS (30 passed)
+     - +0.956 (sign-off)
+     - 0.00
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 299,753
+     - 014_lock_and_drain_rebuild.rst
+   * - release build
+     - 652373c
+     - top
+     - SIGNOFF PASS (30 passed); signoff run --release PASS (31 passed); strict antenna check clean
+     - +0.156 (sign-off)
+     - 0.00
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 635,073
+     - 014_lock_and_drain_rebuild.rst

@@ -23,16 +23,16 @@ cdr_top,bench_lock_seeds_failed,0
 cdr_top,bench_uplink_beats_per_kcycle,600
 cdr_top,bench_window_end_ns,45914
 cdr_top,bench_window_start_ns,10214
-cdr_top,cell_area_um2,635069
+cdr_top,cell_area_um2,635073
 cdr_top,core_area_um2,6.378e+06
 cdr_top,die_area_um2,6.48785e+06
 cdr_top,excepted_endpoints,408
 cdr_top,exceptions,14
-cdr_top,hold_slack_ns,0.028058
+cdr_top,hold_slack_ns,0.028063
 cdr_top,max_delays_ns,7.14
 cdr_top,period_ns,7.14
-cdr_top,power_mw,172.541
-cdr_top,setup_slack_ns,-0.067065
+cdr_top,power_mw,172.542
+cdr_top,setup_slack_ns,0.155872
 cdr_top,synth_cells,31589
 cdr_top,timed_endpoints,27804
 cdr_top,wire_length_um,2.55598e+06
