@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``cdr_top`` in the concentrator. The block is
 delivered as a hard macro with its four partitions already inside. The figures are from the release
-build of release 1.3 in run record 014 (both levels and the flat checks at commit 57d2685).
+build of release 1.3 in run record 014 (both levels and the flat checks at commit 652373c).
 
 Deliverables
 ------------
