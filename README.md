@@ -93,8 +93,8 @@ Closed:
   Run `lock_seeds` also reads `LOCK` around the model's lock cycle on four noiseless lines, which
   catches the top's mutants 30 and 33 of the late-vote rule. Coverage 99.0% and 98.9% at the top
   and 98.2% and 97.8% at the partition;
-- `.ci/run` on clean clones of 246e689 (27 min, beside the release build) and 14de61d (11 min)
-  with an empty HOME: exit 0;
+- `.ci/run` on clean clones of 246e689 (27 min, beside the release build), 14de61d (11 min) and
+  4000101 (21 min, beside a layout rebuild and the extra DRC rules) with an empty HOME: exit 0;
 - release 1.3's partition: SIGNOFF PASS, 29 checks, drc with the IHP extra rules among them, and
   its mutants at 27 of 30 and 17 of 20 (survivors 5, 12 and 17 of the draw, which no input
   sequence reaches: two registers without reset whose first value no output shows, and a stored
