@@ -115,31 +115,118 @@ gate enables pass, and another path misses by less::
 That path was not among the misses at 246e689, so the reroute of the buffered nets or the antenna
 round after it moved it. It runs through the group's select fanout (a buf_2 driving 304 fF and an
 inv_2 driving 300 fF) and ends in a nand4_1 at 0.86 ns of slew. The flow's own extraction again
-reads it with slack. What is left is an ECO that repairs setup against sign-off's parasitics of
-the slow corner (the capacitance scaled by 1.12, as the partition's views stage already does),
-with a margin; it was not run in this session.
+reads it with slack: +0.41 ns with the slow corner alone and the extraction as it is.
+
+Sign-off's extraction equals the flow's (the same rules file and the technology LEF's cut
+resistances), and it scales the slow corner's capacitance by 1.12. Read that way in a scratch
+session, the routed top gave the sign-off figure to the picosecond (-0.0671 ns), and the path's
+inv_2 drove 300 fF at 1.0 ns of slew. ``eco_reroute.tcl`` now extracts again after the enable
+buffers, scales the capacitance by 1.12 and runs ``repair_timing`` with sizing alone and a setup
+margin of 0.1 ns (3350af6). A resized cell keeps its nets, so the scaled extraction stays true
+for the repair's own timing, and only the nets of resized and moved cells are routed again. The
+first trial, on the release build's electrical-ECO database in a scratch folder, crashed in the
+global router's callback (``GlobalRouter::addDirtyNet`` in ``swapMaster``) until the repair ran
+inside ``global_route -start_incremental``. Then it resized one cell::
+
+    Setup at 1.12 times the capacitance, before: -0.0674 ns
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    Setup at 1.12 times the capacitance, after sizing: 0.1551 ns, 1 cells resized
+      _30652_ sg13g2_inv_2 to sg13g2_inv_4
+    Routed 2 nets of resized and moved cells again
+
+In the repair's own timing the inverter drove its 300 fF at 0.61 ns of slew. After the route, the scratch
+database read +0.156 ns of setup at 1.12 times the capacitance and +0.028 ns of hold at the fast
+corner with 0.88 times, as before the repair.
+
+The release build was taken up at 3350af6, which redid the top's three ECO sessions and its
+stream (the electrical ECO's database came out identical to the scratch copy's). The top's
+sign-off then failed on ``slack`` only because nothing failed under the pending row any more::
+
+    fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row cdr_top:slack:setup/func/slow_1p08V_125C: remove the row
+
+Both pending rows were removed (e53ff74), and the run was taken up once more at 652373c, which
+also brings run ``lock_seeds`` four noiseless lock windows against the model's lock cycle
+(below). Nothing in the layout changed, and both levels were signed off::
+
+    SIGNOFF PASS cdr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cdr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The make exited 0, with every project check passed.
+
+Mutants of the late-vote rule
+-----------------------------
+
+The sign-off of 57d2685 left the top's mutants 30 and 33 alive, both in the loop filter's rule
+for late votes (``phase_integer - 1`` with bit 1 held at 1, in one lane, and ``pd > 0`` with bit 1
+of ``pd`` held at 0, in another). Neither changes the recovered data, but a model copy with each
+rule found noiseless lines at which the lane locks one 32-cycle window earlier or later (model
+runs outside the repository): mutant 30 moved lock in 1,282 of 10,240 starts from a newly
+enabled lane, 960 of them without jitter, and mutant 33 only at a phase
+finer than the bench's 1/16 sample (at -200 ppm with the preamble's second edge 1/8 bit late, lock
+at cycle 67 against 99). ``tests/cases/lock_windows.py`` writes four such lines and the model's
+lock cycle into ``tests/cases/lock_windows.svh``, and keeps a line only if its lock cycle stays
+the same with the phase 2/256 sample either way and the launch up to two cycles late.
+``make model-check`` compares the file with the model. Run ``lock_seeds`` now enables the lanes
+on each line, reads ``LOCK`` 20 cycles before and 12 cycles after the model's lock cycle, and
+fails with either mutant put into its lane by hand:
+
+=========  =====================  ===========================================================
+bench      RTL                    run ``lock_seeds``
+=========  =====================  ===========================================================
+before     mutant 30 or 33        BENCH PASS
+after      design                 BENCH PASS
+after      mutant 30              BENCH FAIL, LOCK reads 0x00000020 before the lock in cycle 99
+after      mutant 33              BENCH FAIL, LOCK reads 0x000fdfff after the lock in cycle 67
+=========  =====================  ===========================================================
+
+The sign-off of 652373c caught 28 of the top's 30 mutants. Survivors 20 (a lane SRAM's read clock
+inverted) and 29 (bit 0 of the pick count held at 0 in the quiet run) have no test: with each put
+into its lane by hand, scratch benches outside the repository that log every uplink beat and APB
+transfer found no difference that the specification or the model defines. The README gives the
+reasoning.
 
 Figures from the sign-off reports and the project's checks of the release build (release 1.2 from
 run record 013):
 
-=======================================  ====================  ====================
-figure                                   release 1.2           release 1.3
-=======================================  ====================  ====================
-partition verdict                        OPEN (mutants)        PASS, 29 checks
-partition setup, hold                    +0.920, +0.077 ns     +0.956, +0.056 ns
-partition mutants                        80.0%, 85.0%          90.0%, 85.0%
-partition utilization                    51.62%                51.54%
-top verdict                              OPEN (levels)         FAIL (slack)
-top setup, hold                          +0.181, +0.020 ns     -0.067, +0.028 ns
-top mutants                              93.3%, 90.0%          86.7%, 90.0%
-top cells, synthesized                   30,507                31,589
-flat clock insertion, skew               2.82 to 3.23, 0.41    3.08 to 3.43, 0.35 ns
-partition model, worst optimistic gap    0.054 ns              0.042 ns
-IR drop of both levels, VDD and VSS      0.24%, 0.25%          0.31%, 0.26%
-strict antenna reading of the top        22 markers            none
-=======================================  ====================  ====================
+=======================================  ==================  =====================  =====================
+figure                                   release 1.2         1.3 at 57d2685         1.3 at 652373c
+=======================================  ==================  =====================  =====================
+partition verdict                        OPEN (mutants)      PASS, 29 checks        PASS, 29 checks
+partition setup, hold                    +0.920, +0.077 ns   +0.956, +0.056 ns      +0.956, +0.056 ns
+partition mutants                        80.0%, 85.0%        90.0%, 85.0%           90.0%, 85.0%
+partition utilization                    51.62%              51.54%                 51.54%
+top verdict                              OPEN (levels)       FAIL (slack)           PASS, 30 checks
+top setup, hold                          +0.181, +0.020 ns   -0.067, +0.028 ns      +0.156, +0.028 ns
+top mutants                              93.3%, 90.0%        86.7%, 90.0%           93.3%, 90.0%
+top cells, synthesized                   30,507              31,589                 31,589
+top cell area                            .                   635,069 um2            635,073 um2
+flat clock insertion, skew               2.82 to 3.23, 0.41  3.08 to 3.43, 0.35 ns  3.08 to 3.43, 0.35 ns
+partition model, worst optimistic gap    0.054 ns            0.042 ns               0.042 ns
+IR drop of both levels, VDD and VSS      0.24%, 0.25%        0.31%, 0.26%           0.31%, 0.26%
+strict antenna reading of the top        22 markers          none                   none
+=======================================  ==================  =====================  =====================
 
-``make drc-extra-top`` ran the kit's extra DRC rules on the top's GDS after the build and passed in
-29 minutes (the partitions inside judged by their own run, density not checked). Not run on
-release 1.3: ``signoff run --release`` (the top is not signed off) and ``make handoff``. ``make bench-long`` (run ``lock_seeds`` over its
-long seed list) passed beside the build.
+``make bench-long`` (run ``lock_seeds`` over its long seed list) passed beside the build each time.
+At 652373c, in the same clone, ``signoff run --release`` (each with an ``--out`` of its own)
+gave::
+
+    SIGNOFF PASS cdr_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cdr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make drc-extra-top`` ran the kit's extra DRC rules on the top's GDS of 57d2685 and passed in 29
+minutes (the partitions inside judged by their own run, density not checked). On the GDS of
+3350af6, the one signed off, it was started beside the take-up's sign-off and was still running
+when this section was written, with no marker in the five deck parts that had finished.
+
+After the sign-off, a ``make pictures`` without ``THREADS=10`` in the release clone took the
+default of 8 threads, whose keys differ, and redid the partition and the top's stages from the
+floorplan on. It was stopped in the top's detailed route. The partition had come out
+byte-identical (the hashes of ``final.odb``, ``final.gds`` and the three Liberty views equal those
+in the sign-off reports), and the top's ECO databases, ``final.odb`` and ``final.gds`` were
+untouched, but ``make handoff`` stopped on the top's stages 2 to 9, which were out of date with
+the tree. ``make final THREADS=10`` redid the partition, again byte-identical, and ``make
+build/cdr_top/9_route.odb THREADS=10`` the top's stages from the floorplan to the detailed
+route in an hour. Its ``9_route.odb`` was byte-identical to the one the release build had routed.
+``make handoff THREADS=10`` then wrote the hand-off set, with a manifest that names 652373c, both
+verdicts PASS and ``tree dirty`` (the sign-off's renewed ``runs/signoff.csv`` and the new top
+picture, committed afterwards).

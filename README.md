@@ -103,7 +103,8 @@ Closed:
   cells against sign-off's slow-corner capacitance, and its mutants at 28 of 30 and 18 of 20. The
   clock tree, the partition model, IR, scan, cells, voted copies, flat timing and the strict
   antenna reading of both GDS files passed their own checks;
-- `signoff run --release` on both levels of release 1.3 (30 and 31 checks passed);
+- `signoff run --release` on both levels of release 1.3 (30 and 31 checks passed), and `make
+  handoff` from its release build (the manifest names 652373c, both verdicts PASS);
 - the project's own checks, each with a test that shows it rejecting a bad input; the reset
   simulation runs on the RTL again (615 output checks known);
 - the build keyed on content; `RECORD=1` alone renews `runs/signoff.csv`.
