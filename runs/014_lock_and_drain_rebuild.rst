@@ -216,7 +216,7 @@ gave::
 ``make drc-extra-top`` ran the kit's extra DRC rules on the top's GDS of 57d2685 and passed in 29
 minutes (the partitions inside judged by their own run, density not checked). On the GDS of
 3350af6, the one signed off, it was started beside the take-up's sign-off and was still running
-when this section was written, with no marker in the five deck parts that had finished.
+when this section was written, with no marker in the seven of its nine deck parts that had finished.
 
 After the sign-off, a ``make pictures`` without ``THREADS=10`` in the release clone took the
 default of 8 threads, whose keys differ, and redid the partition and the top's stages from the
