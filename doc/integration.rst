@@ -211,9 +211,9 @@ Known limits
 
 - The top's sign-off configuration leaves the IHP extra DRC rules out, as a release does above
   10,000 cells. They pass on the partition in its sign-off. On the top they run in a run of their
-  own, with the partitions judged by their own run and density not checked: they passed on
-  release 1.1's GDS (run record 011) and on release 1.3's (run record 014), and were not run on
-  release 1.2's.
+  own, with density not checked: they passed on release 1.1's GDS (run record 011) and on
+  release 1.3's signed-off GDS (run record 014), where the partitions were checked inside as
+  well, and were not run on release 1.2's.
 - The IR figures come from a grid fed at every supply pin shape. The chip's own feed points are
   not known to the block.
 - Open items stand in ``signoff/pending`` and in the README, with their figures.

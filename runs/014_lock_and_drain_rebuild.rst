@@ -215,8 +215,14 @@ gave::
 
 ``make drc-extra-top`` ran the kit's extra DRC rules on the top's GDS of 57d2685 and passed in 29
 minutes (the partitions inside judged by their own run, density not checked). On the GDS of
-3350af6, the one signed off, it was started beside the take-up's sign-off and was still running
-when this section was written, with no marker in the seven of its nine deck parts that had finished.
+3350af6, the one signed off, it was started beside the take-up's sign-off and passed in 9,648 s
+with no marker in any of its nine deck parts. The partition's sign-off run was writing its folder
+again when it started, so it found no passed report for the partitions and checked them inside as
+well, which is why it took 2 h 41 min::
+
+    PASS  drc          3 of 3 items passed, 9648 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
 
 After the sign-off, a ``make pictures`` without ``THREADS=10`` in the release clone took the
 default of 8 threads, whose keys differ, and redid the partition and the top's stages from the

@@ -72,8 +72,10 @@ names one of the project's own checks.
 
 The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
 release does above 10,000 cells, and `make drc-extra-top` runs them on the top in a run of its
-own (it passed on release 1.1's GDS in 23 minutes and on release 1.3's in 29, and was not run on release 1.2's; the
-partitions inside are judged by their own run, and density is not checked). The IR figures come from a grid fed at every supply
+own. It passed on release 1.1's GDS in 23 minutes, on release 1.3's GDS of 57d2685 in 29 and on
+its signed-off GDS of 3350af6 in 2 h 41 min, where it checked the partitions inside as well, and
+was not run on release 1.2's. Otherwise the partitions inside are judged by their own run, and
+density is not checked. The IR figures come from a grid fed at every supply
 pin shape, which shows little; the chip's real feed points are not known to the block.
 
 ## What is closed and what is open
