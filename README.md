@@ -193,6 +193,9 @@ place, stitch, cts, grt, route, fill, eco, gds), and `views-partition`.
 
 `THREADS` (default 8; releases 1.1 and 1.2 were built with 8 and release 1.3 with 10) sets the thread count of the
 OpenROAD stages, of the sign-off command and of a check run on its own. Outputs go to `build/`.
+Every later target on a build, `make pictures` and `make handoff` included, must be given the
+count that the build was made with, since a stage's key holds it and another count redoes the
+stages.
 
 `make signoff` runs at most four jobs at a time and keeps the 15 cores of the build machine busy
 without oversubscribing them. The top's OpenROAD stages and its sign-off keep `THREADS`, and the
