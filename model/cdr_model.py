@@ -433,6 +433,8 @@ class Lane:
                         self.first_lock = self.cycle + 1
         if line_idle:
             self.good_windows = 0
+            self.acquire = 0
+            clear_integral = True
         if window_end or line_idle:
             self.window = 0
             self.edge_count = 0

@@ -9,7 +9,7 @@ module cdr_lock_detector
   input  logic [1:0]        transitions,
   input  logic              straddle,
   output logic              locked,
-  output logic              restart,      // clears the integral
+  output logic              restart,      // timeout or idle line, clears the integral
   output logic              upset
 );
 
@@ -87,8 +87,11 @@ module cdr_lock_detector
   end
 
   // LOCK STATE
-  // The acquire count stays at 0 while locked.
-  assign restart = acquire_count == ACQUIRE_BITS'(ACQUIRE_TIMEOUT - 1);
+  // The acquire count stays at 0 while locked. An idle line also clears the integral and the
+  // acquire count, in every cycle until its next transition. The offset may change from one burst
+  // to the next, and an integral kept from a burst at the other extreme starts the acquisition so
+  // far off that the loop slips before it pulls in, with balanced windows at a turn of the slip.
+  assign restart = acquire_count == ACQUIRE_BITS'(ACQUIRE_TIMEOUT - 1) || line_idle;
 
   always_comb begin
     window_count_next   = window_end || line_idle ? '0 : window_count + 1'b1;

@@ -8,7 +8,7 @@ module cdr_loop_filter
   input  logic signed [2:0] pd,
   input  logic [1:0]        pd_phase,       // the integer phase that pd was taken at
   input  logic              locked,
-  input  logic              restart,        // acquisition timeout, clears the integral
+  input  logic              restart,        // acquisition timeout or idle line, clears the integral
   input  logic              fault_integral,
   output logic [1:0]        phase,          // voted integer phase
   output logic              phase_upper,    // voted phase in the upper half of its sample
