@@ -255,6 +255,7 @@ test-floorplan: build/$(PARTITION)/5_place.odb
 model-check:
 	python3 model/check_model.py
 	python3 tests/cases/lock_windows.py --check
+	python3 tests/cases/lock_offsets.py --check
 
 cells-check: build/$(PARTITION)/1_synth.v build/$(TOP)/1_synth.v | setup
 	python3 checks/approved_cells.py --list $(PLATFORM_DIR)/../approved_cells.txt build/$(PARTITION)/1_synth.v build/$(TOP)/1_synth.v

@@ -155,6 +155,10 @@ class Lane:
     hold the values at the partition's ports in that cycle.
     """
 
+    # An idle line clears the integral and the acquisition count. The bench's case generator
+    # turns this off to find lines on which the rule decides the lock.
+    idle_restart = True
+
     def __init__(self, params=None, index=0):
         self.params = params if params is not None else Params()
         self.index = index
@@ -433,8 +437,9 @@ class Lane:
                         self.first_lock = self.cycle + 1
         if line_idle:
             self.good_windows = 0
-            self.acquire = 0
-            clear_integral = True
+            if self.idle_restart:
+                self.acquire = 0
+                clear_integral = True
         if window_end or line_idle:
             self.window = 0
             self.edge_count = 0

@@ -81,8 +81,10 @@ def check_lock(params):
             figure = "worst %s cycles, %d of 2048 over %d" % (worst, late, LOCK_LIMIT)
             report("lock %+d ppm, jitter %.2f UI" % (ppm, jitter), late == 0, figure)
 
-    # acquisition restart landing inside the preamble
+    # An acquisition count that would time out inside the preamble is cleared by the idle line
+    # before it
     worst = 0
+    restarts = 0
     for delay in range(0, LOCK_LIMIT, 3):
         for ppm in OFFSETS:
             source = LaneSource(start=8 * 40 + (delay % 16) / 4, ppm=ppm)
@@ -97,7 +99,9 @@ def check_lock(params):
                     lock = cycle + 1 - start
                     break
             worst = max(worst, lock)
-    report("lock with timeout in preamble", worst <= LOCK_LIMIT, "worst %d cycles" % worst)
+            restarts += lane.restarts
+    report("acquisition count before the preamble", worst <= LOCK_LIMIT and restarts == 0,
+           "worst %d cycles, %d timeouts" % (worst, restarts))
 
 
 # (A2) BIT EDGES ON THE SAMPLE POINTS
@@ -733,15 +737,17 @@ def held_far_side(job):
     return first, lost, right
 
 
-def held_bursts(params, seed, generator, longest_gap, ppm, jitter):
-    # Sixty bursts on one lane with idle gaps of 40 bits up to longest_gap and a new line phase each
+def held_bursts(params, seed, generator, longest_gap, ppm, jitter, count=60, alternate=False):
+    # Bursts on one lane with idle gaps of 40 bits up to longest_gap and a new line phase each. With
+    # alternate, every other burst has the offset -ppm.
     lane = Lane(params)
     bursts = []
-    for number in range(60):
+    for number in range(count):
         gap = generator.randrange(40, longest_gap + 1)
         lead = 4 * gap + 4 * generator.random()
         data = random_data(generator.randrange(10, 41), 1000 * seed + number)
-        source = LaneSource(start=lead, ppm=ppm, jitter=jitter, seed=1000 * seed + number)
+        offset = -ppm if alternate and number % 2 else ppm
+        source = LaneSource(start=lead, ppm=offset, jitter=jitter, seed=1000 * seed + number)
         source.add_burst(data)
         source.add_idle(60)
         start = preamble_cycle(source)
@@ -761,6 +767,12 @@ def held_close(job):
     params, seed = job
     generator = random.Random(seed)
     return held_bursts(params, seed, generator, 120, generator.uniform(-200, 200), JITTER)
+
+
+def held_alternating(job):
+    params, seed, jitter, count = job
+    generator = random.Random(seed)
+    return held_bursts(params, seed, generator, 1200, 200.0 if seed % 2 else -200.0, jitter, count, alternate=True)
 
 
 def held_map(function, jobs):
@@ -815,12 +827,31 @@ def check_close_bursts(params):
            "from the bit edge" % (len(series), wrong, lost, min(times), max(times), nearest))
 
 
+# (L) OFFSET ALTERNATING BETWEEN BURSTS
+# Each burst has the other extreme offset from the one before it, so that a burst starts where the
+# one before left the integral, about 210 from its own settling value, unless the idle line clears it.
+ALTERNATING_JOBS = 256
+
+
+def check_alternating(params):
+    for jitter, count in ((0.0, 1000), (JITTER, 250)):
+        jobs = [(params, seed, jitter, count) for seed in range(ALTERNATING_JOBS)]
+        series = [burst for run in held_map(held_alternating, jobs) for burst in run]
+        lost = sum(burst[1] for burst in series)
+        wrong = sum(not burst[2] for burst in series)
+        times = [burst[0] if burst[0] is not None else 10**6 for burst in series]
+        late = sum(time > LOCK_LIMIT for time in times)
+        report("alternating offset, jitter %.2f UI" % jitter, not lost and not wrong and not late,
+               "%d bursts, %d locked later than %d cycles, lock lost in %d, %d bursts wrong, lock %d to %d cycles"
+               % (len(series), late, LOCK_LIMIT, lost, wrong, min(times), max(times)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a cdr_pkg constant")
     parser.add_argument("--proposed", action="store_true", help="use the proposed lock and loss values")
-    parser.add_argument("--only", default="abcdefghijk")
+    parser.add_argument("--only", default="abcdefghijkl")
     arguments = parser.parse_args()
 
     overrides = dict(PROPOSED) if arguments.proposed else {}
@@ -834,7 +865,8 @@ def main():
     began = time.time()
     checks = {"a": check_lock, "b": check_latency, "c": check_recovery, "d": check_bit_errors,
               "e": check_deskew, "f": check_throughput, "g": check_faults, "h": check_edge_phases,
-              "i": check_trailer, "j": check_lock_held, "k": check_close_bursts}
+              "i": check_trailer, "j": check_lock_held, "k": check_close_bursts,
+              "l": check_alternating}
     for key in arguments.only:
         try:
             checks[key](params)

@@ -2567,6 +2567,7 @@ module cdr_top_tb;
 
     run_lock_gap();
     run_lock_windows();
+    run_lock_offsets();
     check_counters('1, "lock seeds");
     $display("FIGURE lock_seeds %0d", seeds.size());
     $display("FIGURE lock_seeds_failed %0d", failed.size());
@@ -2643,6 +2644,48 @@ module cdr_top_tb;
       reg_expect(ADDR_LOCK, 32'(lane_enable), $sformatf("lock window %0d, after the model's lock in cycle %0d", index,
                                                         LOCK_WINDOW_CYCLE[index]));
       finish_burst($sformatf("lock window %0d", index));
+    end
+    jitter_peak = 16;
+    set_offset_ppm(0.0);
+  endtask
+
+  // LOCK AFTER A BURST AT THE OTHER EXTREME OFFSET
+  // Burst A at +200 or -200 ppm, an idle gap and burst B at the other offset, every lane the same
+  // line without jitter. At these lines a lane that kept A's integral through the gap locked on B
+  // early and lost lock again, or locked after 150 cycles. From B's preamble to the end of its
+  // data, LOCK must be high 165 cycles after the preamble started and must not fall once high.
+  `include "tests/cases/lock_offsets.svh"
+
+  task automatic offset_burst(int length, int first);
+    reset_burst_setup();
+    burst_length = length;
+    for (int lane = 0; lane < lane_total; lane++)
+      for (int i = 0; i < length; i++) add_edit(lane, i, CHAR_VALUE, int'(LOCK_OFFSET_DATA[first + i]));
+    send_burst();
+  endtask
+
+  task automatic run_lock_offsets();
+    longint launch;
+    max_cycles = cycle + longint'(LOCK_OFFSET_CASES) * 4 * LOCK_SEED_SLOT;
+    for (int index = 0; index < LOCK_OFFSET_CASES; index++) begin
+      wait_until((cycle / LOCK_SEED_SLOT + 1) * LOCK_SEED_SLOT);
+      set_lane_enable('0);
+      set_lane_enable('1);
+      jitter_peak = 0;
+      edge_jitter = 0;
+      set_offset_ppm(real'(LOCK_OFFSET_A[index]));
+      wait_cycles(20);
+      for (int lane = 0; lane < lane_total; lane++) set_fine_phase(lane, LOCK_OFFSET_PHASE[index]);
+      offset_burst(LOCK_OFFSET_LENGTH_A[index], LOCK_OFFSET_DATA_START[2 * index]);
+      launch = burst_launch;
+      for (int lane = 0; lane < lane_total; lane++) repeat (LOCK_OFFSET_GAP[index]) line_push(lane, 1'b0);
+      offset_burst(LOCK_OFFSET_LENGTH_B[index], LOCK_OFFSET_DATA_START[2 * index + 1]);
+      wait_until(launch + LOCK_OFFSET_CHANGE[index]);
+      set_offset_ppm(real'(LOCK_OFFSET_B[index]));
+      wait_until(launch + LOCK_OFFSET_PREAMBLE[index]);
+      watch_lock(launch + LOCK_OFFSET_PREAMBLE[index] + 165, launch + LOCK_OFFSET_LAST[index],
+                 $sformatf("offset case %0d, %0d to %0d ppm", index, LOCK_OFFSET_A[index], LOCK_OFFSET_B[index]));
+      finish_burst($sformatf("offset case %0d", index));
     end
     jitter_peak = 16;
     set_offset_ppm(0.0);
