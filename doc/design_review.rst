@@ -598,8 +598,9 @@ before both levels were laid out again, and each row's bench run fails on the RT
      - A quiet line starts the lock window and the streak again, so lock needs two windows
        wholly on the burst. The loop filter drops a late vote that points back to the sample it
        was taken at, which ends the limit cycle on the far side of the eye.
-     - bench run ``lock_seeds`` (short gaps: 32 window phases, no lane locked 56 cycles into
-       the second preamble); model check k (24,000 bursts behind short gaps with jitter)
+     - bench run ``lock_seeds`` (short gaps: 32 window phases, ``LOCK`` read 56 and 165 cycles
+       after the launch of two bursts 40 bits apart, which falls in the first preamble, not the
+       second); model check k (24,000 bursts behind short gaps with jitter)
    * - P7
      - Burst B's first marker reaches the deskew logic in the cycle in which burst A's last
        column read ends A. The counts and the start map are cleared in that cycle, so the
@@ -610,3 +611,31 @@ before both levels were laid out again, and each row's bench run fails on the RT
      - A burst is taken as read to its end only in a cycle without a marker.
      - bench run ``backpressure`` (drain sweep: stall end swept over 48 cycles, B longer and
        shorter than A)
+
+Fault seen at the ports of the RTL after P6 and P7
+--------------------------------------------------
+
+The case was run at the ports with inputs that the documents allow. The fix went into the RTL
+before both levels were laid out again, and the row's bench run fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P8
+     - A burst at +200 ppm is followed after an idle gap by one at -200 ppm, or the reverse. The
+       integral that the first burst leaves, about 300 from the second's settling value, is kept
+       through the gap. The acquisition slips before it pulls in, two windows at a turn of the
+       slip are good, and lock is declared 66 cycles into the preamble and lost again at 130
+       under the tracking gains, or declared after 150 cycles.
+     - medium
+     - An idle line clears the integral and the acquisition count in every cycle until its next
+       transition, so every preamble after an idle line is acquired from ``I`` = 0.
+     - bench run ``lock_seeds`` (six bursts after a burst at the other extreme offset, ``LOCK``
+       polled from the preamble to the last character); model check l (320,000 bursts with the
+       offset alternating)

@@ -176,11 +176,19 @@ copies and voted.
   and lock needs two windows wholly on the burst, 64 cycles of it at least. Without this rule a
   window holding the end of the previous burst and one holding idle line and a few preamble
   cycles could declare lock early in the preamble, before the loop had acquired.
+- In the same cycles ``I`` is cleared and the acquisition count starts again, so every preamble
+  after an idle line is acquired from ``I`` = 0. The offset may change from one burst to the
+  next, and a burst at one extreme leaves ``I`` about 210 from the settling value of the other,
+  and further when its last window holds a sample step. An acquisition from there slips before
+  it pulls in, and two windows at a turn of the slip can be good. Lock would then come on a loop
+  that has not acquired and be lost again under the tracking gains, or come later than 150
+  cycles.
 - Locked, lock is lost when ``quiet`` reaches 16 cycles (32 bits, over six times the 8b/10b
   run-length bound of 5 bits) or after two bad windows in a row.
-- Unlocked for ``ACQUIRE_TIMEOUT`` = 1,024 cycles, the detector restarts acquisition: ``I`` is
-  cleared and the count starts again. The window count runs on, and so does the good-window
-  streak. A wrong integral from a noisy line is so discarded, as
+- Unlocked for ``ACQUIRE_TIMEOUT`` = 1,024 cycles since lock was lost or the line was last idle,
+  the detector restarts acquisition: ``I`` is cleared and the count starts again. The window
+  count runs on, and so does the good-window streak. The timeout never falls in a preamble that
+  follows an idle line. A wrong integral from a noisy line is so discarded, as
   the scan timeout of *Cross-generation FPGA high-speed interconnect over a one-way black-box
   LVDS link*, section 4.1, and the return to acquisition of section 5.2 recommend.
 
@@ -200,7 +208,7 @@ Forwarded Clock*, section 1.2). On D21.5 ``T`` is 64 per window. Lock is declare
 150 cycles (30 characters) of the start of the preamble from any initial phase and at any offset
 up to 200 ppm, and no sooner than 64 cycles into it when the line was idle before it. The lock
 figures hold for random jitter of up to 0.05 UI RMS. ``python3 model/check_model.py`` shows this
-in three sets:
+in four sets:
 
 - every initial phase in steps of 1/16 sample and 32 start cycles, at -200, 0 and +200 ppm: the
   worst lock time was 98 cycles without jitter and 130 cycles with jitter of 0.05 UI RMS;
@@ -209,7 +217,11 @@ in three sets:
   end;
 - 24,000 bursts in series behind idle gaps of 40 to 120 bits, each with a new line phase, at
   -200 to +200 ppm with jitter: lock 66 to 131 cycles after the preamble started, with the data
-  sample at least 0.95 samples from the bit edge, and every burst delivered whole.
+  sample at least 0.95 samples from the bit edge, and every burst delivered whole;
+- bursts in series with the offset alternating between -200 and +200 ppm, gaps of 40 to 1,200
+  bits and a new line phase each burst: lock 66 to 99 cycles in 256,000 bursts without jitter
+  and 66 to 130 cycles in 64,000 bursts with jitter, held from its declaration to each burst's
+  end, and every burst delivered whole.
 
 Lock times come in steps of the 32-cycle window, since the windows start with the burst.
 A lane enabled inside a burst locks on the data alone. The testbench (``lock_seeds``) expects it
