@@ -1197,6 +1197,8 @@ module cdr_top_tb;
   endtask
 
   task automatic run_acquire();
+    longint first_bit;
+    longint preamble;
     // 64 initial phases in steps of 1/16 sample, each from P = 0 after a core reset
     for (int round = 0; round < 4; round++) begin
       core_reset_pulse(4);
@@ -1316,17 +1318,37 @@ module cdr_top_tb;
     reg_expect(ADDR_LOCK, 32'h0, "one good window in two");
     wait_lines_idle();
 
-    // A line far off frequency leaves a large integral behind, which the next preamble cannot
-    // pull back in time. Disabling the lanes must clear it at once.
+    // A line far off frequency leaves a large integral behind, which the next preamble could not
+    // pull back in time. Disabling the lanes clears it, and so does the idle line.
     wind_up_integrals();
     set_lane_enable('0);
     set_lane_enable('1);
     lock_in_time("after the lanes were enabled again");
 
-    // the acquisition timeout must clear it on the idle line
-    wind_up_integrals();
-    wait_cycles(1100);
-    lock_in_time("after the acquisition timeout");
+    // Only the acquisition timeout clears an integral wound up on a line that never goes idle.
+    // The sparse D21.5 blocks above, at 1.3% fast, run 1,036 cycles from the first transition and
+    // go straight into a burst at +200 ppm, so the timeout comes about 10 cycles before it.
+    wait_cycles(40);
+    set_offset_ppm(13000.0);
+    clean_phases();
+    for (int lane = 0; lane < lane_total; lane++) begin
+      line_start(lane);
+      for (int block = 0; block < 16; block++) begin
+        for (int i = 0; i < 20; i++) line_push(lane, i[0]);
+        for (int run = 0; run < 9; run++) repeat (12) line_push(lane, run[0]);
+      end
+      for (int run = 0; run < 5; run++) repeat (10) line_push(lane, run[0]);
+    end
+    first_bit = line_end[0];
+    reset_burst_setup();
+    burst_length = 24;
+    send_burst();
+    while ((line_position[0] >>> 32) < first_bit) @(posedge clk_core);
+    set_offset_ppm(200.0);
+    preamble = cycle;
+    wait_until(preamble + 165);
+    reg_expect(ADDR_LOCK, 32'(lane_enable), "165 cycles into a preamble after 1,036 unlocked cycles");
+    finish_burst("after the acquisition timeout");
     check_counters('1, "reacquisition");
   endtask
 
