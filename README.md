@@ -11,8 +11,12 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: release 1.3 is built from the RTL and signed off at both levels (SIGNOFF PASS, and
-`signoff run --release` passed on both).** Release 1.3 mends two more faults seen at the ports
+**Status: the RTL carries the repair of design review row P8 (a1f6c0c: the idle line clears
+the loop integral, so a burst after one at the other extreme offset locks in time), and both
+levels are being built from it again as release 1.4. Until that build is signed off, the figures
+below are release 1.3's, whose RTL does not have the repair.** Release 1.3 is built from the RTL
+of 652373c and signed off at both levels (SIGNOFF PASS, and `signoff run --release` passed on
+both). Release 1.3 mends two more faults seen at the ports
 (design review rows P6 and P7: a lock declared on windows from before the burst and on the far
 side of the eye, and a marker that arrives in the cycle that ends a drain). Its release build is
 one `make -k signoff RECORD=1 THREADS=10` on a clean clone with an empty `build/`, started at
@@ -82,16 +86,18 @@ pin shape, which shows little; the chip's real feed points are not known to the 
 
 Closed:
 
-- specification, interface, design review (rows R1 to R29, T1 to T15 and P1 to P7) and the
-  reference model, whose 36 checks pass and with which the bench's lock windows agree
-  (`make model-check`, about a minute);
+- specification, interface, design review (rows R1 to R29, T1 to T15 and P1 to P8) and the
+  reference model, whose 38 checks pass and with which the bench's lock windows and
+  alternating-offset cases agree (`make model-check`, about five minutes);
 - the RTL at full size, five lanes per partition (the lane count is derived in
   [runs/001_first_synthesis.rst](runs/001_first_synthesis.rst)), with the frame trailer and the
-  repairs of rows P1 to P7;
+  repairs of rows P1 to P8;
 - the testbench: twelve runs in about 20 s, every frame's trailer checked from the bench's own
-  prediction, and a test for each of rows P1 to P7 that fails on the RTL before its repair (on
+  prediction, and a test for each of rows P1 to P8 that fails on the RTL before its repair (on
   the RTL of 25232f4, run `lock_seeds` fails with 16 errors in its short-gap part and run
-  `backpressure` with its first error at column 130 of the second burst of its drain sweep).
+  `backpressure` with its first error at column 130 of the second burst of its drain sweep; on
+  the RTL of 54e7d42, run `lock_seeds` fails with 9 errors on its six alternating-offset cases,
+  whose lines `tests/cases/lock_offsets.py` finds with the model).
   Run `lock_seeds` also reads `LOCK` around the model's lock cycle on four noiseless lines, which
   catches the top's mutants 30 and 33 of the late-vote rule. Coverage 99.0% and 98.9% at the top
   and 98.2% and 97.8% at the partition;
@@ -150,6 +156,10 @@ Open:
   and Yosys's `read_slang` follows the standard, so the netlists are unaffected. A trial outside the repository that names
   `cdr_top_pkg::BEATS_PER_FRAME` in full and writes both bench values from `TOTAL_LANES` passed
   all twelve runs at 3, 4 and 5 lanes. It is not in a release, since it changes the top's build;
+- the short-gap part of run `lock_seeds` (design review row P6) reads `LOCK` 56 and 165 cycles
+  after the second burst's launch, which comes one cycle after the first's, since both bursts are
+  put on the line at once. The reads so fall in the first burst's preamble, and no read checks
+  the preamble that follows the 40-bit gap. The model's check k covers that case;
 - stacked bursts whose lanes wrote different lengths (damaged input only), and a bad skew window
   in a stacked burst, restart the alignment at the next stall and discard the bursts stacked
   before it, with the flag set;
@@ -184,7 +194,7 @@ approved-cell check on both synthesized netlists and the project's check tests.
 | `make own-checks` | the project's own checks on the final databases and routed netlists, and `make bench-long` |
 | `make handoff` | `build/handoff/` from the databases that the last whole sign-off runs judged, with a manifest |
 | `make pictures` | the layout pictures in `runs/` from both levels' GDS (KLayout) |
-| `make model-check` | the reference model's checks (`model/check_model.py`) and the bench's lock windows against the model (`tests/cases/lock_windows.py --check`) |
+| `make model-check` | the reference model's checks (`model/check_model.py`) and the bench's lock windows and alternating-offset cases against the model (`tests/cases/lock_windows.py --check`, `tests/cases/lock_offsets.py --check`) |
 | `tb/run_bench.sh` | the bench alone in Verilator, every run |
 | `make bench-long` | the bench's lane lock run over the long list of seeds |
 
