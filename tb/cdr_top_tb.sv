@@ -1179,26 +1179,35 @@ module cdr_top_tb;
   endtask
 
   // ACQUISITION, LOCK AND TIMEOUT
-  task automatic wind_up_integrals();
+  // D21.5 for 10 cycles in every 64 at 1.3% fast, which gives no lane lock or an idle line and winds
+  // the integrals up, then runs of 10 bits. A burst must follow before the line goes idle.
+  task automatic send_sparse(int blocks, int runs, output longint start);
     set_offset_ppm(13000.0);
-    for (int lane = 0; lane < lane_total; lane++) send_clock(lane, 2400);
-    wait_lines_idle();
+    clean_phases();
+    start = cycle;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      line_start(lane);
+      for (int block = 0; block < blocks; block++) begin
+        for (int i = 0; i < 20; i++) line_push(lane, i[0]);
+        for (int run = 0; run < 9; run++) repeat (12) line_push(lane, run[0]);
+      end
+      for (int run = 0; run < runs; run++) repeat (10) line_push(lane, run[0]);
+    end
   endtask
 
-  task automatic lock_in_time(string when);
+  task automatic preamble_lock(longint first_bit, string when);
+    longint preamble;
+    while ((line_position[0] >>> 32) < first_bit) @(posedge clk_core);
     set_offset_ppm(200.0);
-    clean_phases();
-    reset_burst_setup();
-    burst_length = 24;
-    send_burst();
-    wait_until(burst_launch + 165);
+    preamble = cycle;
+    wait_until(preamble + 165);
     reg_expect(ADDR_LOCK, 32'(lane_enable), {"165 cycles into the preamble ", when});
     finish_burst(when);
   endtask
 
   task automatic run_acquire();
+    longint start;
     longint first_bit;
-    longint preamble;
     // 64 initial phases in steps of 1/16 sample, each from P = 0 after a core reset
     for (int round = 0; round < 4; round++) begin
       core_reset_pulse(4);
@@ -1318,37 +1327,34 @@ module cdr_top_tb;
     reg_expect(ADDR_LOCK, 32'h0, "one good window in two");
     wait_lines_idle();
 
-    // A line far off frequency leaves a large integral behind, which the next preamble could not
-    // pull back in time. Disabling the lanes clears it, and so does the idle line.
-    wind_up_integrals();
-    set_lane_enable('0);
-    set_lane_enable('1);
-    lock_in_time("after the lanes were enabled again");
-
-    // Only the acquisition timeout clears an integral wound up on a line that never goes idle.
-    // The sparse D21.5 blocks above, at 1.3% fast, run 1,036 cycles from the first transition and
-    // go straight into a burst at +200 ppm, so the timeout comes about 10 cycles before it.
-    wait_cycles(40);
+    // Disabling the lanes clears an integral wound up on a line that never goes idle. D21.5 at
+    // 1.3% fast for 600 cycles winds it up, and the lanes are disabled and enabled again in the
+    // runs of 10 bits after it, about 30 cycles before the burst.
     set_offset_ppm(13000.0);
     clean_phases();
+    start = cycle;
     for (int lane = 0; lane < lane_total; lane++) begin
-      line_start(lane);
-      for (int block = 0; block < 16; block++) begin
-        for (int i = 0; i < 20; i++) line_push(lane, i[0]);
-        for (int run = 0; run < 9; run++) repeat (12) line_push(lane, run[0]);
-      end
-      for (int run = 0; run < 5; run++) repeat (10) line_push(lane, run[0]);
+      send_clock(lane, 1216);
+      for (int run = 0; run < 20; run++) repeat (10) line_push(lane, run[0]);
     end
+    wait_until(start + 600);
+    set_lane_enable('0);
+    set_lane_enable('1);
     first_bit = line_end[0];
     reset_burst_setup();
     burst_length = 24;
     send_burst();
-    while ((line_position[0] >>> 32) < first_bit) @(posedge clk_core);
-    set_offset_ppm(200.0);
-    preamble = cycle;
-    wait_until(preamble + 165);
-    reg_expect(ADDR_LOCK, 32'(lane_enable), "165 cycles into a preamble after 1,036 unlocked cycles");
-    finish_burst("after the acquisition timeout");
+    preamble_lock(first_bit, "after the lanes were enabled again");
+
+    // Only the acquisition timeout clears it where no lane is enabled again. The sparse blocks and
+    // runs take 1,036 cycles from the first transition, so the timeout comes about 10 cycles
+    // before the burst.
+    send_sparse(16, 5, start);
+    first_bit = line_end[0];
+    reset_burst_setup();
+    burst_length = 24;
+    send_burst();
+    preamble_lock(first_bit, "after 1,036 unlocked cycles");
     check_counters('1, "reacquisition");
   endtask
 
