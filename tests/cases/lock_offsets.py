@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cdr_model import Lane, Params  # noqa: E402
 from source import burst_characters, character_bits  # noqa: E402
+from lock_windows import write_or_check  # noqa: E402
 
 OUTPUT = os.path.join(HERE, "lock_offsets.svh")
 
@@ -219,16 +220,7 @@ def main():
         search(*arguments.search)
         return 0
     text = render(rows())
-    if arguments.check:
-        with open(OUTPUT) as handle:
-            if handle.read() != text:
-                print("%s differs from the model" % OUTPUT)
-                return 1
-        print("%s matches the model" % OUTPUT)
-        return 0
-    with open(OUTPUT, "w") as handle:
-        handle.write(text)
-    return 0
+    return write_or_check(OUTPUT, text, arguments.check)
 
 
 if __name__ == "__main__":

@@ -123,6 +123,19 @@ def render(rows):
     return "\n".join(lines) + "\n"
 
 
+def write_or_check(path, text, check):
+    if check:
+        with open(path) as handle:
+            if handle.read() != text:
+                print("%s differs from the model" % path)
+                return 1
+        print("%s matches the model" % path)
+        return 0
+    with open(path, "w") as handle:
+        handle.write(text)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the lock windows of the bench run lock_seeds, "
                                      "which tb/cdr_top_tb.sv includes, from the reference model.")
@@ -137,16 +150,7 @@ def main():
             words = line_samples(ppm, phase, late, 0)
             faulty = ", ".join("%s %s" % (fault.__name__, lock_cycle(fault, words)) for fault in FAULTS)
             print("%+4d ppm, phase %3d/256, late %2d/256 bit: lock in cycle %d (%s)" % (ppm, phase, late, cycle, faulty))
-    if arguments.check:
-        with open(OUTPUT) as handle:
-            if handle.read() != text:
-                print("%s differs from the model" % OUTPUT)
-                return 1
-        print("%s matches the model" % OUTPUT)
-        return 0
-    with open(OUTPUT, "w") as handle:
-        handle.write(text)
-    return 0
+    return write_or_check(OUTPUT, text, arguments.check)
 
 
 if __name__ == "__main__":
