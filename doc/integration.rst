@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``cdr_top`` in the concentrator. The block is
 delivered as a hard macro with its four partitions already inside. The figures are from the release
-build of release 1.3 in run record 014 (both levels and the flat checks at commit 652373c).
+build of release 1.4 in run record 015 (both levels and the flat checks at commit beb3951).
 
 Deliverables
 ------------
@@ -36,7 +36,7 @@ file                                           content
 Outline and pins
 ----------------
 
-The die is 1,784.2 x 3,636.4 um (6.49 mm2). The four partitions (1,316.6 x 880.7 um each) stand in a
+The die is 1,784.6 x 3,636.4 um (6.49 mm2). The four partitions (1,315.2 x 880.7 um each) stand in a
 column on the west side with channels of 26.5 um, and the top's own logic fills a column of
 408.0 um on the east side. The two FIFO SRAMs stand upright against the east edge on either
 side of a 160 um band at mid-height, with their pin edges facing west. Pins are on Metal3 on the
@@ -75,9 +75,9 @@ inside the block and not the chip's own.
 ==============  ========  ==============================  =====================================
 level           budget    measured, VDD and VSS            run
 ==============  ========  ==============================  =====================================
-cdr_partition   2.0%      0.15% and 0.13%                 signoff ``ir``
-cdr_top         1.0%      0.16% and 0.14%                 signoff ``ir``
-both added      3.0%      0.31% and 0.26%                 ``checks/ir_sum.py``
+cdr_partition   2.0%      0.13% and 0.11%                 signoff ``ir``
+cdr_top         1.0%      0.14% and 0.15%                 signoff ``ir``
+both added      3.0%      0.27% and 0.26%                 ``checks/ir_sum.py``
 ==============  ========  ==============================  =====================================
 
 Clocks
@@ -94,8 +94,8 @@ At the slow corner, measured flat on both levels' netlists and parasitics:
 ========================================  =====================
 figure                                    clk_core
 ========================================  =====================
-insertion delay, every flop and SRAM      3.08 to 3.43 ns
-skew                                      0.35 ns
+insertion delay, every flop and SRAM      2.79 to 3.24 ns
+skew                                      0.45 ns
 limit                                     5.1 ns, 0.7 ns
 ========================================  =====================
 
@@ -213,7 +213,7 @@ Known limits
   10,000 cells. They pass on the partition in its sign-off. On the top they run in a run of their
   own, with density not checked: they passed on release 1.1's GDS (run record 011) and on
   release 1.3's signed-off GDS (run record 014), where the partitions were checked inside as
-  well, and were not run on release 1.2's.
+  well, and on release 1.4's signed-off GDS (run record 015). They were not run on release 1.2's.
 - The IR figures come from a grid fed at every supply pin shape. The chip's own feed points are
   not known to the block.
 - Open items stand in ``signoff/pending`` and in the README, with their figures.

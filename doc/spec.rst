@@ -637,14 +637,14 @@ logic fills the band between them. The flow computes the outline again from each
 The die limit of 1,160,000 um2 binds first. At 51.5% it is passed when the synthesized cell area
 reaches 247,100 um2, and above 251,800 um2 no outline meets both the limit and the 51 to 52%
 band. Below 226,900 um2 the north row no longer fits the core width. The current synthesis has
-246,718 um2, which gives a die of 1,316.6 x 880.7 um (1,159,620 um2).
+245,741 um2, which gives a die of 1,315.2 x 880.7 um (1,158,349 um2).
 
 Top
 ~~~
 
 The partitions set the die's height: four of them at 880.7 um with three 30 um channels give a
 core 3,613.7 um tall. The width is the west strip of port buffers (40.3 um), the partitions
-(1,316.6 um) and the top's column, so the column is the one free dimension. Release 1.0 made it
+(1,315.2 um) and the top's column, so the column is the one free dimension. Release 1.0 made it
 853 um wide to take the FIFO SRAMs lying east to west, which left the top's cells at 20% of the
 column's free area and most of the column empty.
 
@@ -659,15 +659,15 @@ leaves room for hold buffers and repair. The floorplan computes
 where ``A`` is the top's cell area at the floorplan and ``F`` is the footprint of the two FIFO
 SRAMs with their keep-outs:
 
-=====================================  ==================  ==================  ==================  ==================
-item                                   release 1.0         release 1.1         release 1.2         release 1.3
-=====================================  ==================  ==================  ==================  ==================
-``A``                                  .                   445,109 um2         502,382 um2         510,276 um2
-column width                           853.0 um            387.4 um            408.0 um            409.9 um
-die                                    2,227.2 x 3,636.4   1,761.6 x 3,636.4   1,784.2 x 3,636.4   1,784.2 x 3,636.4
-die area                               8,098,901 um2       6,405,812 um2       6,487,848 um2       6,487,848 um2
-top cells over the column's free area  20%                 50% after growth    53% after growth    53.5% after growth
-=====================================  ==================  ==================  ==================  ==================
+=====================================  ==================  ==================  ==================  ==================  ==================
+item                                   release 1.0         release 1.1         release 1.2         release 1.3         release 1.4
+=====================================  ==================  ==================  ==================  ==================  ==================
+``A``                                  .                   445,109 um2         502,382 um2         510,276 um2         510,276 um2
+column width                           853.0 um            387.4 um            408.0 um            409.9 um            409.9 um
+die                                    2,227.2 x 3,636.4   1,761.6 x 3,636.4   1,784.2 x 3,636.4   1,784.2 x 3,636.4   1,784.6 x 3,636.4
+die area                               8,098,901 um2       6,405,812 um2       6,487,848 um2       6,487,848 um2       6,489,594 um2
+top cells over the column's free area  20%                 50% after growth    53% after growth    53.5% after growth  53.5% after growth
+=====================================  ==================  ==================  ==================  ==================  ==================
 
 The die goal is 6,500,000 um2 (the specification's limit is 8,200,000 um2), which leaves room for
 a column of 411 um. Release 1.2's trailer and burst start map add 13% to ``A``, and at 50% the

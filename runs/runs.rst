@@ -548,3 +548,25 @@ the lines and the reasons.
      - 0
      - 635,073
      - 014_lock_and_drain_rebuild.rst
+   * - release build
+     - beb3951
+     - partition
+     - SIGNOFF PASS (29 passed); signoff run --release PASS (30 passed)
+     - +0.876 (sign-off)
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 299,733
+     - 015_offset_lock_rebuild.rst
+   * - release build
+     - beb3951
+     - top
+     - SIGNOFF PASS (30 passed); signoff run --release PASS (31 passed); extra DRC rules and strict antenna check clean
+     - +0.162 (sign-off)
+     - 0.00
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 634,877
+     - 015_offset_lock_rebuild.rst

@@ -11,23 +11,22 @@ registers are in [doc/interface.rst](doc/interface.rst), and the review of the p
 
 ![cdr_top routed, the four partitions in the west column](runs/cdr_top_small.png)
 
-**Status: the RTL carries the repair of design review row P8 (a1f6c0c: the idle line clears
-the loop integral, so a burst after one at the other extreme offset locks in time), and both
-levels are being built from it again as release 1.4. Until that build is signed off, the figures
-below are release 1.3's, whose RTL does not have the repair.** Release 1.3 is built from the RTL
-of 652373c and signed off at both levels (SIGNOFF PASS, and `signoff run --release` passed on
-both). Release 1.3 mends two more faults seen at the ports
-(design review rows P6 and P7: a lock declared on windows from before the burst and on the far
-side of the eye, and a marker that arrives in the cycle that ends a drain). Its release build is
-one `make -k signoff RECORD=1 THREADS=10` on a clean clone with an empty `build/`, started at
-8c5c9a0 and taken up at 246e689 (the pending mutant row removed), 57d2685 (clock-gate enable
-buffers in the top's ECO), 3350af6 (setup sizing at sign-off's slow-corner capacitance in the
-top's ECO) and 652373c (the pending setup rows removed, and the bench's lock windows), keeping the
-stages that each commit left unchanged
-([runs/014_lock_and_drain_rebuild.rst](runs/014_lock_and_drain_rebuild.rst)). At 652373c
-`cdr_partition` passed all 29 checks, with the IHP extra DRC rules, and `cdr_top` all 30. The top's
-setup slack is +0.156 ns at the slow corner. Every project check passed, and `signoff/pending` is
-empty.
+**Status: release 1.4 is signed off at both levels (SIGNOFF PASS).** It is built from the RTL of
+beb3951, which carries the repair of design review row P8 (a1f6c0c: the idle line clears the loop
+integral and the acquisition count, so a burst after one at the other extreme offset locks within
+150 cycles and keeps its lock). Its release build is one `make -k signoff RECORD=1 THREADS=10` on
+a clean clone of beb3951 with an empty `build/`, 1 h 32 min in all
+([runs/015_offset_lock_rebuild.rst](runs/015_offset_lock_rebuild.rst)). `cdr_partition` passed
+all 29 checks, with the IHP extra DRC rules, and `cdr_top` all 30, with setup slack at +0.162 ns
+at the slow corner and hold at +0.051 ns at the fast one. Every project check passed, and
+`signoff/pending` is empty. In the same clone, `signoff run --release` passed on both levels,
+the kit's extra DRC rules passed on the top's GDS, and `make handoff` wrote the hand-off set.
+
+Release 1.3 (652373c, run record 014) mends two more faults seen at the ports (design review
+rows P6 and P7: a lock declared on windows from before the burst and on the far side of the eye,
+and a marker that arrives in the cycle that ends a drain). It was signed off at both levels, with
+`signoff run --release` passing on both, from a build started at 8c5c9a0 and taken up at four
+later commits.
 
 Release 1.2 (75134ce, run record 013) was built the same way and left `cdr_partition`'s mutants
 open (24 of 30 against 26) and two gates of the top over the strict antenna ratio.
@@ -42,43 +41,43 @@ a0ea6aa: `git checkout a0ea6aa && make -k signoff THREADS=8` rebuilds it in abou
 
 ## Targets and results
 
-Figures are those of release 1.3, from its release build at 652373c (run record 014). They come
+Figures are those of release 1.4, from its release build at beb3951 (run record 015). They come
 from the sign-off command's reports (`build/signoff/NAME/report.json`) unless the last column
 names one of the project's own checks.
 
 | target | requirement | cdr_partition | cdr_top | measured by |
 |---|---|---|---|---|
 | clock | 140 MHz, `clk_apb` 50 MHz | 7.14 ns met | 7.14 ns and 20 ns met | signoff `slack` |
-| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.956 ns | +0.156 ns (flat +0.156 ns) | signoff `slack`; `checks/flat_timing.tcl` |
-| hold, fast corner, 0.05 ns | at least 0 | +0.056 ns | +0.028 ns (flat +0.028 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| setup, slow corner, 5% OCV, 0.2 ns | at least 0 | +0.876 ns | +0.162 ns (flat +0.162 ns) | signoff `slack`; `checks/flat_timing.tcl` |
+| hold, fast corner, 0.05 ns | at least 0 | +0.040 ns | +0.051 ns (flat +0.051 ns) | signoff `slack`; `checks/flat_timing.tcl` |
 | port budgets 2.9, 3.6, 3.2, 10 ns | held in every mode | partition budgets derived from the top's | passed | signoff `sdc`, `constrained`, `clocks` |
 | slew, capacitance, fanout | within the Liberty limits | passed | passed | signoff `electrical` |
-| insertion delay to every flop and SRAM | at most 5.1 ns | 1.99 to 2.33 ns alone | 3.08 to 3.43 ns, flat | `checks/clock_tree.tcl` |
-| clock skew | at most 0.7 ns | 0.33 ns alone | 0.35 ns, flat | `checks/clock_tree.tcl` |
-| hold buffers | under 10% of cell area | 5.48% | 1.80% | `checks/hold_buffers.tcl` |
-| partition utilization | 52% (51 to 52% held) | 51.54% routed | | `checks/utilization.tcl` |
+| insertion delay to every flop and SRAM | at most 5.1 ns | 1.89 to 2.31 ns alone | 2.79 to 3.24 ns, flat | `checks/clock_tree.tcl` |
+| clock skew | at most 0.7 ns | 0.42 ns alone | 0.45 ns, flat | `checks/clock_tree.tcl` |
+| hold buffers | under 10% of cell area | 5.45% | 1.67% | `checks/hold_buffers.tcl` |
+| partition utilization | 52% (51 to 52% held) | 51.52% routed | | `checks/utilization.tcl` |
 | channels between partitions | at most 30 um | | 26.46 um | `checks/utilization.tcl` |
-| die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 since release 1.1 | 1,157,926 um2 | 6,487,848 um2 | signoff `goals` |
-| static IR drop, per rail | 2.0% partition, 1.0% top | 0.15%, 0.13% | 0.16%, 0.14% | signoff `ir`, fed at every supply pin |
-| static IR drop of both levels added | at most 3% per rail | | 0.31% on VDD, 0.26% on VSS | `checks/ir_sum.py` |
-| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.042 ns optimistic | `checks/model_timing.tcl` |
+| die area | goals 1,160,000 and 8,200,000 um2, and 6,500,000 um2 since release 1.1 | 1,158,349 um2 | 6,489,594 um2 | signoff `goals` |
+| static IR drop, per rail | 2.0% partition, 1.0% top | 0.13%, 0.11% | 0.14%, 0.15% | signoff `ir`, fed at every supply pin |
+| static IR drop of both levels added | at most 3% per rail | | 0.27% on VDD, 0.26% on VSS | `checks/ir_sum.py` |
+| partition model against flat timing | at most 0.14 ns optimistic | | at most 0.068 ns optimistic | `checks/model_timing.tcl` |
 | approved cells | only, in every netlist | routed netlist passes | routed netlists pass, flat | `checks/approved_cells.py` |
 | voted-register copies | as in the RTL | 1,020 of 1,020 | 4,080 of 4,080 flat | `checks/voted_registers.py` |
 | uplink rate | at least 594 (nominal 600) beats per 1,000 cycles | 600 | 600 | bench run `workload` |
-| scan | every chain shifts | 5 chains, 2,158 flops | 33 chains, 13,093 flops, longest 450 | `checks/scan_shift.sh` |
+| scan | every chain shifts | 5 chains, 2,158 flops | 33 chains, 13,093 flops, longest 446 | `checks/scan_shift.sh` |
 | DRC, LVS, antennas | clean | clean, with the extra rules | clean, clean, clean | signoff `drc`, `lvs`, `antenna` |
 | antennas without the driver's credit | no marker | none | none | `checks/antenna_strict.py` |
 | SRAM keep-outs, pin sides, chains | as planned | placed partition passes | placed top passes | `checks/floorplan_targets.tcl` |
 | coverage | 90% of lines and branches | 98.2%, 97.8% | 99.0%, 98.9% | signoff `coverage` |
 | mutants | 85% of 30, 70% of 20 | 90.0%, 85.0% | 93.3%, 90.0% | signoff `mutants` |
-| cells, synthesized | planned 16,000 and 23,300 | 13,241 | 31,589 | signoff `size` |
-| power, workload, typical | | 32.3 mW | 173 mW with four partitions | signoff `power` |
+| cells, synthesized | planned 16,000 and 23,300 | 13,303 | 31,589 | signoff `size` |
+| power, workload, typical | | 32.1 mW | 172 mW with four partitions | signoff `power` |
 
 The partition's sign-off runs the IHP extra DRC rules as well; the top's leaves them out, as a
 release does above 10,000 cells, and `make drc-extra-top` runs them on the top in a run of its
 own. It passed on release 1.1's GDS in 23 minutes, on release 1.3's GDS of 57d2685 in 29 and on
 its signed-off GDS of 3350af6 in 2 h 41 min, where it checked the partitions inside as well, and
-was not run on release 1.2's. Otherwise the partitions inside are judged by their own run, and
+on release 1.4's signed-off GDS in 32 minutes. It was not run on release 1.2's. Otherwise the partitions inside are judged by their own run, and
 density is not checked. The IR figures come from a grid fed at every supply
 pin shape, which shows little; the chip's real feed points are not known to the block.
 
@@ -99,20 +98,24 @@ Closed:
   the RTL of 54e7d42, run `lock_seeds` fails with 9 errors on its six alternating-offset cases,
   whose lines `tests/cases/lock_offsets.py` finds with the model).
   Run `lock_seeds` also reads `LOCK` around the model's lock cycle on four noiseless lines, which
-  catches the top's mutants 30 and 33 of the late-vote rule. Coverage 99.0% and 98.9% at the top
-  and 98.2% and 97.8% at the partition;
-- `.ci/run` on clean clones of 246e689 (27 min, beside the release build), 14de61d (11 min) and
-  4000101 (21 min, beside a layout rebuild and the extra DRC rules) with an empty HOME: exit 0;
-- release 1.3's partition: SIGNOFF PASS, 29 checks, drc with the IHP extra rules among them, and
+  catches the top's mutants 30 and 33 of the late-vote rule. Run `acquire` puts the lane-disable
+  case and the acquisition timeout on lines that are never idle, which catches a lane whose loop
+  clear is held low (the top's control mutant 97 in the first build of release 1.4). Coverage
+  99.0% and 98.9% at the top and 98.2% and 97.8% at the partition;
+- `.ci/run` on clean clones of 4000101 (21 min, beside a layout rebuild and the extra DRC rules)
+  and beb3951 (14 min, beside the release build of release 1.4) with an empty HOME: exit 0;
+- release 1.4's partition: SIGNOFF PASS, 29 checks, drc with the IHP extra rules among them, and
   its mutants at 27 of 30 and 17 of 20 (survivors 5, 12 and 17 of the draw, which no input
   sequence reaches: two registers without reset whose first value no output shows, and a stored
   K flag that frames do not carry);
-- release 1.3's top: SIGNOFF PASS, 30 checks, with setup at +0.156 ns once the top's ECO sized
-  cells against sign-off's slow-corner capacitance, and its mutants at 28 of 30 and 18 of 20. The
-  clock tree, the partition model, IR, scan, cells, voted copies, flat timing and the strict
-  antenna reading of both GDS files passed their own checks;
-- `signoff run --release` on both levels of release 1.3 (30 and 31 checks passed), and `make
-  handoff` from its release build (the manifest names 652373c, both verdicts PASS);
+- release 1.4's top: SIGNOFF PASS, 30 checks, with setup at +0.162 ns and hold at +0.051 ns, and
+  its mutants at 28 of 30 and 18 of 20. The clock tree, the partition model, IR, scan, cells,
+  voted copies, flat timing and the strict antenna reading of both GDS files passed their own
+  checks;
+- `signoff run --release` on both levels of release 1.4 (30 and 31 checks passed), the kit's
+  extra DRC rules on its top GDS (`make drc-extra-top`, 1,910 s, the partitions judged by their
+  own run), and `make handoff` from its release build (the manifest names beb3951, both verdicts
+  PASS, and `tree dirty` for the renewed `runs/signoff.csv` and pictures, committed afterwards);
 - the project's own checks, each with a test that shows it rejecting a bad input; the reset
   simulation runs on the RTL again (615 output checks known);
 - the build keyed on content; `RECORD=1` alone renews `runs/signoff.csv`.
@@ -201,7 +204,7 @@ approved-cell check on both synthesized netlists and the project's check tests.
 Each stage has its own target too, `STAGE-partition` and `STAGE-top` (synth, floorplan, scan, pdn,
 place, stitch, cts, grt, route, fill, eco, gds), and `views-partition`.
 
-`THREADS` (default 8; releases 1.1 and 1.2 were built with 8 and release 1.3 with 10) sets the thread count of the
+`THREADS` (default 8; releases 1.1 and 1.2 were built with 8, releases 1.3 and 1.4 with 10) sets the thread count of the
 OpenROAD stages, of the sign-off command and of a check run on its own. Outputs go to `build/`.
 Every later target on a build, `make pictures` and `make handoff` included, must be given the
 count that the build was made with, since a stage's key holds it and another count redoes the
