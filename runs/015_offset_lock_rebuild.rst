@@ -135,8 +135,9 @@ worst optimistic gap is now a hold value at ``scan_out[2]`` of partition 0 (mode
 Mutant survivors of the sign-off draw: the partition's 5, 12 and 17, and the top's 20 and 29,
 are those of release 1.3, with the same reasons (README). The control draws left the partition's
 92, 97 and 101 and the top's 93 and 104 alive, within their bar of 70%. None has a test in the
-bench. Scratch cases outside the repository failed on 97, 93 and one reading of 104 and passed on
-the design; the README lists them as open.
+bench. Scratch cases outside the repository failed on 97, 93 and 104 and passed on the design,
+and 92 and 101 change nothing that can be seen; the README gives the reasons and lists them as
+open.
 
 In the same clone, ``signoff run --release`` (each level with an ``--out`` of its own) gave::
 

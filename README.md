@@ -150,16 +150,24 @@ Open:
   of the other lanes in that sweep, lock loss came one cycle after the flush had started at the
   earliest;
 - the control draws' survivors in release 1.4's sign-off, within their 70% bar but without a
-  test: the partition's 92 (the lane clock gate no longer held open in reset), 97 (alignment
-  dropped on a quiet line outside the comma and marker states instead of inside them) and 101
-  (the flush ends without looking at the newest buffer place), and the top's 93 (a disabled
-  lane's read pointer cleared to 8) and 104 (the stored bad-window flag inverted at a window's
-  end). With each put into its lane by hand, in scratch copies of the RTL and bench outside the
-  repository, the twelve runs passed. Three scratch cases, not yet in the bench, failed on a
-  mutant and passed on the design: `ALIGN` read back around the end of bursts with every lane on
-  the same line (97), a lane enabled with column reads in flight, whose byte outside the mask must
-  be one its buffer held (93, a byte that the specification leaves undefined), and lock held under
-  noise after lock (one reading of 104). No case was found for 92 and 101;
+  test in the bench. Each was put into its lane by hand in scratch copies of the RTL and bench
+  outside the repository, where the twelve runs passed:
+  - the partition's 92 (the lane clock gate no longer held open in reset) and 101 (the flush ends
+    without looking at the newest buffer place) change nothing that can be seen. Every flop
+    behind the lane gate has an asynchronous reset to 0 and nothing is clocked in reset, and the
+    newest place on entry to the flush holds the last character before 20 equal bits, which is
+    idle (a scratch monitor on all 20 lanes never saw another);
+  - the partition's 97 (alignment dropped on a quiet line outside the comma and marker states
+    instead of inside them) makes `ALIGN` fall at least one cycle early at the end of a burst.
+    A scratch case that reads `ALIGN` around the end of bursts with every lane on the same line
+    fails on it with 14 errors;
+  - the top's 93 (a disabled lane's read pointer cleared to 8) changes the byte of a lane that is
+    enabled in the cycle of a column read, which leaves with its mask bit at 0 and which the
+    specification calls a stale word. A scratch case that requires a byte the buffer held fails
+    on it with 3 errors;
+  - the top's 104 (the stored bad-window flag inverted in every locked cycle) makes a single bad
+    window right after lock end the lock, where two are needed. A scratch case with 8 noise
+    characters on a lane just after its lock fails on it with 3 errors;
 - at `LANES` = 4 the bench's frame runs fail. The cause is Verilator 5.046, which binds
   `BEATS_PER_FRAME` in `cdr_deskew.sv` and `cdr_uplink_fifo.sv` to the wildcard import of
   `cdr_pkg` instead of the explicit import from `cdr_top_pkg` that IEEE 1800 section 26.3 makes
